@@ -1,0 +1,542 @@
+Cloverdale-LNK specification
+============================
+
+Cloverdale-LNK is the eight-port link layer between an accelerator's on-die
+network and its scale-up PHYs. Each port takes 192-bit network words on
+valid/ready, packs them into 192-bit flits, protects every flit with CRC-32,
+keeps each data flit for replay until the far end acknowledges it, and replaces
+the page frame of request addresses by an 8-bit dictionary index that both ends
+keep in step. Receive is the reverse. Every port moves one flit per cycle in
+each direction at 1.107 GHz, 212.5 Gb/s.
+
+The block is built in ASAP7 as two levels. The port partition ``lnk_port`` is
+hardened once and placed eight times (``u_port0`` to ``u_port7``). The top
+``lnk_top`` holds the sender dictionaries behind an 8x8 lookup crossbar, the
+receivers' committed copies and the APB registers.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Module
+     - Function
+   * - tx ingress
+     - port
+     - ``lnk_tx_ingress``
+     - network input register, set index, lookup request, word delay line
+   * - tx compress
+     - port
+     - ``lnk_tx_compress``
+     - checks the lookup result against the pending table, writes the word header
+   * - pending table
+     - port
+     - ``lnk_pending_table``
+     - the sender's uncommitted installs, commit and rollback
+   * - tx packer
+     - port
+     - ``lnk_tx_packer``
+     - packs 22- and 26-byte link words into 17-byte flit payloads
+   * - flit builder
+     - port
+     - ``lnk_flit_builder``, ``lnk_crc32``
+     - flit header, output mux, CRC-32
+   * - replay store
+     - port
+     - ``lnk_replay_store``
+     - 128 flits in two 64x256 SRAMs, go-back-N replay
+   * - elastic buffer
+     - port
+     - ``lnk_elastic_buffer``
+     - clk_rx to clk_link, 8 entries, Gray pointers, skip deletion
+   * - rx check
+     - port
+     - ``lnk_rx_check``
+     - CRC-32 check, sequence check, acknowledgement and NAK state
+   * - rx unpacker
+     - port
+     - ``lnk_rx_unpacker``
+     - cuts link words out of the flit stream, reserves queue entries
+   * - shadow copy
+     - port
+     - ``lnk_shadow_copy``
+     - committed installs waiting for their copy write, searched by decompression
+   * - rx decompress
+     - port
+     - ``lnk_rx_decompress``
+     - reads the committed copy and restores the address, receive queue
+   * - link control
+     - port
+     - ``lnk_link_ctrl``
+     - init exchange and link state
+   * - port registers
+     - port
+     - ``lnk_port_regs``
+     - control and counters on the register bus
+   * - lookup crossbar
+     - top
+     - ``lnk_band``
+     - routes eight requests to eight banks, one round-robin arbiter a bank
+   * - dictionary bank
+     - top
+     - ``lnk_dict_bank``
+     - 64x256 SRAM, four-way compare, install, write buffer and bypass
+   * - copy bank
+     - top
+     - ``lnk_copy_bank``
+     - 256x64 SRAM, one a port
+   * - APB registers
+     - top
+     - ``lnk_apb``
+     - pclk slave, request and acknowledge bridge into clk_link
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper in
+``rtl/common``: ``lnk_ram_64x256``, ``lnk_ram_256x64``, ``lnk_icg`` (ICGx1 with
+its test enable on ``scan_en``), ``lnk_sync`` and ``lnk_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Organisation
+   * - dictionary bank
+     - fakeram7_64x256
+     - 8
+     - top
+     - 64 rows of four 64-bit ways
+   * - committed copy
+     - fakeram_256x64
+     - 8
+     - top
+     - 256 entries of one port
+   * - replay store
+     - fakeram7_64x256
+     - 2 a port
+     - port
+     - flits with even and odd sequence numbers
+
+Both macros have a typical Liberty view only, so their instances carry a 10%
+derate. Their behavioural models are ``rtl/models/fakeram7_64x256.sv`` and
+``rtl/models/fakeram_256x64.sv``: a write replaces the addressed row, and the
+read data of any enabled cycle is the row as it was before that edge. Read data
+is not used in a cycle after ``ce_in`` was low.
+
+Formats
+-------
+
+Network word
+~~~~~~~~~~~~
+
+Bit 191 of a network word is 1 for a request and 0 for a response. A request
+carries its 52-bit address in bits 51 to 0, and its page frame is bits 51 to 12.
+The layer does not look at any other bit.
+
+Link word
+~~~~~~~~~
+
+Each network word travels as one link word, a 16-bit word header followed by a
+body. Bytes go out most significant first.
+
+.. list-table:: Word header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:14
+     - kind
+     - 0 pad, 1 response, 2 request, 3 compressed request
+   * - 13
+     - install
+     - the word installs its frame at the install index
+   * - 12
+     - zero
+     - sent as 0, ignored
+   * - 11:8
+     - epoch
+     - the install's epoch; 0 when install is 0
+   * - 7:0
+     - install index
+     - ``{set, way}``; 0 when install is 0
+
+.. list-table:: Word body
+   :header-rows: 1
+
+   * - Kind
+     - Body
+     - Length with header
+   * - response, request
+     - network word bits 191 to 0
+     - 26 bytes
+   * - compressed request
+     - bits 191 to 52, the 8-bit entry index, bits 11 to 0
+     - 22 bytes
+
+A pad byte (kind 0 in its top two bits) ends the payload of its flit, and every
+byte after it in that flit is zero. Only a request can install, and a
+compressed request never does.
+
+Flit
+~~~~
+
+A flit is a 24-bit header (bits 191 to 168), a 136-bit payload of 17 bytes
+(bits 167 to 32, byte 0 in bits 167 to 160) and a CRC-32 (bits 31 to 0).
+
+.. list-table:: Flit header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:22
+     - kind
+     - 0 idle, 1 data, 2 init, 3 skip
+   * - 21:14
+     - seq
+     - data: its sequence number; idle, init: the next sequence number to be sent
+   * - 13:6
+     - ack
+     - the last sequence number that this end accepted
+   * - 5:2
+     - epoch
+     - this end's committed epoch of the far end's installs
+   * - 1
+     - NAK phase
+     - toggled by this end's receiver at each new NAK
+   * - 0
+     - echo
+     - the far end's NAK phase whose replay this end's transmitter has started
+
+Data flits carry link words back to back in whole bytes, so one link word can
+span three flits. Idle, init and skip flits carry no link words. An init flit
+carries its type in payload byte 0 (1 request, 2 acknowledge, 3 confirm), and
+every other payload byte is zero. Idle and skip payloads are zero.
+
+The CRC is an unrolled form of the MSB-first shift-and-reduce over GF(2) given
+in "Design of new AB2 multiplier over GF(2^m) using cellular automata" (Ku, Ha
+and Yoo, IEE Proc. Circuits Devices Syst., 2004), section 3, for the generator
+0x04C11DB7. The register starts at all ones. Bits 191 to 32 are shifted in,
+most significant first. At each bit the register shifts left, and the generator
+is added when the bit that leaves the register differs from the data bit. The
+final register is the CRC, with no reflection and no final inversion. A flit
+with a wrong CRC is a CRC error, whatever its kind.
+
+Link protocol
+-------------
+
+Sequence numbers and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data flits are numbered modulo 256 from 0 after each init exchange. The
+transmitter keeps every data flit from ack + 1 to the newest in its 128-entry
+replay store, together with a 17-bit mask of the payload bytes where a word
+header starts. It sends no new data flit while 128 flits are held. Headers are
+built as each flit is sent, never read from the store. An ack is used only if
+it lies within the window of flits held; any other ack is ignored.
+
+The receiver keeps the expected sequence number E, the committed epoch C and
+its NAK phase P. The transmitter keeps its echo, which starts at 0 as P does.
+
+1. A flit with a good CRC is taken as a header source unless it is a skip flit.
+   Its ack, epoch and NAK phase go to the local transmitter whether or not its
+   payload is accepted, so both directions recover at once.
+2. The receiver is *waiting* while the echo of the last good header differs from
+   P. A waiting receiver drops every payload, and a CRC error does nothing.
+3. A receiver that is not waiting accepts a data flit when its CRC is good, its
+   seq is E, and every word that ends in it can reserve a receive-queue entry.
+   It then increments E.
+4. A receiver that is not waiting starts a new NAK on a CRC error, on a data
+   flit that is not accepted, and on an idle flit whose seq is not E, since the
+   data flit E was lost. A new NAK toggles P and rewinds the receiver (below).
+   Init flits and skip flits start no NAK.
+5. The first good header with echo equal to P ends the waiting state, and that
+   same flit is handled by rules 3 and 4. If the replayed flit E is corrupted
+   again, the next good flit shows a seq other than E, and the receiver NAKs
+   again with a new phase.
+6. The transmitter acts on a NAK when a good header's NAK phase differs from its
+   echo. It applies the header's epoch (commit), rolls back every uncommitted
+   install, withdraws ``net_tx_ready``, and sends the flits of every word that
+   it has already accepted. It then sets its echo to the header's NAK phase and
+   sends every held flit from ack + 1, in order. New data flits follow when the
+   replay has been sent.
+7. In every replayed flit the install bit of each word header that starts in
+   that flit is cleared as the flit is sent, before the CRC. Any install in a
+   replayed flit belongs to a word that the receiver has not accepted, so it
+   was rolled back by that NAK.
+
+A rewind voids the install of a word that the receiver holds partly received.
+The bytes of that word are kept, because the replay starts with the flit that
+continues it.
+
+Epochs and installs
+~~~~~~~~~~~~~~~~~~~
+
+Every install has an epoch of its own: the word that carries an install closes
+its epoch. The transmitter keeps its open epoch O and its committed epoch T.
+
+1. A request is issued to the lookup with install permission when the pending
+   table's entries plus the permissions in flight are below PENDING_DEPTH,
+   O - T plus the permissions in flight is below 15, rows are clear, and no
+   rollback window is open. Permission is released at the compress stage when
+   no install results.
+2. A lookup that wins its bank, misses, holds permission and finds the bank's
+   write buffer free installs its frame. The compress stage records the install
+   in the pending table with epoch O, writes install, epoch O and the index into
+   the word header, and increments O.
+3. The receiver commits an install when the flit in which its word ends is
+   accepted. The word's epoch must be C + 1, and C then becomes C + 1. A word
+   with another epoch is taken as having no install. The frame goes to the
+   shadow copy at that moment.
+4. The transmitter commits every pending install up to the epoch of each good
+   header whose epoch lies in its window (T + 1 to O - 1), and sets T to it.
+   Only after that may a header reference those entries.
+5. A lookup that hits a way that the pending table lists counts as a miss, so
+   the word goes out uncompressed. This holds for rolled-back entries until
+   their way has been invalidated.
+6. At a NAK the transmitter sets O to T + 1 and marks every uncommitted entry
+   rolled back. A rolled-back entry leaves the table when the invalidate of its
+   way has been done. From the NAK until the end of its replay (the rollback
+   window) no permission is granted, and an install returned by the bank in the
+   window is recorded as rolled back and sent with its install bit cleared.
+
+The epoch is 4 bits, so at most 15 installs are outstanding, and the pending
+table holds those plus rolled-back entries that still wait for their
+invalidate.
+
+Init exchange
+~~~~~~~~~~~~~
+
+A port leaving ``rst_link_n`` restarts its link state, clears its 64 dictionary
+rows, and sends init flits. Init flits are exchanged in three types.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - On request
+     - On acknowledge
+     - On confirm
+   * - init, no init seen
+     - request
+     - init seen
+     - init seen, far end seen
+     - init seen, far end seen
+   * - init, init seen
+     - acknowledge
+     - no change
+     - far end seen
+     - far end seen
+   * - active
+     - data, idle, skip
+     - restart, go to init with init seen
+     - send one confirm
+     - no change
+
+A port goes from init to active once it has seen the far end's init, has sent at
+least one acknowledge, and has received an acknowledge or a confirm. A restart
+sets seq, E, C, O, T, P and the echo to 0, empties the replay store, the pending
+table, the shadow copy and the packer, drops the partly received word and every
+word that the transmitter has accepted but not sent, and clears the port's
+rows. A port in init takes nothing from a non-init flit, so flits sent before
+the far end restarted are never accepted. Lookups count as lost until the rows
+are clear, which takes at least 64 cycles. ``net_tx_ready`` stays low until the
+port is active.
+
+Receive queue
+~~~~~~~~~~~~~
+
+An 8-word queue sits ahead of ``net_rx``. At most one word ends in a flit,
+because the shortest word (22 bytes) is longer than a payload. A flit in which a
+word ends is accepted only if fewer than 8 words are reserved, counting the
+queue, the words in decompression and the word in the unpacker. The link has no
+credits. The network must always drain ``net_rx`` without waiting for
+``net_tx_ready``. Two dies whose targets answer a request only after they can
+send deadlock otherwise, because a refused flit is NAKed and replayed and the
+response numbered behind it never arrives.
+
+Skip flits and the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter sends a skip flit in place of every 4,096th flit slot. A skip
+flit carries nothing that the receiver needs. The elastic buffer's write side
+(clk_rx) does not write a skip flit while its view of the occupancy is 4 or
+more, which absorbs up to 200 ppm (one deletion in 5,000 flits). The read side
+(clk_link) takes one flit a cycle while the buffer is not empty. Both pointers
+are Gray coded and pass through two-flop synchronizers.
+
+Transmit pipeline
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - word accepted into the ingress register
+     - port, west
+   * - 1
+     - set index, request register at the band-facing pins
+     - port
+   * - 2
+     - crossbar input register
+     - top
+   * - 3
+     - bank arbitration, SRAM address and write data
+     - top
+   * - 4
+     - SRAM read, four-way compare, response register
+     - top
+   * - 5
+     - response register
+     - port
+   * - 6
+     - pending-table check, word header
+     - port
+   * - 7
+     - packer
+     - port
+   * - 8
+     - flit header, output mux, CRC-32
+     - port, east
+   * - 9
+     - ``phy_tx_data`` register (a word's tail in a third flit: 11)
+     - port, east
+
+The set of a request is the frame's bits 5 to 0 (address bits 17 to 12). The
+lookup bus carries ``lkup_rsp_*`` three cycles after the request on
+``lkup_req_*``. A word reaches ``phy_tx_data`` in at most 13 cycles after the
+cycle in which ``net_tx_valid`` and ``net_tx_ready`` are both high.
+
+``net_tx_ready`` is high when the port is active, no NAK is pending or
+replaying, the replay store has room, and the bytes accepted but not yet sent
+leave room for 26 more within the bound. That backlog counts 26 bytes for each
+accepted word until the compress stage fixes its length, and each flit slot
+drains 17. Ready is withdrawn one cycle ahead of each skip flit's slot, so the
+skip takes a free slot. Under a sustained load the backlog never empties, so
+no idle flit is sent while words wait.
+
+Receive pipeline
+----------------
+
+Flits enter on clk_rx into a register beside the east pins and are written to
+the elastic buffer. The CRC check takes two cycles after a flit leaves the
+buffer. In the third cycle the header's epoch is applied to the pending table,
+and in the fourth the next lookup result is checked against it, inside the
+bound of 6. A completed word enters decompression in stream order. In the cycle
+it issues its copy read, it searches the shadow copy, so a commit that follows
+it in the stream never overtakes it. The copy bus returns ``cpy_rd_frame``
+three cycles after ``cpy_rd_valid``. A port issues at most one copy access a
+cycle. A read goes first, and the oldest shadow entry is written in a cycle
+with no read.
+
+Lookup crossbar and banks
+-------------------------
+
+Set ``s`` of port ``p`` lives in bank ``s mod 8``, row ``8p + s/8``. Each way
+holds a valid bit in bit 63 and the frame in bits 39 to 0. Each bank grants one
+request a cycle by round robin over the eight ports, starting after the last
+granted port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Done when
+     - Effect
+   * - lookup
+     - granted
+     - hit and way of the frame; install on a miss with permission
+   * - invalidate
+     - granted and write buffer free
+     - clears the valid bit of the named way
+   * - clear
+     - granted and write buffer free
+     - writes the whole row to zero
+
+An install takes the lowest invalid way, else the way that the bank's victim
+counter names; the counter advances at each install in that bank. An install or
+invalidate writes the merged row into the bank's one-entry write buffer, which
+is written to the SRAM in a cycle with no granted request. A granted request to
+the buffered row reads through the buffer.
+
+Registers
+---------
+
+The APB address selects a port in bits 11 to 8 (0 to 7) or the top (8), and a
+32-bit register in bits 7 to 2. The registers are listed in the interface
+document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk_link
+     - 0.903 ns
+     - top and every partition
+   * - clk_rx0 to clk_rx7
+     - 0.903 ns, asynchronous, 100 ppm
+     - each partition's receive front end
+   * - pclk
+     - 10 ns, asynchronous
+     - APB slave at the top
+   * - clk_test
+     - 10 ns
+     - every clock pin in shift mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - test_mode 0, scan_en 0
+     - clk_link, clk_rx0 to clk_rx7, pclk
+   * - shift
+     - test_mode 1, scan_en 1
+     - clk_test on every clock pin
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in each domain of each level. All other flops take a synchronous
+reset. In test mode the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+     - Minimum length
+   * - rst_link_n
+     - every clk_link register of the top and the ports; each port then clears
+       its rows and runs the init exchange; APB accesses to the ports meanwhile
+       end with PSLVERR
+     - 40 ns (covers three pclk cycles, so the APB side always sees it)
+   * - rst_rx{p}_n
+     - port p's elastic buffer on both sides; flits arriving meanwhile are
+       lost and recovered by NAK and replay
+     - 10 ns (eight clk_rx cycles and three clk_link cycles)
+   * - presetn
+     - the APB slave and the pclk half of the bridge; a transfer in flight is
+       ended cleanly on the clk_link side
+     - 20 ns
+
+No port accepts a transfer while the logic behind it is in reset:
+``net_tx_ready``, ``net_rx_valid`` and ``apb_pready`` are low during their
+domain's reset.

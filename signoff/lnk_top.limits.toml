@@ -1,0 +1,72 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_64x256 = 5.0
+macro_mw.fakeram_256x64 = 3.0
+
+[[timing.clock]]
+name = "clk_link"
+modes = ["func"]
+period_ns = 0.903
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_rx*"
+modes = ["func"]
+period_ns = 0.903
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "net*"
+modes = ["func"]
+input_ns = [0.050, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "phy*_tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "phy*_rx_*"
+modes = ["func"]
+input_ns = [0.050, 0.450]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.050, 4.0]
+output_ns = [0.0, 4.0]
+
+[[goal]]
+figure = "bench_link_gbps"
+min = 212.5
+
+[[goal]]
+figure = "bench_lookup_win_pct"
+min = 50.0
+
+[[goal]]
+figure = "bench_tx_latency_max"
+max = 13
