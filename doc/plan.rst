@@ -540,3 +540,22 @@ reset. In test mode the synchronizers are bypassed.
 No port accepts a transfer while the logic behind it is in reset:
 ``net_tx_ready``, ``net_rx_valid`` and ``apb_pready`` are low during their
 domain's reset.
+
+Clock tree
+----------
+
+clk_link enters at the middle of the top's east edge, runs to the centre of
+the band, and then up and down a spine on the die's centre line to a tap in
+each partition's channel, which drives the partition's ``clk_link`` pin in the
+middle of its band-facing edge. The trunk is balanced so that the eight
+partition pins see their arrivals within 10 ps, and the band's registers are
+balanced to the partitions' total latency. Each SRAM clock pin is driven from a
+tap 50 to 58 ps (SS) ahead of the registers that drive its inputs, and at least
+27 ps ahead at FF, so most of the SRAM's 50 ps hold time is met by skew.
+
+The 100 ps skew limit on clk_link holds across the hierarchy with SRAM clock
+pins counted. It is shared as 58 ps of SRAM offset, 10 ps of trunk window and
+30 ps of leaf skew inside a partition or the band, 98 ps in all. An SRAM pin
+58 ps early in one partition and the latest leaf of another, 30 ps of leaf skew
+and 10 ps of trunk later, are 98 ps apart. Each clk_rx tree stays within 80 ps
+of skew and 350 ps of insertion delay, and clk_link within 600 ps.
