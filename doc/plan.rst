@@ -163,10 +163,10 @@ body. Bytes go out most significant first.
      - sent as 0, ignored
    * - 11:8
      - epoch
-     - the install's epoch; 0 when install is 0
+     - the install's epoch; ignored when install is 0
    * - 7:0
      - install index
-     - ``{set, way}``; 0 when install is 0
+     - ``{set, way}``; ignored when install is 0
 
 .. list-table:: Word body
    :header-rows: 1
@@ -246,9 +246,10 @@ it lies within the window of flits held; any other ack is ignored.
 The receiver keeps the expected sequence number E, the committed epoch C and
 its NAK phase P. The transmitter keeps its echo, which starts at 0 as P does.
 
-1. A flit with a good CRC is taken as a header source unless it is a skip flit.
-   Its ack, epoch and NAK phase go to the local transmitter whether or not its
-   payload is accepted, so both directions recover at once.
+1. A data or idle flit with a good CRC is a header source. Its ack, epoch and
+   NAK phase go to the local transmitter whether or not its payload is
+   accepted, so both directions recover at once. Skip and init flits carry no
+   header fields that the receiver uses.
 2. The receiver is *waiting* while the echo of the last good header differs from
    P. A waiting receiver drops every payload, and a CRC error does nothing.
 3. A receiver that is not waiting accepts a data flit when its CRC is good, its
@@ -344,7 +345,7 @@ rows, and sends init flits. Init flits are exchanged in three types.
 
 A port goes from init to active once it has seen the far end's init, has sent at
 least one acknowledge, and has received an acknowledge or a confirm. A restart
-sets seq, E, C, O, T, P and the echo to 0, empties the replay store, the pending
+sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay store, the pending
 table, the shadow copy and the packer, drops the partly received word and every
 word that the transmitter has accepted but not sent, and clears the port's
 rows. A port in init takes nothing from a non-init flit, so flits sent before
@@ -420,12 +421,17 @@ lookup bus carries ``lkup_rsp_*`` three cycles after the request on
 cycle in which ``net_tx_valid`` and ``net_tx_ready`` are both high.
 
 ``net_tx_ready`` is high when the port is active, no NAK is pending or
-replaying, the replay store has room, and the bytes accepted but not yet sent
-leave room for 26 more within the bound. That backlog counts 26 bytes for each
-accepted word until the compress stage fixes its length, and each flit slot
-drains 17. Ready is withdrawn one cycle ahead of each skip flit's slot, so the
-skip takes a free slot. Under a sustained load the backlog never empties, so
-no idle flit is sent while words wait.
+replaying, the replay store holds at most 116 flits, and the bytes ahead of a
+new word leave room for it within the bound. A word accepted in cycle ``a``
+reaches the packer in slot ``a + 7``, and slot ``s`` is visible on
+``phy_tx_data`` in cycle ``s + 3``, so the word has four slots (68 bytes) for
+itself and everything ahead of it. At most 42 bytes may be ahead, or 25 when a
+skip slot falls among the four. The bytes ahead are the packer's backlog plus
+every word in the delay line, counted at 26 bytes until the compress stage
+fixes the length. Under a sustained load the backlog never empties, so no idle
+flit is sent while words wait. A word's latency is counted from the cycle in
+which ``net_tx_valid`` and ``net_tx_ready`` are both high to the first cycle in
+which its last byte is visible on ``phy_tx_data``.
 
 Receive pipeline
 ----------------
