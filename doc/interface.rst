@@ -389,12 +389,14 @@ Where requests meet
    * - a decompression read and a shadow-copy write in one cycle
      - the read goes first; the write waits for a cycle with no read
    * - an APB access while the clk_link logic is in reset
-     - ends at once with PSLVERR and has no effect
+     - ends at once with PSLVERR and has no effect; the APB side sees the
+       release of ``rst_link_n`` through a synchronizer, so an access that
+       starts within four pclk cycles (40 ns) of the release can still end so
    * - an APB access while ``presetn`` is asserted
      - not taken; ``apb_pready`` stays low
    * - ``presetn`` or ``rst_link_n`` in the middle of an APB access
      - the access is lost; the next access after both resets are released
-       completes normally
+       completes normally, apart from the 40 ns after ``rst_link_n`` above
    * - a network word offered during a reset or the init exchange
      - not taken; ready stays low
    * - a flit arriving during ``rst_rx{p}_n``

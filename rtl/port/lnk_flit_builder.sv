@@ -83,8 +83,11 @@ module lnk_flit_builder
     end
   end
 
+  // restart clears next_seq one edge late, so request and acknowledge flits carry 0 themselves
   always_comb begin
-    if (send_replay || (replaying && !send_data)) begin
+    if (send_init) begin
+      seq = '0;
+    end else if (send_replay || (replaying && !send_data)) begin
       seq = replay_seq;
     end else begin
       seq = next_seq;

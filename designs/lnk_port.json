@@ -1,0 +1,87 @@
+{
+  "top": "lnk_port",
+  "files": [
+    "rtl/common/lnk_pkg.sv",
+    "rtl/common/lnk_sync.sv",
+    "rtl/common/lnk_reset_sync.sv",
+    "rtl/common/lnk_icg.sv",
+    "rtl/common/lnk_ram_64x256.sv",
+    "rtl/models/fakeram7_64x256.sv",
+    "rtl/port/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_link",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 0.903,
+      "target_ns": 0.903
+    }
+  ],
+  "reset": {
+    "port": "rst_link_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lnk_tb",
+    "files": [
+      "rtl/common/lnk_ram_256x64.sv",
+      "rtl/models/fakeram_256x64.sv",
+      "rtl/top/*.sv",
+      "tb/lnk_tb_pkg.sv",
+      "tb/lnk_tb_channel.sv",
+      "tb/lnk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=errors +seed=2",
+      "+test=queues +seed=3",
+      "+test=dictionary +seed=4",
+      "+test=init +seed=5",
+      "+test=reset_link +seed=6",
+      "+test=reset_rx +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_all +seed=9 +verilator+rand+reset+2",
+      "+test=ppm +seed=10",
+      "+test=stress +seed=12"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lnk_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lnk_port/config.mk",
+    "sdc": [
+      "constraints/lnk_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

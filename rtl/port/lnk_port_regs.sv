@@ -1,0 +1,112 @@
+// Port registers
+
+module lnk_port_regs
+  import lnk_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [5:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  input  logic [15:0] tx_events,
+  input  logic [15:0] rx_events,
+  input  logic [7:0]  link_status,
+
+  output logic        compress_enable,
+  output logic        inject_crc_error
+);
+
+  localparam logic [5:0] ADDR_CTRL = 6'd0;
+  localparam logic [5:0] ADDR_STATUS = 6'd1;
+  localparam int FIRST_COUNTER = 2;
+  localparam int COUNTERS = 15;
+  localparam int TX_COUNTERS = 9;
+
+  logic [COUNTERS-1:0] count_event;
+  logic                nak_busy;
+  logic                rows_clear;
+  logic                rx_waiting;
+  logic [1:0]          link_state;
+  logic                clear_counters;
+  logic [31:0]         counter [COUNTERS];
+  logic                write_ctrl;
+  logic [31:0]         read_value;
+
+  // register the event vectors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_event <= '0;
+      nak_busy <= 1'b0;
+      rows_clear <= 1'b0;
+      rx_waiting <= 1'b0;
+      link_state <= '0;
+    end else begin
+      count_event <= {rx_events[COUNTERS-TX_COUNTERS-1:0], tx_events[TX_COUNTERS-1:0]};
+      nak_busy <= tx_events[14];
+      rows_clear <= tx_events[15];
+      rx_waiting <= rx_events[15];
+      link_state <= link_status[1:0];
+    end
+  end
+
+  // decode control writes
+  assign write_ctrl = reg_req && reg_write && (reg_addr == ADDR_CTRL);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compress_enable <= 1'b1;
+      inject_crc_error <= 1'b0;
+      clear_counters <= 1'b0;
+    end else begin
+      inject_crc_error <= write_ctrl && reg_wdata[1];
+      clear_counters <= write_ctrl && reg_wdata[2];
+      if (write_ctrl) begin
+        compress_enable <= reg_wdata[0];
+      end
+    end
+  end
+
+  // Count on plain enables: this unit has no scan_en, and a clock gate
+  // without its test enable would stop the counters during scan shift.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (!rst_n || clear_counters) begin
+        counter[i] <= '0;
+      end else if (count_event[i]) begin
+        counter[i] <= counter[i] + 1'b1;
+      end
+    end
+  end
+
+  // answer every request in the next cycle
+  always_comb begin
+    read_value = '0;
+    if (reg_addr == ADDR_CTRL) begin
+      read_value[0] = compress_enable;
+    end else if (reg_addr == ADDR_STATUS) begin
+      read_value[4:0] = {rx_waiting, nak_busy, rows_clear, link_state};
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (reg_addr == 6'(FIRST_COUNTER + i)) begin
+          read_value = counter[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= reg_req;
+      reg_rdata <= (reg_req && !reg_write) ? read_value : '0;
+    end
+  end
+
+endmodule

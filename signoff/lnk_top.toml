@@ -1,0 +1,30 @@
+include = ["signoff/lnk_top.limits.toml", "signoff/lnk_top.timing.toml"]
+design = "design.json"
+
+# written by the flow
+[files]
+synth = "build/flow/lnk_top/results/asap7/lnk_top/base/1_synth.v"
+odb = "build/flow/lnk_top/results/asap7/lnk_top/base/6_final.odb"
+gds = "build/flow/lnk_top/results/asap7/lnk_top/base/6_final.gds"
+
+# The kit has no usable model of either memory, so our own stand in.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# the hardened partition, placed eight times and simulated as its RTL
+[[macro]]
+name = "lnk_port"
+lef = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port.lef"
+gds = "build/flow/lnk_port/results/asap7/lnk_port/base/6_final.gds"
+lib = { slow = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_SS.lib", typical = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_TT.lib", fast = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the database after synthesis, and functional mode holds scan_en and test_mode at 0"
