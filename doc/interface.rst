@@ -381,6 +381,10 @@ Where requests meet
        pending table makes a hit on it count as a miss until it commits
    * - an install while the bank's write buffer is full
      - no install; the word goes out uncompressed and the permission is released
+   * - a maintenance operation and other ports' lookups on one bank
+     - the maintenance operation goes first, and is granted only when the
+       write buffer is empty, so a granted one is always done; while it waits,
+       the bank grants no lookup for up to 8 cycles
    * - a maintenance operation and a word's lookup in one port's request slot
      - the maintenance operation goes first; the word's lookup is not issued
    * - a commit write and a decompression read of one copy entry
@@ -395,7 +399,8 @@ Where requests meet
    * - an APB access while ``presetn`` is asserted
      - not taken; ``apb_pready`` stays low
    * - ``presetn`` or ``rst_link_n`` in the middle of an APB access
-     - the access is lost; the next access after both resets are released
+     - the access is lost, although a write may already have reached the
+       port; the next access after both resets are released
        completes normally, apart from the 40 ns after ``rst_link_n`` above
    * - a network word offered during a reset or the init exchange
      - not taken; ready stays low

@@ -115,9 +115,9 @@ module lnk_dict_bank
   end
 
   // read through the buffered row
-  // The row match is registered a cycle early to keep the 256-bit select off
-  // the SRAM read path. The buffer's next row is known early because it
-  // loads on buffer_load, which comes from registers only.
+  // The row match is registered a cycle early, so the select is ready before
+  // the SRAM data. The buffer's next row is known early because it loads on
+  // buffer_load, which comes from registers only.
   assign buffer_row_next = buffer_load ? stage_row : buffer_row;
 
   always_ff @(posedge clk) begin

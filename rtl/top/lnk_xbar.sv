@@ -34,13 +34,14 @@ module lnk_xbar
 
   localparam int BANKS = PORTS;
   localparam int BANK_BITS = 3;
+  localparam int ROW_BITS = SET_BITS - BANK_BITS;
   localparam logic [3:0] RESERVE_CYCLES = 4'd8;
 
   // input registers
   logic [PORTS-1:0]      in_clk;
   logic [BANKS-1:0]      in_bank  [PORTS];
   logic [1:0]            in_op    [PORTS];
-  logic [SET_BITS-1:0]   in_set   [PORTS];
+  logic [ROW_BITS-1:0]   in_row   [PORTS];
   logic [FRAME_BITS-1:0] in_frame [PORTS];
   logic [WAY_BITS-1:0]   in_way   [PORTS];
   logic                  in_perm  [PORTS];
@@ -57,7 +58,7 @@ module lnk_xbar
   // granted request, indexed by bank
   logic [BANK_BITS-1:0]  port_index [BANKS];
   logic [1:0]            sel_op     [BANKS];
-  logic [SET_BITS-1:0]   sel_set    [BANKS];
+  logic [ROW_BITS-1:0]   sel_row    [BANKS];
   logic [FRAME_BITS-1:0] sel_frame  [BANKS];
   logic [WAY_BITS-1:0]   sel_way    [BANKS];
   logic                  sel_perm   [BANKS];
@@ -118,7 +119,7 @@ module lnk_xbar
     );
 
     logic [1:0]            port_op;
-    logic [SET_BITS-1:0]   port_set;
+    logic [ROW_BITS-1:0]   port_row;
     logic [FRAME_BITS-1:0] port_frame;
     logic [WAY_BITS-1:0]   port_way;
     logic                  port_perm;
@@ -126,7 +127,7 @@ module lnk_xbar
 
     always_ff @(posedge in_clk[p]) begin
       port_op <= lkup_req_op[p*2 +: 2];
-      port_set <= lkup_req_set[p*SET_BITS +: SET_BITS];
+      port_row <= lkup_req_set[p*SET_BITS+BANK_BITS +: ROW_BITS];
       port_frame <= lkup_req_frame[p*FRAME_BITS +: FRAME_BITS];
       port_way <= lkup_req_way[p*WAY_BITS +: WAY_BITS];
       port_perm <= lkup_req_perm[p];
@@ -134,7 +135,7 @@ module lnk_xbar
     end
 
     assign in_op[p] = port_op;
-    assign in_set[p] = port_set;
+    assign in_row[p] = port_row;
     assign in_frame[p] = port_frame;
     assign in_way[p] = port_way;
     assign in_perm[p] = port_perm;
@@ -202,14 +203,14 @@ module lnk_xbar
     always_comb begin
       port_index[b] = '0;
       sel_op[b] = '0;
-      sel_set[b] = '0;
+      sel_row[b] = '0;
       sel_frame[b] = '0;
       sel_way[b] = '0;
       sel_perm[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         port_index[b] = port_index[b] | ({BANK_BITS{grant[b][p]}} & BANK_BITS'(p));
         sel_op[b] = sel_op[b] | ({2{grant[b][p]}} & in_op[p]);
-        sel_set[b] = sel_set[b] | ({SET_BITS{grant[b][p]}} & in_set[p]);
+        sel_row[b] = sel_row[b] | ({ROW_BITS{grant[b][p]}} & in_row[p]);
         sel_frame[b] = sel_frame[b] | ({FRAME_BITS{grant[b][p]}} & in_frame[p]);
         sel_way[b] = sel_way[b] | ({WAY_BITS{grant[b][p]}} & in_way[p]);
         sel_perm[b] = sel_perm[b] | (grant[b][p] & in_perm[p]);
@@ -218,7 +219,7 @@ module lnk_xbar
 
     assign bank_valid[b] = bank_grant[b];
     assign bank_op[b*2 +: 2] = sel_op[b];
-    assign bank_row[b*SET_BITS +: SET_BITS] = {port_index[b], sel_set[b][SET_BITS-1:BANK_BITS]};
+    assign bank_row[b*SET_BITS +: SET_BITS] = {port_index[b], sel_row[b]};
     assign bank_frame[b*FRAME_BITS +: FRAME_BITS] = sel_frame[b];
     assign bank_way[b*WAY_BITS +: WAY_BITS] = sel_way[b];
     assign bank_perm[b] = sel_perm[b];

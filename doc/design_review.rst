@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, and
+a second reading of the plan against the requirements followed. Each fault
+below has the case that shows it, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. Testbench runs
+are named by their ``+test`` argument in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 15 of 16 pending slots are held and six requests miss in six free banks
+       in six cycles. The table records an install only at the compress stage,
+       so all six install and five are never recorded; a later hit on one is
+       sent compressed against a far end that holds the old frame.
+     - high
+     - Permission is reserved at issue, counting permissions in flight, and
+       released when no install results. The 15-epoch limit counts the same
+       way.
+     - ``dictionary`` (installs with no header returning, outstanding peak
+       checked against 15); bench check of every compressed reference
+   * - R2
+     - The receiver acknowledges epoch 5, a CRC error arrives, it rewinds to 4,
+       but the NAK header carries 5, so the sender references entries the far
+       end never wrote.
+     - high
+     - One committed epoch at the receiver, carried in every header and never
+       rewound past; the sender applies it before acting on the NAK.
+     - ``errors`` (corruption after a commit)
+   * - R3
+     - Both receive queues fill, each side drops the other's flits and sends
+       its NAK in flits the other side drops, so both replay stores fill for
+       good.
+     - high
+     - Headers are taken from every data or idle flit with a good CRC, even
+       while the payload is dropped, and the NAK state is in every header.
+     - ``errors`` (errors both ways, NAK-carrying flits corrupted);
+       ``queues`` (both queues held full)
+   * - R4
+     - A frame installed but not committed survives ``rst_link_n`` in the
+       dictionary SRAM, and a lookup after release hits it and sends it
+       compressed.
+     - high
+     - A port leaving reset, or receiving an init request, clears its 64 rows,
+       and lookups count as lost until then.
+     - ``reset_link``, ``init`` (the same frames sent again after the restart)
+   * - R5
+     - The queue sits behind decompression, so a word finds it full after its
+       flit and five later ones were acknowledged and their installs kept.
+     - high
+     - Queue entries are reserved at the unpacker, counting words in
+       decompression, and a flit is accepted only if the word ending in it has
+       an entry.
+     - ``queues``; the 8-word reservation limit is checked in every run
+   * - R6
+     - A compressed word's copy read is in flight when an install to the same
+       entry commits, and the shadow copy checked on return gives the new
+       frame.
+     - high
+     - The shadow copy is searched in the cycle the copy read is issued, in
+       stream order.
+     - ``dictionary`` (installs to entries that recent compressed words used)
+   * - R7
+     - An install word's header is in flit k and its tail in k+1, which fails;
+       the replay starts at k+1, and the receiver keeps an install the sender
+       rolled back.
+     - medium-high
+     - The receiver voids the install of a partly received word at a rewind,
+       and every replayed flit has its install bits cleared before the CRC.
+     - ``errors`` (a flit continuing an install word corrupted); replayed
+       flits checked for install bits in every run
+   * - R8
+     - A 26-byte word starting late in a flit spans three flits and left at
+       cycle 13 in the first stage table, 14 with a skip flit, and a word
+       accepted before a NAK waited behind the replay.
+     - high
+     - The CRC is one stage, the result select joins the compare stage, ready
+       follows an exact count of the bytes ahead of each word with skip slots
+       counted, and words already accepted are sent before a replay.
+     - ``workload``, ``errors`` (latency of every word against 13)
+   * - R9
+     - 23,000 cells at 0.17 um2 and two SRAMs fill a 200 x 68 um core to 52%
+       at synthesis, before 8 to 24% of layout growth.
+     - high
+     - The core is derived from the first synthesis for 52% routed, so
+       placement starts near 46%.
+     - placement of ``lnk_port`` (``runs/``); routed utilization is not yet
+       measured
+   * - R10
+     - SRAM clock offset, trunk window and leaf skew add to 90 to 110 ps
+       against 100 ps.
+     - medium
+     - Offset 50 to 58 ps at SS, trunk window 10 ps, leaf skew 30 ps (see the
+       second review, case 6).
+     - not yet covered: the skew script runs after the clock tree is built
+   * - R11
+     - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
+       counting every slot always reads 212.5.
+     - medium
+     - A skip every 4,096 flits, and ``link_gbps`` counts non-idle flits, so
+       bubbles under load lower it.
+     - ``workload`` (``FIGURE link_gbps``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A corrupted idle flit makes the receiver drop install A and NAK flit N.
+       Before the sender sees the NAK it sends N with install B, which the
+       receiver accepts, so the dictionaries diverge once the sender rewinds.
+     - high
+     - The sender echoes the NAK phase whose replay it has started. A receiver
+       whose phase differs from the echo accepts nothing.
+     - ``errors`` (corrupted idle flit followed by the expected data flit)
+   * - 2
+     - The first replayed flit is corrupted again. The sender acts only on a
+       new phase, so it never resends it and the link hangs.
+     - high
+     - Once the echo matches, any flit whose number shows that N was missed,
+       or a CRC error, starts a new NAK with a new phase.
+     - ``errors`` (first replayed flit corrupted again)
+   * - 3
+     - One end restarts while the other keeps sending, and old flits numbered
+       0 to 4 are accepted as new.
+     - high
+     - A three-type init exchange (request, acknowledge, confirm). A port in
+       init takes nothing from a non-init flit.
+     - ``init`` (init requests with traffic in flight)
+   * - 4
+     - An install in the pipeline when a NAK arrives reuses the rolled-back
+       epoch number and keeps its install flag.
+     - medium-high
+     - Every install returned between the NAK and the end of its replay is
+       rolled back, and installs in replayed flits are cleared.
+     - ``errors`` (NAK while installs are in the pipeline)
+   * - 5
+     - Requests and responses share one refusing queue, so two dies whose
+       targets wait for ``net_tx_ready`` before draining deadlock.
+     - medium
+     - The interface requires the network to drain ``net_rx`` without waiting
+       for ``net_tx_ready``.
+     - testbench assertion in the network sinks, every run
+   * - 6
+     - SRAM offset 70 ps, trunk 10 ps and leaf skew 30 ps add to 110 ps.
+     - medium
+     - The SRAM offset is limited to 50 to 58 ps at SS and at least 27 ps at
+       FF, 98 ps in all.
+     - not yet covered: the skew script runs after the clock tree is built
