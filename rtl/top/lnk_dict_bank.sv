@@ -51,8 +51,9 @@ module lnk_dict_bank
   logic [ROW_BITS-1:0]   ram_rdata;
 
   // row as seen by the compare
-  logic [SET_BITS-1:0]   buffer_row_next;
   logic                  row_match;
+  logic                  row_match_stage;
+  logic                  row_match_buffer;
   logic                  forward;
   logic [ROW_BITS-1:0]   row_data;
   logic [ENTRY_BITS-1:0] entry [WAYS];
@@ -116,12 +117,12 @@ module lnk_dict_bank
 
   // read through the buffered row
   // The row match is registered a cycle early, so the select is ready before
-  // the SRAM data. The buffer's next row is known early because it loads on
-  // buffer_load, which comes from registers only.
-  assign buffer_row_next = buffer_load ? stage_row : buffer_row;
+  // the SRAM data. Both candidate rows are compared and buffer_load picks.
+  assign row_match_stage = req_row == stage_row;
+  assign row_match_buffer = req_row == buffer_row;
 
   always_ff @(posedge clk) begin
-    row_match <= req_row == buffer_row_next;
+    row_match <= buffer_load ? row_match_stage : row_match_buffer;
   end
 
   assign forward = buffer_valid & row_match;
@@ -242,7 +243,9 @@ module lnk_dict_bank
   end
 
   // keep maintenance out while the buffer is taken or about to be
-  assign busy = buffer_valid | may_write;
+  // Any request in the compare stage holds off maintenance, so the grant
+  // depends on registers only.
+  assign busy = buffer_valid | stage_valid;
 
   // report the result
   assign rsp_hit = hit;
