@@ -33,7 +33,9 @@ module lnk_port_regs
   logic                rx_waiting;
   logic [1:0]          link_state;
   logic                clear_counters;
-  logic [31:0]         counter [COUNTERS];
+  logic [15:0]         count_low [COUNTERS];
+  logic [15:0]         count_high [COUNTERS];
+  logic [COUNTERS-1:0] low_full;
   logic                write_ctrl;
   logic [31:0]         read_value;
 
@@ -73,12 +75,20 @@ module lnk_port_regs
 
   // Count on plain enables: this unit has no scan_en, and a clock gate
   // without its test enable would stop the counters during scan shift.
+  // Each counter is split in halves, and a flag registered one event ahead
+  // carries into the upper half, so no stage holds a 32-bit carry chain.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (!rst_n || clear_counters) begin
-        counter[i] <= '0;
+        count_low[i] <= '0;
+        count_high[i] <= '0;
+        low_full[i] <= 1'b0;
       end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 1'b1;
+        count_low[i] <= count_low[i] + 1'b1;
+        low_full[i] <= (count_low[i] == 16'hFFFE);
+        if (low_full[i]) begin
+          count_high[i] <= count_high[i] + 1'b1;
+        end
       end
     end
   end
@@ -93,7 +103,7 @@ module lnk_port_regs
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (reg_addr == 6'(FIRST_COUNTER + i)) begin
-          read_value = counter[i];
+          read_value = {count_high[i], count_low[i]};
         end
       end
     end

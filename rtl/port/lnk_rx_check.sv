@@ -97,7 +97,7 @@ module lnk_rx_check
   assign seq_match = advanced ? check_seq_is_next : check_seq_is_expected;
   assign data_flit = check_valid && (kind == FLIT_DATA);
 
-  assign header_source = check_valid && crc_good && (kind != FLIT_SKIP) && link_active && !link_restart;
+  assign header_source = check_valid && crc_good && ((kind == FLIT_DATA) || (kind == FLIT_IDLE)) && link_active && !link_restart;
   assign far_echo = header_source ? check_header[HDR_ECHO] : last_echo;
   assign waiting_now = (far_echo != rx_nak_phase);
   assign in_order = header_source && !waiting_now && seq_match;
