@@ -231,7 +231,7 @@ band-facing buses below. ``scan_in`` and ``scan_out`` are 4 bits wide.
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
-     - answer in the next cycle
+     - answer two cycles after the request
 
 ``lkup_rsp_*`` belongs to the request that was on ``lkup_req_*`` exactly three
 cycles earlier, and ``cpy_rd_frame`` to the read that was on ``cpy_rd_*`` three

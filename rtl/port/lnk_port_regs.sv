@@ -37,7 +37,24 @@ module lnk_port_regs
   logic [15:0]         count_high [COUNTERS];
   logic [COUNTERS-1:0] low_full;
   logic                write_ctrl;
+  logic                request;
+  logic                request_write;
+  logic [5:0]          request_addr;
+  logic [2:0]          request_wdata;
   logic [31:0]         read_value;
+
+  // register the request at the pins
+  // The bus crosses the band, so the decode starts from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= reg_req;
+    end
+    request_write <= reg_write;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata[2:0];
+  end
 
   // register the event vectors
   always_ff @(posedge clk) begin
@@ -57,7 +74,7 @@ module lnk_port_regs
   end
 
   // decode control writes
-  assign write_ctrl = reg_req && reg_write && (reg_addr == ADDR_CTRL);
+  assign write_ctrl = request && request_write && (request_addr == ADDR_CTRL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,10 +82,10 @@ module lnk_port_regs
       inject_crc_error <= 1'b0;
       clear_counters <= 1'b0;
     end else begin
-      inject_crc_error <= write_ctrl && reg_wdata[1];
-      clear_counters <= write_ctrl && reg_wdata[2];
+      inject_crc_error <= write_ctrl && request_wdata[1];
+      clear_counters <= write_ctrl && request_wdata[2];
       if (write_ctrl) begin
-        compress_enable <= reg_wdata[0];
+        compress_enable <= request_wdata[0];
       end
     end
   end
@@ -93,16 +110,16 @@ module lnk_port_regs
     end
   end
 
-  // answer every request in the next cycle
+  // answer every request two cycles after it
   always_comb begin
     read_value = '0;
-    if (reg_addr == ADDR_CTRL) begin
+    if (request_addr == ADDR_CTRL) begin
       read_value[0] = compress_enable;
-    end else if (reg_addr == ADDR_STATUS) begin
+    end else if (request_addr == ADDR_STATUS) begin
       read_value[4:0] = {rx_waiting, nak_busy, rows_clear, link_state};
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (reg_addr == 6'(FIRST_COUNTER + i)) begin
+        if (request_addr == 6'(FIRST_COUNTER + i)) begin
           read_value = {count_high[i], count_low[i]};
         end
       end
@@ -114,8 +131,8 @@ module lnk_port_regs
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= reg_req;
-      reg_rdata <= (reg_req && !reg_write) ? read_value : '0;
+      reg_ack <= request;
+      reg_rdata <= (request && !request_write) ? read_value : '0;
     end
   end
 
