@@ -317,7 +317,10 @@ Init exchange
 ~~~~~~~~~~~~~
 
 A port leaving ``rst_link_n`` restarts its link state, clears its 64 dictionary
-rows, and sends init flits. Init flits are exchanged in three types.
+rows, and sends init requests. For the first 256 cycles (the hold-off) it takes
+nothing from any flit, init flits included, so that no acknowledge or confirm
+sent to its previous session reaches the exchange. The hold-off covers a PHY
+round trip of up to 256 cycles. Init flits are exchanged in three types.
 
 .. list-table::
    :header-rows: 1
@@ -327,31 +330,46 @@ rows, and sends init flits. Init flits are exchanged in three types.
      - On request
      - On acknowledge
      - On confirm
+   * - hold-off
+     - request
+     - no change
+     - no change
+     - no change
    * - init, no init seen
      - request
      - init seen
-     - init seen, far end seen
+     - init seen, far end seen (not after a restart by a request)
      - init seen, far end seen
    * - init, init seen
      - acknowledge
      - no change
+     - far end seen (not after a restart by a request)
      - far end seen
-     - far end seen
-   * - active
+   * - active, no data or idle flit taken yet
      - data, idle, skip
-     - restart, go to init with init seen
+     - restart by a request
      - send one confirm
+     - no change
+   * - active, a data or idle flit taken
+     - data, idle, skip
+     - restart by a request
+     - restart, go to init with init seen and far end seen
      - no change
 
 A port goes from init to active once it has seen the far end's init, has sent at
-least one acknowledge, and has received an acknowledge or a confirm. A restart
-sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay store, the pending
-table, the shadow copy and the packer, drops the partly received word and every
-word that the transmitter has accepted but not sent, and clears the port's
-rows. A port in init takes nothing from a non-init flit, so flits sent before
-the far end restarted are never accepted. Lookups count as lost until the rows
-are clear, which takes at least 64 cycles. ``net_tx_ready`` stays low until the
-port is active.
+least one acknowledge, and has seen the far end. A port that restarted because
+it received a request sees the far end only through a confirm, because an
+acknowledge could belong to the far end's previous session. A restart by a
+request goes to init with init seen. These rules were found necessary by the
+link model (see the protocol models document).
+
+A restart sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay
+store, the pending table, the shadow copy and the packer, drops the partly
+received word and every word that the transmitter has accepted but not sent,
+and clears the port's rows. A port in init takes nothing from a non-init flit,
+so flits sent before the far end restarted are never accepted. Lookups count as
+lost until the rows are clear, which takes at least 64 cycles.
+``net_tx_ready`` stays low until the port is active.
 
 Receive queue
 ~~~~~~~~~~~~~

@@ -184,6 +184,7 @@ module lnk_port
     .rst_n        (link_rst_n),
     .init_valid   (init_valid),
     .init_type    (init_type),
+    .header_taken (hdr_valid),
     .link_restart (link_restart),
     .link_active  (link_active),
     .init_kind    (init_kind),
