@@ -360,7 +360,9 @@ A port goes from init to active once it has seen the far end's init, has sent at
 least one acknowledge, and has seen the far end. A port that restarted because
 it received a request sees the far end only through a confirm, because an
 acknowledge could belong to the far end's previous session. A restart by a
-request goes to init with init seen. These rules were found necessary by the
+request goes to init with init seen. A port that has been in init for 1,024
+cycles without going active restarts from the hold-off, which ends the wait of
+two ends that both need a confirm. These rules were found necessary by the
 link model (see the protocol models document).
 
 A restart sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay

@@ -31,6 +31,10 @@ module lnk_link_ctrl
   // confirm or acknowledge of the previous session reaches the init exchange.
   localparam int HOLDOFF_CYCLES = 256;
 
+  // An exchange that has not finished in this time starts again from the
+  // hold-off, which ends the wait of two ends that both need a confirm.
+  localparam int INIT_LIMIT = 1024;
+
   link_state_t state;
   logic        init_seen;
   logic        far_seen;
@@ -41,6 +45,7 @@ module lnk_link_ctrl
   logic        need_confirm;
   logic        data_taken;
   logic [8:0]  holdoff;
+  logic [9:0]  init_time;
 
   assign got_request = init_valid && (init_type == INIT_REQ);
   assign got_acknowledge = init_valid && (init_type == INIT_ACK);
@@ -59,12 +64,14 @@ module lnk_link_ctrl
       need_confirm <= 1'b0;
       data_taken <= 1'b0;
       holdoff <= '0;
+      init_time <= '0;
     end else begin
       link_restart <= 1'b0;
       conf_req <= 1'b0;
 
       case (state)
         LINK_RESET: begin
+          init_time <= '0;
           holdoff <= holdoff + 9'd1;
           if (holdoff == 9'(HOLDOFF_CYCLES - 1)) begin
             state <= LINK_INIT;
@@ -73,6 +80,7 @@ module lnk_link_ctrl
 
         LINK_INIT: begin
           data_taken <= 1'b0;
+          init_time <= init_time + 10'd1;
           if (init_valid) begin
             init_seen <= 1'b1;
           end
@@ -85,10 +93,19 @@ module lnk_link_ctrl
           if (init_seen && far_seen && ack_sent) begin
             state <= LINK_ACTIVE;
             need_confirm <= 1'b0;
+          end else if (init_time == 10'(INIT_LIMIT - 1)) begin
+            state <= LINK_RESET;
+            link_restart <= 1'b1;
+            holdoff <= '0;
+            init_seen <= 1'b0;
+            far_seen <= 1'b0;
+            ack_sent <= 1'b0;
+            need_confirm <= 1'b0;
           end
         end
 
         LINK_ACTIVE: begin
+          init_time <= '0;
           if (header_taken) begin
             data_taken <= 1'b1;
           end
