@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := lnk_port lnk_top
 
-.PHONY: all test test-model test-function test-flow test-early check-floorplan model
+.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port
 
 all: test
 
@@ -24,6 +24,19 @@ test-function:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function || exit 1; \
 	done
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# constraints and taps before routing, on the placed partition and the top's netlist
+PORT_RESULTS := build/flow/lnk_port/results/asap7/lnk_port/base
+TOP_RESULTS := build/flow/lnk_top/results/asap7/lnk_top/base
+
+test-early: place-lnk_port synth-lnk_top
+	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/lnk_port.early
+	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_synth.odb --out build/signoff/lnk_top.early
 
 test: test-model test-function test-flow test-early check-floorplan
+
+# layout picture of the placed partition for the README
+image-lnk_port: place-lnk_port
+	IMAGE_DB=$(PORT_RESULTS)/3_place.odb IMAGE_FILE=doc/images/lnk_port_placed.png IMAGE_SCRIPTS=flow/scripts \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl

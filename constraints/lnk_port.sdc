@@ -156,8 +156,26 @@ crossing 450 [get_clocks $rx_clock] [registers *u_skip_sync?stage1*]
 crossing 903 [registers *u_ebuf?entries*] [get_clocks $link_clock]
 
 # Resets
+# Both resets get an arrival at the pin, so that every input is constrained.
+# The bound below counts from that arrival, so it is kept short.
+if {$constraint_mode eq "shift"} {
+    set reset_latest 4000
+} else {
+    set reset_latest 50
+}
+budget $link_arrival in $reset_latest [get_ports rst_link_n]
+budget $rx_arrival in $reset_latest [get_ports rst_rx_n]
+
 # Both resets assert asynchronously and are released through reset
 # synchronizers, so only a bound on their arrival is kept.
 set_max_delay 903 -ignore_clock_latency -from [get_ports {rst_link_n rst_rx_n}]
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx_n}]
+
+# Test controls in the flow
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair. They change only between tests, at the 10 ns test clock, so their
+# setup is bounded by that period rather than by clk_link.
+if {$constraint_mode eq "flow"} {
+    set_max_delay 9000 -from [get_ports {scan_en test_mode}]
+}

@@ -190,9 +190,31 @@ crossing 450 [get_clocks $link_clock] [registers *u_ack_sync?stage1* *u_link_res
 crossing 903 [registers *u_apb?link_rdata* *u_apb?link_error*] [get_clocks $apb_clock]
 
 # Resets
+# Every reset gets an arrival at the pin in its own domain, so that every
+# input is constrained. The bound below counts from that arrival, so it is
+# kept short.
+if {$constraint_mode eq "shift"} {
+    set reset_latest 4000
+} else {
+    set reset_latest 50
+}
+budget $link_arrival in $reset_latest [get_ports rst_link_n]
+budget $apb_arrival in $reset_latest [get_ports presetn]
+for {set port 0} {$port < 8} {incr port} {
+    budget $rx_arrival($port) in $reset_latest [get_ports "rst_rx${port}_n"]
+}
+
 # Every reset asserts asynchronously and is released through a reset
 # synchronizer in each domain, here and in the partitions, so only a bound on
 # its arrival is kept.
 set_max_delay 903 -ignore_clock_latency -from [get_ports {rst_link_n rst_rx*_n presetn}]
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx*_n presetn}]
+
+# Test controls in the flow
+# The flow leaves scan_en and test_mode free so that shift paths get hold
+# repair. They change only between tests, at the 10 ns test clock, so their
+# setup is bounded by that period rather than by clk_link.
+if {$constraint_mode eq "flow"} {
+    set_max_delay 9000 -from [get_ports {scan_en test_mode}]
+}

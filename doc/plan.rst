@@ -585,3 +585,5 @@ pins counted. It is shared as 58 ps of SRAM offset, 10 ps of trunk window and
 58 ps early in one partition and the latest leaf of another, 30 ps of leaf skew
 and 10 ps of trunk later, are 98 ps apart. Each clk_rx tree stays within 80 ps
 of skew and 350 ps of insertion delay, and clk_link within 600 ps.
+
+.. include:: floorplan.rst

@@ -1,0 +1,384 @@
+Floorplan and clocking
+----------------------
+
+The die is a tall strip. The eight port partitions span its full width, ports
+0 to 3 above a central band and ports 4 to 7 below it, mirrored about the x axis
+so that every partition turns its band-facing edge towards the band. Network
+data enters and leaves on the west edge and PHY data on the east edge, level
+with the partition that it belongs to. The band holds the eight dictionary
+banks, the eight committed copies, the lookup crossbar and the APB slave.
+``clk_link`` enters at the middle of the east edge, in the band.
+
+Every size below follows from the first synthesis of each level. The scripts in
+``flow/scripts`` place every macro, pin and channel tap by query from these
+sizes, and ``scripts/check_floorplan.py`` holds the placed database to them.
+The outline is derived again whenever synthesis moves the cell area out of the
+utilization window of the check.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition is sized for 52% utilization once routed. Cell area grows by
+about 16% for repair and the clock tree and by 5% for hold cells after the
+scan netlist, so placement starts near 46%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - standard-cell area after synthesis
+     - 5,595 um2
+     - 40,454 cells, of which 8,913 flops
+   * - scan swap, DFFHQN to SDFH
+     - +650 um2
+     - 8,913 flops, 0.0729 um2 each
+   * - scan netlist
+     - 6,245 um2
+     -
+   * - growth to routing, 1.21
+     - 7,556 um2
+     - 16% repair and tree, 5% hold cells
+   * - replay SRAMs
+     - 3,112 um2
+     - two fakeram7_64x256, 33.25 x 46.8 um
+   * - core area at 52% routed
+     - 20,516 um2
+     - (7,556 + 3,112) / 0.52
+   * - core chosen
+     - 240.624 x 85.32 um, 20,530 um2
+     - see below
+   * - utilization at placement
+     - 45.6%
+     - (6,245 + 3,112) / 20,530
+   * - partition outline
+     - 242.784 x 87.48 um
+     - core plus 1.08 um on each side
+
+The width follows from the strip. With partitions of height H, channels of
+9.72 um, a band of 212.76 um and 2.16 um from the partitions to the die edge,
+the die is 8 H + 275.4 um tall and W + 4.32 um wide. A core of 20,530 um2 gives
+a ratio near 4:1 at a core width of about 240 um.
+
+The outline also sits on the common grid of the rows (0.27 um), the sites
+(0.054 um) and the M4 and M5 pin tracks (0.048 um). The width is a multiple of
+0.432 um. The height is 1.08 um more than a multiple of 2.16 um, so a copy
+mirrored about x still has its M4 pins on the top's tracks.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Transmit runs west to east along the northern half and receive east to west
+along the southern half, which is the half next to the band. The two replay
+SRAMs stand at the east end against the north core edge, both in R0 with their
+pins facing west, the even bank to the west. A 10 um routing channel between
+them serves the eastern SRAM's 520 pins, and a 10 um
+gap to the east core edge carries the PHY pins over and past them. M5 and M6
+pass over both SRAMs, which block M1 to M4 only. The elastic buffer, the
+receive register and ``clk_rx`` share the south-east corner under the SRAMs.
+
+Rows are cut 2.16 um around each SRAM, and this keep-out is checked after
+placement.
+
+.. list-table:: Partition pins, band-facing edge south
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in this order
+     - Span
+   * - west
+     - ``net_tx_valid``, ``net_tx_ready``, ``net_tx_data[191:0]``
+     - northern half, north to south
+   * - west
+     - ``net_rx_valid``, ``net_rx_ready``, ``net_rx_data[191:0]``
+     - southern half, north to south
+   * - east
+     - ``phy_tx_data[191:0]``
+     - northern half, north to south
+   * - east
+     - ``clk_rx``, ``rst_rx_n``, ``phy_rx_valid``, ``phy_rx_data[191:0]``
+     - southern half, north to south
+   * - south
+     - ``lkup_req_*``, ``lkup_rsp_*``, ``cpy_rd_*``, ``cpy_wr_*``
+     - 4 um to 29% of the width, west to east
+   * - south
+     - ``reg_*``
+     - 30% of the width to 2 um short of the middle
+   * - south
+     - ``clk_link``
+     - the middle
+   * - south
+     - ``rst_link_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 2 to 8 um east of the middle
+
+Pins are spread evenly over their span, each on its own M4 (west and east) or
+M5 (south) track and at least two tracks apart. A bus runs from its most
+significant bit. The 388 pins of the west edge take 0.22 um each on average,
+4.6 M4 tracks.
+
+Top size
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - partitions
+     - 8 x 87.48 um
+     - partition outline
+   * - channels
+     - 6 x 9.72 um
+     - at most 12 um; the partition pitch of 97.2 um is a multiple of 2.16 um
+   * - band
+     - 212.76 um
+     - table below
+   * - die margins
+     - 2 x 2.16 um
+     - top pins to partition pins on M4
+   * - die
+     - 247.104 x 975.24 um, 3.95:1
+     - core inset by 1.08 um
+
+.. list-table:: Band height
+   :header-rows: 1
+
+   * - Item
+     - Height
+   * - two rows of copies, fakeram_256x64
+     - 2 x 42.0 um
+   * - two rows of banks, fakeram7_64x256
+     - 2 x 46.8 um
+   * - keep-outs at the band edges, partition and copy
+     - 4 x 2.16 um
+   * - three gaps, copies to banks and between the bank rows
+     - 3 x 8.84 um
+   * - band
+     - 212.76 um
+
+The band's width is the core width, 244.944 um: 24 um at the west end for the
+crossbar inputs, a pair of banks with a 20 um logic column between them, a
+20 um gap, the second pair, and 27.9 um at the east end for the APB slave and
+the clock entry. The band's cells take 3,735 um2 after the scan swap and about
+4,520 um2 routed, against about 30,000 um2 of free rows in the band, so the
+band is far from full. Its height is set by the macros, not by its logic.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+.. list-table:: Partitions, from the north
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower edge
+   * - ``u_port0``
+     - R0
+     - 885.6 um
+   * - ``u_port1``
+     - R0
+     - 788.4 um
+   * - ``u_port2``
+     - R0
+     - 691.2 um
+   * - ``u_port3``
+     - R0
+     - 594.0 um
+   * - band
+     -
+     - 381.24 um
+   * - ``u_port4``
+     - MX
+     - 293.76 um
+   * - ``u_port5``
+     - MX
+     - 196.56 um
+   * - ``u_port6``
+     - MX
+     - 99.36 um
+   * - ``u_port7``
+     - MX
+     - 2.16 um
+
+All partitions sit 2.16 um from the west die edge and are placed by
+``place_macro`` at exact positions. In the band, banks 0 to 3 form the northern
+row and banks 4 to 7 the southern row, west to east, each row in two facing
+pairs of MY and R0 around their logic column. The copies of ports 0 to 3 line
+the northern band edge and those of 4 to 7 the southern edge, in R0, 40 um
+apart from 16 um east of the core edge. No SRAM is rotated, because all their
+pins lie on M4 on one edge.
+
+Each top network and PHY pin is placed level with the partition pin that it
+feeds, so the connection is a straight M4 wire of 2.16 um. The top pins of a
+port therefore lie beside its partition, ports 0 to 7 from north to south. In
+ports 4 to 7 the bits within an interface run south to north, because those
+partitions are mirrored. The reset, test and APB pins (``rst_link_n``,
+``scan_en``, ``test_mode``, ``scan_in[33:0]``, ``scan_out[33:0]``, ``pclk``,
+``presetn`` and ``apb_*``) are spread in declared order over the band's west
+edge, and ``clk_link`` sits at the middle of the east edge.
+
+Channel taps
+~~~~~~~~~~~~
+
+The stock tap step places a checkerboard of taps 50 um apart in every other
+row. In the channels the script replaces it by its own taps: one every 20 um
+along every channel row, shifted by 10 um from row to row, so that no cell in a
+channel is more than 10 um from a tap in its own row. The row-end caps stay.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on the band and channel rows
+   * - M5
+     - 0.12 um straps, 5.4 um pitch
+     - same, band and channels
+   * - M6
+     - 0.288 um straps, 5.4 um pitch, the power pins
+     - same, band and channels
+   * - M7
+     -
+     - 0.544 um straps, 10.8 um pitch, over the partitions onto their M6 pins
+   * - M8, M9
+     -
+     - 1.6 um straps, 21.6 um pitch, pins on M9
+
+The SRAMs' M4 supply rails join the M5 straps that cross them. The vias from
+M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because
+the default via arrays break the deck's cut spacing. The grid has not yet been
+analysed for static IR drop.
+
+Clocking
+~~~~~~~~
+
+``clk_link`` enters at the middle of the east die edge (y = 487.62 um), inside
+the band. Every partition has its ``clk_link`` pin at the middle of its
+band-facing edge, which lies on the die's vertical centre line (x = 123.55 um)
+in both orientations. The trunk therefore runs 122 um west to the centre line
+and then along a spine on that line: 106 um to the pins of ports 3 and 4 and
+398 um to those of ports 0 and 7. The spine crosses the channels, where its
+taps can stand. Each ``clk_rx`` pin sits on the east edge just below the middle
+of its partition, next to the elastic buffer that it clocks, so each receive
+tree stays inside its partition.
+
+Scan
+~~~~
+
+Every flop outside the reset synchronizers is an SDFH after synthesis. The
+swap keeps drive strength and threshold voltage (DFFHQNx1 to SDFHx1, and so
+on). Both cells give QN = !D in capture, so the function is unchanged, and
+SI reaches QN inverted too, so each chain inverts at every stage. The chains
+are stitched after global placement in serpentine order over 5.4 um strips,
+and no chain ends on a synchronizer flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Scan pins
+   * - partition
+     - 0
+     - ``clk_rx``
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - partition
+     - 1 to 3, equal lengths
+     - ``clk_link``
+     - ``scan_in[3:1]``, ``scan_out[3:1]``
+   * - top
+     - 32
+     - ``clk_link``
+     - ``scan_in[32]``, ``scan_out[32]``
+   * - top
+     - 33
+     - ``pclk``
+     - ``scan_in[33]``, ``scan_out[33]``
+
+Partition p's chains leave the top on ``scan_in[4p+3:4p]`` and
+``scan_out[4p+3:4p]``. Clock gates are the ``lnk_icg`` instances of the RTL,
+with SE on ``scan_en``.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.py LEVEL`` reads the placed database and the flow's
+settings and fails unless every item holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` equals the specification's top layer (M6 for the
+       partition, M7 for the top), ``MIN_ROUTING_LAYER`` is M2
+   * - outline
+     - die and core equal the settings
+   * - utilization
+     - cells and macros over the core, 42% to 50% for the partition
+   * - keep-outs
+     - no cell within 2.16 um of a macro
+   * - pins
+     - each interface on its edge and span, in port order
+   * - macros
+     - replay SRAMs R0 at the east end with the channel between them; banks
+       MY R0 MY R0 in each row; copies R0 on their side of the band;
+       partitions R0 or MX
+   * - scan flops
+     - no flop other than SDFH outside the reset synchronizers
+   * - clock gates
+     - one ICG for each ``lnk_icg`` of the netlist, SE on ``scan_en``
+   * - chains
+     - each chain runs from its ``scan_in`` to its ``scan_out``, and every
+       scan flop is on one chain
+
+The flow checks of ``flow/scripts/flow_checks.tcl`` run after floorplan and
+after placement. They fail on an SDC object that matches nothing, on any
+``check_setup`` warning (an unconstrained endpoint, an input without delay), on
+a macro that is unfixed, outside the core, off the grid, wrongly oriented or
+inside another's keep-out, on a cell whose supply pins are not on VDD and VSS,
+on a grid that ``check_power_grid`` finds open, and after placement on an
+illegal placement.
+
+Placed results
+~~~~~~~~~~~~~~
+
+These figures come from placement, with parasitics estimated from the
+placement, ideal clocks and the SRAMs' typical-only views, so they are
+estimates. The top's figures rest on the partition's abstract. The runs that
+produced them are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - standard cells (taps aside)
+     - 39,343
+     - 36,530
+   * - standard-cell area
+     - 6,151 um2
+     - 4,618 um2
+   * - utilization at placement
+     - 45.5%
+     - 33.6% outside the partitions
+   * - SLVT share of cells (limit 32%)
+     - 26.0%
+     - 15.2%
+   * - setup WNS at SS, all paths
+     - -23.9 ps
+     - -4,318 ps, from the test controls
+   * - setup WNS at SS, between registers
+     - +28.4 ps
+     - -161.6 ps

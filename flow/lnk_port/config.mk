@@ -1,0 +1,61 @@
+# Port partition
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = lnk_port
+export DESIGN_NICKNAME = lnk_port
+
+# Sources
+RTL_DIR = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/common/lnk_pkg.sv \
+  $(filter-out %/lnk_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
+  $(sort $(wildcard $(RTL_DIR)/port/*.sv))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lnk_port.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 903
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Libraries and corners
+# The first threshold named gives the flops and the clock buffers.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Leave adders to ABC, because the stock FA and HA map is slower at this clock
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE         :=
+export CELL_ESTIMATE           = 23000
+
+# Floorplan
+export DIE_AREA          = 0 0 242.784 87.48
+export CORE_AREA         = 1.08 1.08 241.704 86.4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_CONSTRAINTS    = $(FLOW_DIR)/scripts/port_pins.tcl
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/port_macros.tcl
+export SRAM_CHANNEL_UM     = 10.0
+export SRAM_EAST_GAP_UM    = 10.0
+export MACRO_ORIENTATIONS  = R0
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(FLOW_DIR)/scripts/port_pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export PLACED_UTILIZATION    = 42 50
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
+export SCAN_CHAINS           = clk_rx 0 clk_link {1 2 3}
+export SCAN_STRIP_UM         = 5.4
+export SKIP_REPORT_METRICS   = 1

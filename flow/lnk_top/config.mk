@@ -1,0 +1,79 @@
+# Link layer top
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = lnk_top
+export DESIGN_NICKNAME = lnk_top
+
+# Sources, with the partition as a black box
+RTL_DIR = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/common/lnk_pkg.sv \
+  $(filter-out %/lnk_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
+  $(sort $(wildcard $(RTL_DIR)/port/*.sv)) \
+  $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export SYNTH_BLACKBOXES = lnk_port
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lnk_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 903
+
+# Memories and the partition abstract
+PORT_VIEWS = $(PROJECT_ROOT)/build/flow/lnk_port/results/asap7/lnk_port/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PORT_VIEWS)/lnk_port.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+# The first threshold named gives the flops and the clock buffers.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_fast.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Leave adders to ABC, because the stock FA and HA map is slower at this clock
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE         :=
+export CELL_ESTIMATE           = 18000
+
+# Floorplan
+export DIE_AREA          = 0 0 247.104 975.24
+export CORE_AREA         = 1.08 1.08 246.024 974.16
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Partitions, band macros, pins, taps and grid
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_macros.tcl
+export PARTITION_EDGE_UM    = 2.16
+export PARTITION_CHANNEL_UM = 9.72
+export BAND_HEIGHT_UM       = 212.76
+export BAND_WEST_UM         = 24.0
+export BAND_COLUMN_UM       = 20.0
+export BAND_PAIR_GAP_UM     = 20.0
+export COPY_WEST_UM         = 16.0
+export COPY_PITCH_UM        = 40.0
+export MACRO_ORIENTATIONS   = R0 MX MY
+# Every macro is placed by script, and the macro placer only checks that each
+# fits the core with this halo around it, which a full-width partition never does
+export MACRO_PLACE_HALO     = 0 0
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/scripts/top_taps.tcl
+export CHANNEL_LIMIT_UM     = 12.0
+export CHANNEL_TAP_PITCH_UM = 20.0
+export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.50
+export PLACED_UTILIZATION    = 25 45
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
+export SCAN_CHAINS           = clk_link 32 pclk 33
+export SCAN_STRIP_UM         = 5.4
+export SKIP_REPORT_METRICS   = 1

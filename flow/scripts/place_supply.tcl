@@ -1,0 +1,4 @@
+# Supply pins of placed cells
+
+# Buffers that placement and repair add come without supply connections
+global_connect

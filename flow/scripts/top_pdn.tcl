@@ -1,0 +1,35 @@
+# Top power grid
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5/M6 straps where the top has rows, the band and the channels;
+# M7 straps over everything, M8 and M9 above, pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 and V8 arrays at pdngen's default pitch break the deck's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 pins join the M7 straps that cross them
+define_pdn_grid -name partition -macro -cells lnk_port -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply rails join the M5 straps that cross them
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64} -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid sram -layers {M4 M5}

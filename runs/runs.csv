@@ -1,0 +1,9 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
+port-swap-1,lnk_port,floorplan (failed),-,-,-,-,-,-
+port-place-1,lnk_port,3_place,-175.4,-5376.5,-7.4,-,-,6178
+port-place-2,lnk_port,3_place,-154.7,-4720.4,-5.5,-,-,6187
+top-place-1,lnk_top,3_place,-4315.1,-3210973.3,-14.9,-,-,4605
+checks-bad-input,lnk_port,checks only,-,-,-,-,-,-
+port-place-3,lnk_port,3_place,-23.9,-46.2,-4.3,-,-,6151
+top-place-2,lnk_top,3_place,-4317.9,-3050948.2,-17.2,-,-,4618
+port-place-3,lnk_port,3_place,1.3,0.0,-9.5,-,-,5795
