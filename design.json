@@ -140,7 +140,8 @@
       "+test=reset_apb +seed=8",
       "+test=reset_all +seed=9 +verilator+rand+reset+2",
       "+test=ppm +seed=10",
-      "+test=stress +seed=12"
+      "+test=stress +seed=12",
+      "+test=directed +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,6 +97,15 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper in
 ``rtl/common``: ``lnk_ram_64x256``, ``lnk_ram_256x64``, ``lnk_icg`` (ICGx1 with
 its test enable on ``scan_en``), ``lnk_sync`` and ``lnk_reset_sync``.
 
+Sizing
+------
+
+``lnk_pkg::PENDING_DEPTH`` sets the entries of the pending table and of the
+shadow copy. The accepted range is 8 to 24, and it is set to 8, the value that
+brings the partition nearest its estimate of 23,000 cells (37,545 cells after
+synthesis at 8 and 40,122 at 16). With 8 entries at most 8 installs are
+outstanding, so the 15-epoch limit of the epoch field never binds.
+
 Memories
 --------
 

@@ -334,6 +334,42 @@ module lnk_tb;
     );
   end
 
+  // Skip flits offered to each receiver. A skip that follows four valid flits
+  // must be deleted, because the write side still counts those four: the read
+  // pointer that it sees lags by two synchronizer flops on each side and a read.
+  longint skips_offered [8];
+  longint skips_certain [8];
+
+  for (genvar port = 0; port < 8; port++) begin : skip_watch
+    longint offered = 0;
+    longint certain = 0;
+    int     run = 0;
+    int     alive = 0;
+
+    always @(posedge clk_rx[port]) begin
+      if (!rst_rx_n[port]) begin
+        alive = 0;
+        run = 0;
+      end else begin
+        alive++;
+        if (phy_rx_valid[port] && flit_kind(phy_rx_data[port]) == FLIT_SKIP) begin
+          offered++;
+          if (run >= 4 && alive > 8 && rst_link_n) begin
+            certain++;
+          end
+          run = 0;
+        end else if (phy_rx_valid[port] && alive > 4) begin
+          run++;
+        end else begin
+          run = 0;
+        end
+      end
+    end
+
+    assign skips_offered[port] = offered;
+    assign skips_certain[port] = certain;
+  end
+
   // errors
   int    error_count = 0;
   string first_error = "";
@@ -372,6 +408,10 @@ module lnk_tb;
   logic [39:0] frame_pool [0:8 * 64 * POOL_CHOICES - 1];
   logic [39:0] recorded_frames [8][$];
   int  recorded_next [8];
+  sent_word_t directed [8][$];
+  int  offer_outcome [8];
+  longint taken_cycle [8];
+  longint previous_taken [8];
 
   // scoreboard, one direction a transmitting port
   sent_word_t expected [8][$];
@@ -393,6 +433,7 @@ module lnk_tb;
   bit           echo_turned [8];
   longint       early_accept [8];
   int           restart_cause [8];
+  int           init_acks_sent [8];
   bit           unsettled [4];
   bit           restarted [8];
 
@@ -436,6 +477,12 @@ module lnk_tb;
   int           crc_register_pending [8];
   int           crc_register_seen [8];
 
+  // bench far end in place of a port's transmitter
+  bit           far_end_on [8];
+  bit           far_end_init [8];
+  logic [191:0] far_end_queue [8][$];
+  logic [7:0]   far_end_seq [8];
+
   // review cases seen
   int case_expected_while_waiting;
   int case_replay_corrupted;
@@ -449,8 +496,12 @@ module lnk_tb;
   int case_skip_in_word;
   logic [7:0] recent_entry [8][$];
 
-  // counts, as the registers would count them
+  // counts, as the registers would count them, and their values at the last clear or reset
   longint count [8][REGISTERS];
+  longint count_cleared_early [8][REGISTERS];
+  longint count_cleared_late [8][REGISTERS];
+  longint skips_cleared_early [8];
+  longint skips_cleared_late [8];
   int     latency_max;
   longint latency_cycle;
   int     latency_port;
@@ -481,6 +532,8 @@ module lnk_tb;
       record_installs[port] = 0;
       single_offer[port] = 0;
       recorded_next[port] = 0;
+      offer_outcome[port] = OUTCOME_ANY;
+      taken_cycle[port] = -1;
       last_delivery[port] = 0;
       lost_words[port] = 0;
       decoder[port] = new();
@@ -493,12 +546,19 @@ module lnk_tb;
       drop_window[port] = 0;
       crc_register_pending[port] = 0;
       crc_register_seen[port] = 0;
+      far_end_on[port] = 0;
+      far_end_init[port] = 0;
+      far_end_seq[port] = 8'd0;
       second_nak_deadline[port] = 0;
       outstanding_peak[port] = 0;
       window_tx_busy[port] = 0;
       for (int index = 0; index < REGISTERS; index++) begin
         count[port][index] = 0;
+        count_cleared_early[port][index] = 0;
+        count_cleared_late[port][index] = 0;
       end
+      skips_cleared_early[port] = 0;
+      skips_cleared_late[port] = 0;
       clear_port(port);
     end
     for (int link = 0; link < 4; link++) begin
@@ -550,6 +610,7 @@ module lnk_tb;
     recent_entry[port].delete();
     tx_state[port] = STATE_RESET;
     early_accept[port] = -1;
+    init_acks_sent[port] = 0;
   endfunction
 
   // network words
@@ -601,6 +662,14 @@ module lnk_tb;
     if (!rst_link_n) begin
       link_reset_edges <= 0;
       link_reset_low <= link_reset_low + 1;
+
+      // a reset clears the counters as CTRL.clear_counters does
+      for (int port = 0; port < 8; port++) begin
+        count_cleared_early[port] = count[port];
+        count_cleared_late[port] = count[port];
+        skips_cleared_early[port] = skips_certain[port];
+        skips_cleared_late[port] = skips_offered[port];
+      end
     end else begin
       link_reset_low <= 0;
       if (link_reset_edges < 1000000) begin
@@ -653,6 +722,9 @@ module lnk_tb;
       entry.generation = link_generation[port / 2];
       entry.cycle = cycle;
       entry.plain = plain_only[port];
+      entry.outcome = offer_outcome[port];
+      previous_taken[port] = taken_cycle[port];
+      taken_cycle[port] = cycle;
       expected[port].push_back(entry);
       tx_pending[port].push_back(entry);
       count[port][REG_TX_WORDS]++;
@@ -666,7 +738,13 @@ module lnk_tb;
     // offer the next word; valid and data hold until taken
     free = !net_tx_valid[port] || net_tx_ready[port];
     if (free) begin
-      if (single_offer[port] > 0) begin
+      offer_outcome[port] = OUTCOME_ANY;
+      if (directed[port].size() != 0) begin
+        entry = directed[port].pop_front();
+        offer_outcome[port] = entry.outcome;
+        net_tx_valid[port] <= 1'b1;
+        net_tx_data[port] <= entry.word;
+      end else if (single_offer[port] > 0) begin
         single_offer[port]--;
         net_tx_valid[port] <= 1'b1;
         net_tx_data[port] <= next_word(port);
@@ -817,6 +895,7 @@ module lnk_tb;
 
   function automatic void watch_init(int port, logic [191:0] flit);
     logic [7:0] init_type;
+    sent_word_t taken_now [$];
     init_type = payload_byte(flit_payload(flit), 0);
     if (init_type < INIT_REQ || init_type > INIT_CONF || flit_payload(flit)[127:0] != 0) begin
       fail($sformatf("port %0d sent a malformed init flit: %h", port, flit));
@@ -832,12 +911,30 @@ module lnk_tb;
     end
     if (tx_state[port] == STATE_ACTIVE) begin
       if (restart_cause[port] == 0) begin
-        fail($sformatf("port %0d restarted its link with no reset and no init request", port));
+        fail($sformatf("port %0d restarted its link with no reset, no init request and no acknowledge", port));
       end
       note($sformatf("port %0d restarts its link", port));
+
+      // Keep a word taken in this cycle. The restart took effect a few cycles
+      // before its first init flit, and the port can be active again already.
+      taken_now.delete();
+      foreach (tx_pending[port][index]) begin
+        if (tx_pending[port][index].cycle == cycle) begin
+          taken_now.push_back(tx_pending[port][index]);
+        end
+      end
       clear_port(port);
       restart_link(port / 2);
+      tx_pending[port] = taken_now;
       restarted[port] = 1;
+    end
+
+    // an acknowledge restarts an active far end that has taken a data or idle flit
+    if (init_type == INIT_ACK && tx_state[port ^ 1] == STATE_ACTIVE) begin
+      restart_cause[port ^ 1] = 1;
+    end
+    if (init_type == INIT_ACK) begin
+      init_acks_sent[port]++;
     end
     if (tx_state[port] == STATE_RESET) begin
       restarted[port] = 1;
@@ -853,6 +950,9 @@ module lnk_tb;
                      port, early_accept[port], cycle - early_accept[port]));
     end
     early_accept[port] = -1;
+    if (init_acks_sent[port] == 0 && link_reset_seen) begin
+      fail($sformatf("port %0d went active without sending an init acknowledge", port));
+    end
     tx_state[port] = STATE_ACTIVE;
     restart_cause[port] = 0;
     if (tx_state[port ^ 1] == STATE_ACTIVE && restarted[port] && restarted[port ^ 1]) begin
@@ -964,9 +1064,10 @@ module lnk_tb;
       fail($sformatf("port %0d sent an idle flit with seq %0d, not the next %0d", port, flit_seq(flit), newest_seq[port] + 8'd1));
     end
     replaying[port] = 0;
-    if (sustained[port] && tx_pending[port].size() != 0) begin
+    if (sustained[port] && (tx_pending[port].size() != 0 || net_tx_valid[port])) begin
       idle_bubbles++;
-      fail($sformatf("port %0d sent an idle flit while %0d words waited under sustained load", port, tx_pending[port].size()));
+      fail($sformatf("port %0d sent an idle flit while %0d words waited and valid was %0d under sustained load",
+                     port, tx_pending[port].size(), net_tx_valid[port]));
     end
   endfunction
 
@@ -1048,6 +1149,14 @@ module lnk_tb;
     if (head.plain && (word_kind(data) == WORD_COMPRESSED || word_install(data))) begin
       fail($sformatf("port %0d compressed or installed word %h with compression disabled", port, head.word));
     end
+    if (head.outcome == OUTCOME_INSTALL && !word_install(data)) begin
+      fail($sformatf("port %0d sent frame %h (set %0d) without install, although its lookup had to miss with permission and a free bank",
+                     port, head.word[51:12], head.word[17:12]));
+    end
+    if (head.outcome == OUTCOME_COMPRESSED && word_kind(data) != WORD_COMPRESSED) begin
+      fail($sformatf("port %0d sent frame %h (set %0d) uncompressed, although the far end had committed it and no other port used the bank",
+                     port, head.word[51:12], head.word[17:12]));
+    end
 
     // latency from the transfer to the cycle of the word's last byte
     latency = int'(cycle - head.cycle);
@@ -1100,8 +1209,8 @@ module lnk_tb;
       if ($countones(outstanding[port]) > outstanding_peak[port]) begin
         outstanding_peak[port] = $countones(outstanding[port]);
       end
-      if ($countones(outstanding[port]) > 15) begin
-        fail($sformatf("port %0d has more than 15 installs outstanding", port));
+      if ($countones(outstanding[port]) > INSTALL_LIMIT) begin
+        fail($sformatf("port %0d has more than %0d installs outstanding", port, INSTALL_LIMIT));
       end
     end
   endfunction
@@ -1133,6 +1242,11 @@ module lnk_tb;
     bit           hit;
     bit           keep;
     int           partner;
+    if (far_end_on[port]) begin
+      push[port] <= 1'b1;
+      push_flit[port] <= far_end_flit(port);
+      return;
+    end
     sent = flit;
     kind = flit_kind(flit);
     keep = !drop_window[port];
@@ -1187,6 +1301,40 @@ module lnk_tb;
     end
     push[port] <= keep;
     push_flit[port] <= sent;
+  endfunction
+
+  // Sends queued flits, else init confirms or idles. A port restarted by a
+  // request sees the far end only through a confirm.
+  function automatic logic [191:0] far_end_flit(int port);
+    if (far_end_queue[port].size() != 0) begin
+      return far_end_queue[port].pop_front();
+    end
+    if (far_end_init[port]) begin
+      return init_flit(INIT_CONF);
+    end
+    return make_flit(make_header(FLIT_IDLE, far_end_seq[port], 8'hFF, 4'd0, 1'b0, 1'b0), 136'd0);
+  endfunction
+
+  // cut link words into data flits of the far end, the last one padded with zeros
+  task automatic far_end_send(int port, logic [7:0] bytes [$]);
+    logic [135:0] payload;
+    int           used;
+    while (bytes.size() != 0) begin
+      payload = '0;
+      used = 0;
+      while (used < PAYLOAD_BYTES && bytes.size() != 0) begin
+        payload[135 - 8 * used -: 8] = bytes.pop_front();
+        used++;
+      end
+      far_end_queue[port].push_back(make_flit(make_header(FLIT_DATA, far_end_seq[port], 8'hFF, 4'd0, 1'b0, 1'b0), payload));
+      far_end_seq[port]++;
+    end
+  endtask
+
+  function automatic void append_word(ref logic [7:0] bytes [$], input logic [207:0] data, input int length);
+    for (int index = 0; index < length; index++) begin
+      bytes.push_back(data[207 - 8 * index -: 8]);
+    end
   endfunction
 
   // APB master, sampling at the falling edge of pclk
@@ -1439,13 +1587,26 @@ module lnk_tb;
   int checked_port = 0;
 
   // counters: the register against the bench's count, which must lie between two snapshots
-  longint count_cleared_early [8][REGISTERS];
-  longint count_cleared_late [8][REGISTERS];
-
   task automatic clear_counters(int port);
     count_cleared_early[port] = count[port];
+    skips_cleared_early[port] = skips_certain[port];
     apb_write(port_address(port, REG_CTRL), plain_only[port] ? 32'h4 : 32'h5);
     count_cleared_late[port] = count[port];
+    skips_cleared_late[port] = skips_offered[port];
+  endtask
+
+  // RX_SKIPS_DELETED lies between the skips that had to go and all skips offered
+  task automatic check_skips(int port);
+    logic [31:0] value;
+    longint      low;
+    longint      high;
+    low = skips_certain[port] - skips_cleared_late[port];
+    apb_read(port_address(port, REG_RX_SKIPS_DELETED), value);
+    high = skips_offered[port] - skips_cleared_early[port];
+    note($sformatf("port %0d deleted %0d skip flits, %0d to %0d expected", port, value, low, high));
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("port %0d RX_SKIPS_DELETED reads %0d; the bench counted %0d to %0d", port, value, low, high));
+    end
   endtask
 
   task automatic check_counter(int port, int index, string name);
@@ -1673,7 +1834,24 @@ module lnk_tb;
       check_counter(checked_port ^ pick, REG_RX_QUEUE_REFUSALS, "RX_QUEUE_REFUSALS");
       check_quiet_status(checked_port ^ pick);
     end
+
+    // every receiver saw an unbroken stream, so each skip flit in it was deleted
+    for (int port = 0; port < 8; port++) begin
+      check_skips(port);
+    end
+    if (total_certain_skips() == 0) begin
+      fail("no skip flit reached a receiver in an unbroken stream");
+    end
   endtask
+
+  function automatic longint total_certain_skips();
+    longint sum;
+    sum = 0;
+    for (int port = 0; port < 8; port++) begin
+      sum += skips_certain[port] - skips_cleared_late[port];
+    end
+    return sum;
+  endfunction
 
   function automatic longint total(int index);
     longint sum;
@@ -1755,12 +1933,24 @@ module lnk_tb;
       wait_naks_closed(2000);
     end
 
-    // R2, R7 and case 4: errors while installs are in flight and just after a commit
-    for (int port = 0; port < 8; port += 2) begin
+    // R7 in each direction: the rewind must void the install of the partly received word
+    for (int port = 0; port < 8; port++) begin
       pool_mode[port] = POOL_FRESH;
       load_pct[port] = 100;
     end
     wait_cycles(200);
+    for (direction = 0; direction < 8; direction++) begin
+      note($sformatf("R7: corrupting a flit that continues an install word from port %0d", direction));
+      arm(direction, ACT_CORRUPT, MATCH_CONTINUATION, 1);
+      wait_injected(direction, 600);
+      wait_naks_closed(2000);
+      wait_cycles(80);
+    end
+    for (int port = 1; port < 8; port += 2) begin
+      pool_mode[port] = POOL_UNIFORM;
+    end
+
+    // R2, R7 and case 4: errors while installs are in flight and just after a commit
     for (int round = 0; round < 12; round++) begin
       direction = 2 * random_below(4);
       partner = direction ^ 1;
@@ -1868,7 +2058,7 @@ module lnk_tb;
     wait_cycles(400);
     drop_window[3] = 0;
     note($sformatf("port 2 had at most %0d installs outstanding", outstanding_peak[2]));
-    if (outstanding_peak[2] < 12) begin
+    if (outstanding_peak[2] < INSTALL_LIMIT) begin
       fail($sformatf("port 2 reached only %0d outstanding installs, so R1's limit was not tried", outstanding_peak[2]));
     end
     pool_mode[2] = POOL_UNIFORM;
@@ -2188,6 +2378,13 @@ module lnk_tb;
     for (int port = 0; port < 8; port++) begin
       check_quiet_status(port);
     end
+
+    // the last reset cleared every counter, and no flit was lost since
+    note("counters since the last reset");
+    for (int port = 0; port < 8; port++) begin
+      check_counters(port, EXACT_INSTALLS | EXACT_ACCEPTED);
+      check_counter(port, REG_RX_QUEUE_REFUSALS, "RX_QUEUE_REFUSALS");
+    end
   endtask
 
   // clk_rx 100 ppm fast on ports 0 to 3 and 100 ppm slow on ports 4 to 7
@@ -2232,6 +2429,254 @@ module lnk_tb;
     for (int port = 6; port < 8; port++) begin
       note($sformatf("port %0d: %0d skip flits taken out by the channel", port, channel_trimmed[port ^ 1]));
     end
+  endtask
+
+  // directed words on a quiet link, one port at a time
+  function automatic logic [39:0] fresh_frame(int set_index);
+    logic [63:0] value;
+    value = {random32(), random32()};
+    value[5:0] = 6'(set_index);
+    return value[39:0];
+  endfunction
+
+  task automatic queue_word(int port, logic [39:0] frame, int outcome);
+    sent_word_t entry;
+    entry.word = random192();
+    entry.word[NET_REQUEST_BIT] = 1'b1;
+    entry.word[51:12] = frame;
+    entry.generation = 0;
+    entry.cycle = 0;
+    entry.plain = 0;
+    entry.outcome = outcome;
+    directed[port].push_back(entry);
+  endtask
+
+  task automatic wait_sent(int port, int limit);
+    int waited;
+    waited = 0;
+    while ((directed[port].size() != 0 || net_tx_valid[port] || tx_pending[port].size() != 0) && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("port %0d did not send its directed words in %0d cycles", port, limit));
+    end
+  endtask
+
+  // the far end's header covers every install; give the transmitter time to apply it
+  task automatic wait_committed(int port, int limit);
+    int waited;
+    waited = 0;
+    while (pending_install[port].size() != 0 && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (pending_install[port].size() != 0) begin
+      fail($sformatf("port %0d still had %0d installs uncommitted after %0d cycles", port, pending_install[port].size(), limit));
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic directed_port(int port);
+    logic [39:0] first [3];
+    logic [39:0] burst [INSTALL_LIMIT];
+    logic [39:0] latest [8];
+    logic [39:0] fresh;
+    logic [39:0] rolled [8];
+    int          placed;
+
+    // three installs, then each frame again once committed
+    note($sformatf("port %0d: three installs, then the same frames again", port));
+    for (int index = 0; index < 3; index++) begin
+      first[index] = fresh_frame(index);
+      queue_word(port, first[index], OUTCOME_INSTALL);
+    end
+    wait_sent(port, 200);
+    wait_committed(port, 400);
+    for (int index = 0; index < 3; index++) begin
+      queue_word(port, first[index], OUTCOME_COMPRESSED);
+    end
+    wait_sent(port, 200);
+
+    // a full pending table of installs over every bank, all pending at once
+    note($sformatf("port %0d: %0d installs in a burst, then the same frames again", port, INSTALL_LIMIT));
+    for (int index = 0; index < INSTALL_LIMIT; index++) begin
+      burst[index] = fresh_frame(8 + index);
+      queue_word(port, burst[index], OUTCOME_INSTALL);
+    end
+    wait_sent(port, 400);
+    wait_committed(port, 400);
+    for (int index = 0; index < INSTALL_LIMIT; index++) begin
+      queue_word(port, burst[index], OUTCOME_COMPRESSED);
+      latest[(8 + index) % 8] = burst[index];
+    end
+    wait_sent(port, 400);
+
+    // Put an install to another row of the bank right ahead of a committed
+    // frame. The lookup must read the SRAM row, not the buffer just loaded.
+    note($sformatf("port %0d: a committed frame right behind an install to another row of its bank", port));
+    placed = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      fresh = fresh_frame(32 + bank);
+      queue_word(port, fresh, OUTCOME_INSTALL);
+      queue_word(port, latest[bank], OUTCOME_COMPRESSED);
+      wait_sent(port, 200);
+      if (taken_cycle[port] - previous_taken[port] == 1) begin
+        placed++;
+      end
+      wait_cycles(10);
+    end
+    if (placed < 4) begin
+      fail($sformatf("port %0d took only %0d of 8 pairs in consecutive cycles", port, placed));
+    end
+
+    // installs rolled back by a NAK must be invalidated, so each frame installs again
+    note($sformatf("port %0d: eight installs rolled back by a NAK, then the same frames again", port));
+    for (int index = 0; index < 8; index++) begin
+      rolled[index] = fresh_frame(40 + index);
+      queue_word(port, rolled[index], OUTCOME_ANY);
+    end
+    arm(port, ACT_CORRUPT, MATCH_NEW_DATA, 1);
+    wait_sent(port, 400);
+    wait_injected(port, 100);
+    wait_naks_closed(1000);
+    wait_cycles(60);
+    for (int index = 0; index < 8; index++) begin
+      queue_word(port, rolled[index], OUTCOME_INSTALL);
+    end
+    wait_sent(port, 400);
+    wait_committed(port, 400);
+  endtask
+
+  // Two ports on one bank in the same cycles: round robin grants them in turn.
+  task automatic test_pairs();
+    logic [31:0] lookups [8];
+    logic [31:0] wins [8];
+    logic [31:0] value;
+    for (int port = 0; port < 8; port++) begin
+      apb_read(port_address(port, REG_TX_LOOKUPS), lookups[port]);
+      apb_read(port_address(port, REG_TX_LOOKUP_WINS), wins[port]);
+    end
+    note("both ports of each link look up in one bank in the same cycle, eight times");
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < 8; port++) begin
+        queue_word(port, fresh_frame(48 + 2 * (port / 2)), OUTCOME_ANY);
+      end
+      for (int port = 0; port < 8; port++) begin
+        wait_sent(port, 200);
+      end
+      for (int link = 0; link < 4; link++) begin
+        if (taken_cycle[2 * link] != taken_cycle[2 * link + 1]) begin
+          fail($sformatf("ports %0d and %0d took their words in cycles %0d and %0d, not together",
+                         2 * link, 2 * link + 1, taken_cycle[2 * link], taken_cycle[2 * link + 1]));
+        end
+      end
+      wait_cycles(12);
+    end
+    for (int port = 0; port < 8; port++) begin
+      apb_read(port_address(port, REG_TX_LOOKUPS), value);
+      if (value - lookups[port] != 8) begin
+        fail($sformatf("port %0d issued %0d lookups for 8 words", port, value - lookups[port]));
+      end
+      apb_read(port_address(port, REG_TX_LOOKUP_WINS), value);
+      if (value - wins[port] != 4) begin
+        fail($sformatf("port %0d won %0d of 8 lookups shared in turn with port %0d, not 4", port, value - wins[port], port ^ 1));
+      end
+    end
+  endtask
+
+  // The bench takes the place of port 1's transmitter and sends port 0 an
+  // install followed at once by a compressed word to the same entry. The
+  // entry's copy write is still waiting when that word is decompressed, so
+  // only the shadow copy holds the new frame.
+  task automatic test_shadow();
+    logic [39:0]  frame;
+    logic [7:0]   index;
+    logic [191:0] words [3];
+    logic [191:0] delivered;
+    logic [207:0] data;
+    logic [7:0]   bytes [$];
+    sent_word_t   entry;
+    int           waited;
+    note("bench far end on port 0: an install and a compressed word to its entry in consecutive flits");
+    restart_cause[0] = 1;
+    drop_window[0] = 1;
+    far_end_seq[1] = 8'd0;
+    for (int count = 0; count < 4; count++) begin
+      far_end_queue[1].push_back(init_flit(INIT_REQ));
+    end
+    far_end_init[1] = 1;
+    far_end_on[1] = 1;
+    wait_cycles(20);
+    waited = 0;
+    while (tx_state[0] != STATE_ACTIVE && waited < 1000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (tx_state[0] != STATE_ACTIVE) begin
+      fail("port 0 did not become active with the bench far end");
+    end
+    far_end_init[1] = 0;
+    note($sformatf("port 0 active with the bench far end after %0d cycles", waited));
+    wait_cycles(30);
+
+    // install at {set, way 1} with epoch 1, then two compressed words to it
+    frame = fresh_frame(random_below(64));
+    index = {frame[5:0], 2'd1};
+    for (int word = 0; word < 3; word++) begin
+      words[word] = random192();
+      words[word][NET_REQUEST_BIT] = 1'b1;
+      words[word][51:12] = frame;
+      entry.word = words[word];
+      entry.generation = link_generation[0];
+      entry.cycle = cycle;
+      entry.plain = 0;
+      entry.outcome = OUTCOME_ANY;
+      expected[1].push_back(entry);
+    end
+    append_word(bytes, {2'd2, 1'b1, 1'b0, 4'd1, index, words[0]}, WORD_FULL_BYTES);
+    append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[1][191:52], index, words[1][11:0], 32'd0}, WORD_SHORT_BYTES);
+    far_end_send(1, bytes);
+
+    // the same entry again once the copy write is done
+    wait_cycles(40);
+    bytes.delete();
+    append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[2][191:52], index, words[2][11:0], 32'd0}, WORD_SHORT_BYTES);
+    far_end_send(1, bytes);
+    waited = 0;
+    while (words_due(1) != 0 && waited < 300) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (words_due(1) != 0) begin
+      fail($sformatf("port 0 delivered only %0d of the far end's 3 words", 3 - words_due(1)));
+    end else begin
+      note("port 0 delivered the far end's 3 words");
+    end
+  endtask
+
+  function automatic int words_due(int direction);
+    int due;
+    due = 0;
+    foreach (expected[direction][index]) begin
+      if (expected[direction][index].generation >= link_generation[direction / 2]) begin
+        due++;
+      end
+    end
+    return due;
+  endfunction
+
+  task automatic test_directed();
+    bring_up(0);
+    for (int port = 0; port < 8; port++) begin
+      wait_rows_clear(port, 40);
+    end
+    for (int port = 0; port < 8; port++) begin
+      directed_port(port);
+    end
+    test_pairs();
+    drain(2000);
+    test_shadow();
   endtask
 
   // random faults of every kind together
@@ -2313,6 +2758,7 @@ module lnk_tb;
       "reset_all":  test_reset_all();
       "ppm":        test_ppm();
       "stress":     test_stress();
+      "directed":   test_directed();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

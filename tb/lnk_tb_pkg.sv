@@ -9,6 +9,10 @@ package lnk_tb_pkg;
   localparam int NET_REQUEST_BIT = 191;
   localparam int SKIP_INTERVAL = 4096;
   localparam int LATENCY_BOUND = 13;
+
+  // pending table size, and the installs that may be outstanding with it
+  localparam int PENDING_DEPTH = 8;
+  localparam int INSTALL_LIMIT = PENDING_DEPTH < 14 ? PENDING_DEPTH : 14;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
 
@@ -33,7 +37,13 @@ package lnk_tb_pkg;
     int           generation;
     longint       cycle;
     bit           plain;
+    int           outcome;
   } sent_word_t;
+
+  // outcome that a directed word must show on the link
+  localparam int OUTCOME_ANY = 0;
+  localparam int OUTCOME_INSTALL = 1;
+  localparam int OUTCOME_COMPRESSED = 2;
 
   // install seen in a sender's new flits, committed when the far end's header covers its epoch
   typedef struct {

@@ -3,7 +3,7 @@
 package lnk_pkg;
 
   // sizing
-  localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_DEPTH = 8;
   localparam int PORTS = 8;
   localparam int WORD_BITS = 192;
   localparam int FLIT_BITS = 192;
