@@ -26,13 +26,13 @@ test-function:
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-# constraints and taps before routing, on the placed partition and the top's netlist
+# constraints and taps before routing: the placed partition, and the top's synthesized netlist, which CI does not place
 PORT_RESULTS := build/flow/lnk_port/results/asap7/lnk_port/base
 TOP_RESULTS := build/flow/lnk_top/results/asap7/lnk_top/base
 
 test-early: place-lnk_port synth-lnk_top
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/lnk_port.early
-	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_synth.odb --out build/signoff/lnk_top.early
+	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/lnk_top.early
 
 test: test-model test-function test-flow test-early check-floorplan
 
