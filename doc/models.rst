@@ -21,8 +21,8 @@ Running the models
 ``make model`` runs every checked configuration and ``make model-faults``
 runs every faulty one. Both need the Debian package ``rumur`` and a C
 compiler. Each run takes under two minutes on four threads, plus about a
-minute to compile its verifier, so ``make model`` takes about ten minutes and
-``make model-faults`` about twenty.
+minute to compile its verifier, so ``make model`` takes about seven minutes
+and ``make model-faults`` about eight.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,8 @@ The model checks the following:
 * Progress (liveness runs): from every reachable state a state can be reached
   in which both ports are active, every word has been delivered and
   acknowledged and nothing is left to send.
+* Deadlock: no reachable state lacks a transition to another state. This is
+  the verifier's own check and is on in every run of both models.
 
 The model leaves out the following, and the reasons are given with each:
 
@@ -152,31 +154,32 @@ two stages is resolved the way registered logic resolves it.
    * - Cycle
      - Model
    * - 0
-     - a network word may enter the ingress register, unless the rollback
-       window is open or the replay store has no room for it
+     - A network word may enter the ingress register, unless the rollback
+       window is open or the replay store has no room for it.
    * - 1
-     - the word's lookup is issued with install permission when the pending
+     - The word's lookup is issued with install permission when the pending
        entries plus the permissions in flight are below the depth, O - T plus
-       the permissions is below EPOCH_MOD - 1 and no window is open; in a
-       cycle with no word, the invalidate of a rolled-back entry is issued
+       the permissions is below EPOCH_MOD - 1 and no window is open. In a
+       cycle with no word, the invalidate of a rolled-back entry is issued.
    * - 2
-     - crossbar input register
+     - Crossbar input register.
    * - 3
-     - round robin between port 0 and port 1, then the row is read through
-       the write buffer, compared, and an install or invalidate is merged into
-       the write buffer if it is free; the buffer drains in a cycle with no
-       grant, and the victim counter advances at each install of either port
+     - Round robin picks port 0 or port 1. The row is read through the write
+       buffer and compared, and an install or invalidate is merged into the
+       write buffer if it is free. The buffer drains in a cycle with no grant,
+       and the victim counter advances at each install of either port.
    * - 4, 5
-     - response registers
+     - Response registers.
    * - 6
-     - pending-table check (a hit on a listed way is a miss), install
-       recorded with epoch O (rolled back in the window), permission released,
-       invalidate result applied, word sent
+     - The pending table is checked (a hit on a listed way is a miss), an
+       install is recorded with epoch O (rolled back in the window), the
+       permission is released, an invalidate result is applied and the word
+       is sent.
    * - far end
-     - a sent word is accepted, at most one a cycle, goes through a two-cycle
+     - A sent word is accepted, at most one a cycle, goes through a two-cycle
        unpacker and issues its copy read, searching the shadow copy in the
-       same cycle; the oldest shadow entry is written to the copy in a cycle
-       with no read
+       same cycle. The oldest shadow entry is written to the copy in a cycle
+       with no read.
 
 Between cycles, the far end may accept the oldest word, NAK (it then drops
 every word until the replay), and send its committed epoch. The sender may
@@ -206,9 +209,9 @@ clears every install in the words not yet accepted and closes the window.
    * - epochs
      - modulo 4
      - modulo 16
-   * - words sent and not accepted
+   * - words between ingress and the far end
      - 3
-     - 128 flits
+     - replay store of 128 flits
    * - unpacker, accept to copy read
      - 2 cycles
      - at least 2 cycles
@@ -238,6 +241,9 @@ latency.
 Results
 -------
 
+The times below are for the verifier on four threads, without its
+compilation.
+
 .. list-table::
    :header-rows: 1
 
@@ -248,22 +254,34 @@ Results
      - Result
    * - ``link``
      - 1 reset, 1 error, two-flit wire
-     - RESULT_LINK
+     - 4,302,215
+     - 29 s
+     - no error
    * - ``link_errors``
      - 2 errors, two-flit wire
-     - RESULT_LINK_ERRORS
+     - 3,417,746
+     - 24 s
+     - no error
    * - ``link_progress``
      - 1 reset, 1 error, one-flit wire, liveness
-     - RESULT_LINK_PROGRESS
+     - 1,829,383
+     - 41 s
+     - no error
    * - ``link_errors_progress``
      - 2 errors, one-flit wire, liveness
-     - RESULT_LINK_ERRORS_PROGRESS
+     - 1,768,694
+     - 45 s
+     - no error
    * - ``pipeline``
      - 1 NAK, 5 words
-     - RESULT_PIPELINE
+     - 7,613,688
+     - 61 s
+     - no error
    * - ``pipeline_stream``
      - no NAK, unbounded words
-     - RESULT_PIPELINE_STREAM
+     - 2,706,434
+     - 31 s
+     - no error
 
 Rules decided by the models
 ---------------------------
@@ -288,9 +306,9 @@ record what writing the models had to decide.
 5. A commit never removes a rolled-back entry. A rolled-back entry leaves the
    table only when the invalidate of its way is done, and an invalidate that
    is not done is issued again.
-6. Headers are taken from every flit with a good CRC except skip flits, init
-   flits included, as the specification says. The model passes with this
-   rule, and also with init flits ignored as header sources.
+6. The model takes headers from every flit with a good CRC except skip flits,
+   init flits included, and passes with that rule. The design takes them from
+   data and idle flits only, which the model does not check.
 7. An active port never takes a data or idle header whose ack lies outside its
    window, whose epoch lies outside T to O - 1 or whose echo changed without a
    NAK. The rule that such values are ignored serves only around a restart.
@@ -308,7 +326,10 @@ idle flits, and a port restarted by a request that goes active only on a
 confirm. Each closed one path by which a port paired with an acknowledge meant
 for the far end's previous session. Once the hold-off also covers the
 acknowledge that the far end owes, the model passes without either of them,
-with two resets and one error in a run, so they are not needed.
+with two resets and one error in a run, so the model does not need them. The
+design keeps both as a margin for a far end whose round trip outlasts the
+hold-off, together with the 1,024-cycle limit on an exchange that they make
+necessary. The model was not run with them and the final hold-off together.
 
 Counterexamples
 ---------------
@@ -411,7 +432,13 @@ Fault runs
 
 ``make model-faults`` sets one rule back to its faulty form in each run and
 expects the checker to report an error. The constant that holds each rule is
-named in the model's constant section.
+named in the model's constant section. The finding is the first check that
+fails. Faults of the receive path first show as a header epoch outside the
+sender's window, which comes before the wrong frame that would follow. With
+O restarting at 0, the first failing check is the pending-table window, and
+without that check the ownership invariant fails as in counterexample 2. A
+fault run stops at its first error, so its state count depends on the timing
+of the verifier's threads and changes a little from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -420,4 +447,55 @@ named in the model's constant section.
      - Faulty rule
      - Finding
      - States
-RESULT_FAULTS
+   * - ``link_no_echo_wait``
+     - ``ECHO_WAIT``: a receiver does not wait for the echo
+     - epoch outside the window
+     - 152,434
+   * - ``link_header_from_accepted``
+     - ``HEADER_FROM_DROPPED``: headers only from accepted flits
+     - liveness violated
+     - 1,653,802
+   * - ``link_rollback_first``
+     - ``COMMIT_BEFORE_ROLLBACK``: rollback before the NAK's epoch
+     - epoch outside the window
+     - 178,423
+   * - ``link_replay_keeps_install``
+     - ``CLEAR_REPLAYED_INSTALL``: replayed flits keep installs
+     - epoch outside the window
+     - 386,335
+   * - ``link_partial_install_kept``
+     - ``VOID_PARTIAL_INSTALL``: a rewind keeps the partial word's install
+     - epoch outside the window
+     - 215,063
+   * - ``link_no_store_reserve``
+     - ``RESERVE_STORE``: ready needs one free flit only
+     - liveness violated
+     - 2,612,870
+   * - ``link_no_holdoff``
+     - ``INIT_HOLDOFF``: no hold-off after reset
+     - ownership invariant
+     - 440,828
+   * - ``link_open_epoch_zero``
+     - ``RESTART_OPEN_EPOCH``: O restarts at 0
+     - pending install outside the epoch window
+     - 514
+   * - ``pipeline_permission_at_compress``
+     - ``RESERVE_AT_ISSUE``: permission against the table only
+     - table overflow invariant
+     - 127
+   * - ``pipeline_pending_hit_used``
+     - ``PENDING_HIT_IS_MISS``: a hit on a pending way is compressed
+     - compressed against an entry not held
+     - 231,852
+   * - ``pipeline_no_read_through``
+     - ``READ_THROUGH``: lookups read the SRAM row only
+     - compressed against an entry not held
+     - 738,497
+   * - ``pipeline_commit_rolled_back``
+     - ``COMMIT_SKIPS_ROLLED_BACK``: a commit removes rolled-back entries
+     - compressed against an entry not held
+     - 1,093,034
+   * - ``pipeline_shadow_at_acceptance``
+     - ``SHADOW_AT_DECOMPRESSION``: shadow entry written at acceptance
+     - wrong frame restored
+     - 590,222

@@ -371,8 +371,10 @@ it received a request sees the far end only through a confirm, because an
 acknowledge could belong to the far end's previous session. A restart by a
 request goes to init with init seen. A port that has been in init for 1,024
 cycles without going active restarts from the hold-off, which ends the wait of
-two ends that both need a confirm. These rules were found necessary by the
-link model (see the protocol models document).
+two ends that both need a confirm. The link model found the hold-off
+necessary (see the protocol models document). The late-acknowledge restart and
+the confirm rule close the same path again for a far end whose round trip
+outlasts the hold-off.
 
 A restart sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay
 store, the pending table, the shadow copy and the packer, drops the partly

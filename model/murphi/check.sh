@@ -1,13 +1,12 @@
 #!/bin/bash
 # Run one configuration of a Murphi model
-#
-# usage: check.sh NAME MODEL pass|fail [CONSTANT=VALUE ...]
-# A run expected to pass must report no error. A run expected to fail must
-# report an error or a liveness violation; a crash or a time-out is never
-# taken as either.
 
 set -u
 
+if [ $# -lt 3 ] || { [ "$3" != pass ] && [ "$3" != fail ]; }; then
+  echo "usage: $0 NAME MODEL pass|fail [CONSTANT=VALUE ...]" >&2
+  exit 2
+fi
 name=$1
 model=$2
 expect=$3
@@ -50,8 +49,9 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 log=$build/$name.log
 
+# a crash or a time-out is neither a pass nor a fail
 [ $status -eq 124 ] && fail "ran past $limit s"
-states=$(grep -E -o '^[[:space:]]*[0-9]+ states' "$log" | tail -1 | tr -d '[:space:]states')
+states=$(grep -E -o '^[[:space:]]*[0-9]+ states' "$log" | tail -1 | awk '{ print $1 }')
 [ -n "$states" ] || fail "no state count in $log (exit $status)"
 
 if grep -q 'No error found' "$log" && [ $status -eq 0 ]; then

@@ -29,6 +29,7 @@ type
     valid: boolean;
     frame: Frame;
   end;
+
   Epoch: 0..EPOCH_MOD-1;
   Slot: 0..DEPTH;
 
@@ -81,7 +82,7 @@ var
   window: boolean;
   nak_seen: boolean;
 
-  -- bank shared with port 1, port 0's row only
+  -- bank, with port 0's row only
   row: array [Way] of Cell;
   buffer_valid: boolean;
   buffer_own: boolean;
@@ -95,6 +96,7 @@ var
   -- far end receiver
   commit: Epoch;
   waiting: boolean;
+  -- committed entries as of the last accepted word, for checking
   stream: array [Way] of Cell;
   accepted: boolean;
   unpack: array [0..UNPACK_DELAY-1] of Word;
