@@ -82,6 +82,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
+| `make image-lnk_port` | the layout picture above, from the placed partition |
 
 ## Layout of the repository
 
