@@ -78,7 +78,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design and bench at both levels, placement of `lnk_port` with its checks, `signoff --early` at both levels |
+| `make test` | the test command of CI: reference model, lock, design, bench and mutants at both levels, placement of `lnk_port` with its checks, `signoff --early` at both levels (23 minutes at 8 threads from a clean clone) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
