@@ -30,9 +30,10 @@ placed that RTL) unless the row says otherwise.
 | lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.2 | testbench `workload`, RTL |
 | network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL |
 | `lnk_port` setup slack at SS, placed | within 45 ps of the period | +1.3 ps | `runs/port-place-3.rst` |
-| `lnk_top` register-to-register setup slack at SS, placed | within 45 ps | -161.6 ps (before the bank fix of `11ca846`; not placed again) | `runs/top-place-1.rst` |
+| `lnk_top` register-to-register setup slack at SS, placed | within 45 ps | -173.7 ps (bank 7 to the response registers); reset paths up to -3.3 ns | `runs/top-place-2.rst` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,545 at PENDING_DEPTH 8 | `runs/port-place-3.rst` |
 | `lnk_top` cells after synthesis | 18,000 estimated | 26,020 | `runs/top-place-1.rst` |
+| `lnk_top` SLVT share, placed | at most 32% | 15.2% | `runs/top-place-2.rst` |
 | partition utilization | 52% routed | 43.7% placed | `runs/port-place-3.rst`; routing not run |
 | channels between partitions | at most 12 um | 9.72 um | `doc/floorplan.rst` |
 | SLVT share of instances | at most 32% | 24.1% (`lnk_port`, placed) | `runs/port-place-3.rst` |
@@ -54,6 +55,9 @@ What is open:
 
 - Mutants: the testbench catches fewer mutants than the bars ask; the
   survivors stand in `tb/pending`.
+- The top's placed timing: band paths from bank 7 to the response registers
+  miss by up to 174 ps, and reset paths through the test bypass and into the
+  partitions by up to 3.3 ns (`runs/top-place-2.rst`).
 - Clock trees, routing, GDS, partition views from a routed database, and the
   full `signoff run` at both levels.
 - The partition is 1.6 times its cell estimate at the smallest accepted
