@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Select the mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The physical flow leaves it
-# unset and gets the functional clocks with scan_en and test_mode free, so that
-# shift paths get hold repair too.
+# unset and gets the functional clocks with scan_en free, so that shift paths
+# get hold repair too.
 set constraint_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set constraint_mode $::env(SIGNOFF_MODE)
@@ -79,6 +79,10 @@ if {$constraint_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # The tester holds every reset released while the chains shift.
     set_case_analysis 1 [get_ports {rst_link_n rst_rx*_n presetn}]
+} else {
+    # test_mode selects only the reset bypasses, whose inputs are held while
+    # the chains shift, so the flow parks it low and leaves scan_en free.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drive and load
@@ -161,9 +165,9 @@ budget $link_arrival out $scan_latest [get_ports {scan_out[32]}]
 budget $apb_arrival in $scan_latest [get_ports {scan_in[33]}]
 budget $apb_arrival out $scan_latest [get_ports {scan_out[33]}]
 
-# Test controls, free in the flow only
+# Scan enable, free in the flow only
 if {$constraint_mode eq "flow"} {
-    set controls [get_ports {scan_en test_mode}]
+    set controls [get_ports scan_en]
     set_input_delay {*}$link_arrival -max 50 $controls
     set_input_delay {*}$link_arrival -min 50 $controls
     set_input_delay {*}$apb_arrival -max 50 -add_delay $controls
@@ -206,15 +210,19 @@ for {set port 0} {$port < 8} {incr port} {
 
 # Every reset asserts asynchronously and is released through a reset
 # synchronizer in each domain, here and in the partitions, so only a bound on
-# its arrival is kept.
-set_max_delay 903 -ignore_clock_latency -from [get_ports {rst_link_n rst_rx*_n presetn}]
+# its arrival at registers and partition pins is kept. The bound leaves out
+# presetn to apb_pready, which drops apb_pready as the reset asserts and is
+# timed against pclk with the APB port budgets.
+set reset_ports [get_ports {rst_link_n rst_rx*_n presetn}]
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins] [get_pins u_port*/rst_rx_n]]
+set_max_delay 903 -ignore_clock_latency -from $reset_ports -to $reset_ends
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx*_n presetn}]
 
-# Test controls in the flow
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair. They change only between tests, at the 10 ns test clock, so their
-# setup is bounded by that period rather than by clk_link.
+# Scan enable in the flow
+# The flow leaves scan_en free so that shift paths get hold repair. It changes
+# only between tests, at the 10 ns test clock, so its setup is bounded by that
+# period rather than by clk_link.
 if {$constraint_mode eq "flow"} {
-    set_max_delay 9000 -from [get_ports {scan_en test_mode}]
+    set_max_delay 9000 -from [get_ports scan_en]
 }

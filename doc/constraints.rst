@@ -215,8 +215,11 @@ partition's band-facing pins, and the crossbar input register (cycle 2) is in
 the band. Between them lie up to about 400 um of M7 with repeaters in the
 channels, which are one partition pitch (82 um) apart, so five repeated
 segments. A segment is a BUFx4 driving 12.1 fF of M7 and the next input (70 ps)
-plus the wire's own RC (1.03 kOhm, 5 ps), 75 ps in all. The response register
-at cycle 4 in the band feeds the partition's at cycle 5 over the same distance.
+plus the wire's own RC (1.03 kOhm, 5 ps), 75 ps in all. The response registers
+at cycle 4 stand beside each dictionary bank. In cycle 5 the crossbar selects
+each port's result from the eight banks (three levels of AND-OR, about 60 ps at
+SS) and sends it over the same distance to the partition's register, which
+fits the 650 ps input budget with 90 ps to spare.
 The copy bus and the register bus are registered at both ends in the same way.
 
 .. list-table::
@@ -352,7 +355,7 @@ pattern that matches nothing stops the SDC with an error.
      - held from the acknowledge, taken two pclk edges after it arrives
    * - top
      - ``rst_link_n``, ``rst_rx{p}_n``, ``presetn``
-     - (any)
+     - registers and the partitions' ``rst_rx_n`` pins
      - 903 ps
      - asserted asynchronously, released through ``lnk_reset_sync`` here and in the partitions
 
@@ -370,9 +373,21 @@ The ``[[crossing]]`` entries name the same structures for the crossings check:
 
 The reset entries have ``modes = ["func"]``, because test mode bypasses the reset
 synchronizers. Shift mode needs no entry of its own, since the resets are held
-there. At the top, the resets that go straight to partition pins are listed as
-``other``, because each partition releases them through its own synchronizers
-and its own sign-off checks them.
+there. At the top, the receive resets go straight to partition pins and are
+listed as ``other``, because each partition releases them through its own
+synchronizers and its own sign-off checks them.
+
+The top's reset bound ends at registers and at the partitions' ``rst_rx_n``
+pins. It leaves out ``presetn`` to ``apb_pready``, which drops ``apb_pready``
+as the reset asserts. That path is timed against pclk with the APB budgets,
+because a 903 ps bound less the 4 ns output budget could never be met.
+``rst_link_n`` does not reach the partitions directly. The top synchronizes it
+once and retimes the result in a register for each partition
+(``g_port_reset[p].u_stage``), so the wire to the partitions furthest from the
+band is a clk_link path, and the reset's assertion reaches the ports'
+``net_tx_ready`` and ``net_rx_valid`` through the partitions' own
+synchronizers without a bound from the pin. In test mode the partition pin
+follows ``rst_link_n`` so that scan controls the partition's reset.
 
 The main configurations must also hold ``scan_en`` at 0 under ``[[inserted]]``
 and list ``scan_in*`` and ``scan_out*`` there, and each level's design file

@@ -554,6 +554,13 @@ Each reset is asserted asynchronously and released through a two-flop reset
 synchronizer in each domain of each level. All other flops take a synchronous
 reset. In test mode the synchronizers are bypassed.
 
+The top retimes its synchronized link reset in one register for each
+partition before the partition's own synchronizer, so that the wire to the
+far partitions is timed against clk_link. A port therefore enters reset at the
+first clk_link edge after ``rst_link_n`` falls, and its ``net_tx_ready`` and
+``net_rx_valid`` are low from the second edge. On release the port leaves
+reset three clk_link edges after the band (five after ``rst_link_n`` rises).
+
 .. list-table::
    :header-rows: 1
 

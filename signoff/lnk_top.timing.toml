@@ -31,13 +31,14 @@ load_ff = 7.5
 [timing]
 max_delay_ns = 0.903
 
-# Partition pins, whose resets are synchronized inside each partition
+# Partition pins, whose receive resets are synchronized inside each partition
+# (the link reset reaches them from a clk_link register of the top)
 [[crossing]]
 scheme = "other"
-from = ["rst_link_n", "rst_rx*_n"]
+from = ["rst_rx*_n"]
 to = ["u_port*"]
 modes = ["func"]
-reason = "each partition releases its resets through its own lnk_reset_sync, and its own sign-off checks them"
+reason = "each partition releases its receive reset through its own lnk_reset_sync, and its own sign-off checks it"
 
 # APB bridge
 [[crossing]]

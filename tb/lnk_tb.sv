@@ -6,7 +6,7 @@ module lnk_tb;
 
   localparam int ERROR_LIMIT = 5;
   localparam int HANG_CYCLES = 4000;
-  localparam int RESET_SETTLE = 6;
+  localparam int RESET_SETTLE = 9;
   localparam int QUEUE_WORDS = 8;
   localparam int REPLAY_FLITS = 128;
   localparam int POOL_CHOICES = 6;
@@ -706,7 +706,7 @@ module lnk_tb;
     bit         reset_held;
     bit         free;
     bit         stall;
-    reset_held = !rst_link_n && link_reset_low >= 2 && link_reset_seen;
+    reset_held = !rst_link_n && link_reset_low >= 3 && link_reset_seen;
 
     // no transfer while the logic behind the port is in reset
     if (reset_held && net_tx_ready[port]) begin

@@ -7,8 +7,9 @@ module lnk_dict_bank
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // granted request
-  input  logic                  req_valid,
+  // offered request, taken unless maintenance finds the bank busy
+  input  logic                  req_offer,
+  input  logic                  req_maint,
   input  logic [1:0]            req_op,
   input  logic [SET_BITS-1:0]   req_row,
   input  logic [FRAME_BITS-1:0] req_frame,
@@ -16,7 +17,7 @@ module lnk_dict_bank
   input  logic                  req_perm,
   output logic                  busy,
 
-  // result in the compare cycle
+  // result, registered after the compare
   output logic                  rsp_hit,
   output logic [WAY_BITS-1:0]   rsp_way,
   output logic                  rsp_done
@@ -45,6 +46,7 @@ module lnk_dict_bank
   logic [WAY_BITS-1:0]   victim;
 
   // SRAM
+  logic                  req_valid;
   logic                  drain;
   logic                  ram_ce;
   logic [SET_BITS-1:0]   ram_addr;
@@ -76,6 +78,9 @@ module lnk_dict_bank
   logic                  may_write;
   logic                  install;
   logic                  write;
+
+  // take the offer
+  assign req_valid = req_offer & ~(req_maint & busy);
 
   // drain the buffer in a slot with no granted request
   assign drain = buffer_valid & ~req_valid;
@@ -247,9 +252,13 @@ module lnk_dict_bank
   // depends on registers only.
   assign busy = buffer_valid | stage_valid;
 
-  // report the result
-  assign rsp_hit = hit;
-  assign rsp_way = hit ? hit_way : target_way;
-  assign rsp_done = write;
+  // register the result beside the bank
+  // The crossbar routes it to the ports in the next cycle, so the compare
+  // never crosses the band.
+  always_ff @(posedge clk) begin
+    rsp_hit <= hit;
+    rsp_way <= hit ? hit_way : target_way;
+    rsp_done <= write;
+  end
 
 endmodule

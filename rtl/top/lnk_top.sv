@@ -127,7 +127,8 @@ module lnk_top
   input  logic [191:0] phy7_rx_data
 );
 
-  logic link_rst_n;
+  logic       link_rst_n;
+  logic [7:0] port_rst_n;
 
   // lookup and copy buses, one lane a port
   logic [7:0]   lkup_req_valid;
@@ -162,6 +163,20 @@ module lnk_top
     .test_mode (test_mode),
     .rst_out_n (link_rst_n)
   );
+
+  // retime the link reset for each partition
+  // Each partition takes its link reset from a register of its own, so the
+  // wire to the far partitions is timed against clk_link rather than bounded
+  // from the pin.
+  for (genvar p = 0; p < 8; p++) begin : g_port_reset
+    lnk_reset_stage u_stage (
+      .clk       (clk_link),
+      .rst_in_n  (link_rst_n),
+      .rst_pin_n (rst_link_n),
+      .test_mode (test_mode),
+      .rst_out_n (port_rst_n[p])
+    );
+  end
 
   lnk_band u_band (
     .clk            (clk_link),
@@ -209,7 +224,7 @@ module lnk_top
 
   lnk_port u_port0 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
@@ -251,7 +266,7 @@ module lnk_top
 
   lnk_port u_port1 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
@@ -293,7 +308,7 @@ module lnk_top
 
   lnk_port u_port2 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
@@ -335,7 +350,7 @@ module lnk_top
 
   lnk_port u_port3 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
@@ -377,7 +392,7 @@ module lnk_top
 
   lnk_port u_port4 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[19:16]),
@@ -419,7 +434,7 @@ module lnk_top
 
   lnk_port u_port5 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:20]),
@@ -461,7 +476,7 @@ module lnk_top
 
   lnk_port u_port6 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[27:24]),
@@ -503,7 +518,7 @@ module lnk_top
 
   lnk_port u_port7 (
     .clk_link       (clk_link),
-    .rst_link_n     (rst_link_n),
+    .rst_link_n     (port_rst_n[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[31:28]),

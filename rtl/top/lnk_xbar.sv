@@ -20,7 +20,8 @@ module lnk_xbar
   output logic [PORTS-1:0]              lkup_rsp_done,
 
   // bank lanes
-  output logic [PORTS-1:0]              bank_valid,
+  output logic [PORTS-1:0]              bank_offer,
+  output logic [PORTS-1:0]              bank_maint,
   output logic [PORTS*2-1:0]            bank_op,
   output logic [PORTS*SET_BITS-1:0]     bank_row,
   output logic [PORTS*FRAME_BITS-1:0]   bank_frame,
@@ -50,9 +51,11 @@ module lnk_xbar
   // arbitration, indexed [bank][port]
   logic [PORTS-1:0]      request     [BANKS];
   logic [PORTS-1:0]      after_last  [BANKS];
+  logic [PORTS-1:0]      offer       [BANKS];
   logic [PORTS-1:0]      grant       [BANKS];
   logic [BANKS-1:0]      bank_grant;
   logic [PORTS-1:0]      granted     [BANKS];
+  logic [PORTS-1:0]      answered    [BANKS];
   logic [3:0]            reserve     [BANKS];
 
   // granted request, indexed by bank
@@ -169,12 +172,17 @@ module lnk_xbar
     assign maint_grant = round_robin(maint_request, after_last[b]);
     assign any_grant = round_robin(request[b], after_last[b]);
 
+    // offer a request to the bank before its busy flag is known
+    // The bank takes a maintenance offer only while it is not busy, so busy
+    // never travels to the crossbar and back before the SRAM address.
     always_comb begin
       if (maint_waiting) begin
+        offer[b] = maint_grant;
         grant[b] = bank_busy[b] ? '0 : maint_grant;
         bank_grant[b] = ~bank_busy[b];
       end else begin
-        grant[b] = reserved ? '0 : any_grant;
+        offer[b] = reserved ? '0 : any_grant;
+        grant[b] = offer[b];
         bank_grant[b] = ~reserved & (|request[b]);
       end
     end
@@ -199,7 +207,7 @@ module lnk_xbar
       end
     end
 
-    // select the granted request
+    // select the offered request
     always_comb begin
       port_index[b] = '0;
       sel_op[b] = '0;
@@ -208,16 +216,17 @@ module lnk_xbar
       sel_way[b] = '0;
       sel_perm[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        port_index[b] = port_index[b] | ({BANK_BITS{grant[b][p]}} & BANK_BITS'(p));
-        sel_op[b] = sel_op[b] | ({2{grant[b][p]}} & in_op[p]);
-        sel_row[b] = sel_row[b] | ({ROW_BITS{grant[b][p]}} & in_row[p]);
-        sel_frame[b] = sel_frame[b] | ({FRAME_BITS{grant[b][p]}} & in_frame[p]);
-        sel_way[b] = sel_way[b] | ({WAY_BITS{grant[b][p]}} & in_way[p]);
-        sel_perm[b] = sel_perm[b] | (grant[b][p] & in_perm[p]);
+        port_index[b] = port_index[b] | ({BANK_BITS{offer[b][p]}} & BANK_BITS'(p));
+        sel_op[b] = sel_op[b] | ({2{offer[b][p]}} & in_op[p]);
+        sel_row[b] = sel_row[b] | ({ROW_BITS{offer[b][p]}} & in_row[p]);
+        sel_frame[b] = sel_frame[b] | ({FRAME_BITS{offer[b][p]}} & in_frame[p]);
+        sel_way[b] = sel_way[b] | ({WAY_BITS{offer[b][p]}} & in_way[p]);
+        sel_perm[b] = sel_perm[b] | (offer[b][p] & in_perm[p]);
       end
     end
 
-    assign bank_valid[b] = bank_grant[b];
+    assign bank_offer[b] = maint_waiting | (~reserved & (|request[b]));
+    assign bank_maint[b] = maint_waiting;
     assign bank_op[b*2 +: 2] = sel_op[b];
     assign bank_row[b*SET_BITS +: SET_BITS] = {port_index[b], sel_row[b]};
     assign bank_frame[b*FRAME_BITS +: FRAME_BITS] = sel_frame[b];
@@ -225,15 +234,18 @@ module lnk_xbar
     assign bank_perm[b] = sel_perm[b];
   end
 
+  // follow each grant to the cycle of its registered result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       granted <= '{default: '0};
+      answered <= '{default: '0};
     end else begin
       granted <= grant;
+      answered <= granted;
     end
   end
 
-  // route each bank's result to its port
+  // route each bank's registered result to its port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       grant_next[p] = 1'b0;
@@ -241,28 +253,20 @@ module lnk_xbar
       way_next[p] = '0;
       done_next[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        grant_next[p] = grant_next[p] | granted[b][p];
-        hit_next[p] = hit_next[p] | (granted[b][p] & bank_hit[b]);
-        way_next[p] = way_next[p] | ({WAY_BITS{granted[b][p]}} & bank_hit_way[b*WAY_BITS +: WAY_BITS]);
-        done_next[p] = done_next[p] | (granted[b][p] & bank_done[b]);
+        grant_next[p] = grant_next[p] | answered[b][p];
+        hit_next[p] = hit_next[p] | (answered[b][p] & bank_hit[b]);
+        way_next[p] = way_next[p] | ({WAY_BITS{answered[b][p]}} & bank_hit_way[b*WAY_BITS +: WAY_BITS]);
+        done_next[p] = done_next[p] | (answered[b][p] & bank_done[b]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lkup_rsp_grant <= '0;
-      lkup_rsp_hit <= '0;
-      lkup_rsp_way <= '0;
-      lkup_rsp_done <= '0;
-    end else begin
-      lkup_rsp_grant <= grant_next;
-      lkup_rsp_hit <= hit_next;
-      lkup_rsp_done <= done_next;
-      for (int p = 0; p < PORTS; p++) begin
-        lkup_rsp_way[p*WAY_BITS +: WAY_BITS] <= way_next[p];
-      end
-    end
+  assign lkup_rsp_grant = grant_next;
+  assign lkup_rsp_hit = hit_next;
+  assign lkup_rsp_done = done_next;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_response
+    assign lkup_rsp_way[p*WAY_BITS +: WAY_BITS] = way_next[p];
   end
 
 endmodule
