@@ -6,11 +6,23 @@ module lnk_tb;
 
   localparam int ERROR_LIMIT = 5;
   localparam int HANG_CYCLES = 4000;
+  localparam int COMMIT_CYCLES = 300;
+  localparam int SHADOW_GROUPS = 8;
+  localparam int COUNTER_WINDOW = 77000;
   localparam int RESET_SETTLE = 9;
   localparam int QUEUE_WORDS = 8;
   localparam int REPLAY_FLITS = 128;
   localparam int POOL_CHOICES = 6;
   localparam int ACTIVE_LEAD = 4;
+
+  // ready bound: a word taken in cycle a fills the flits seen in cycles a+10 to a+13
+  localparam int BOUND_HISTORY = 64;
+  localparam int BOUND_FIRST_VISIBLE = 10;
+  localparam int BOUND_SLOTS = 4;
+  localparam int BOUND_AHEAD = 42;
+  localparam int BOUND_AHEAD_SKIP = 25;
+  localparam int BOUND_GUESS_CYCLES = 9;
+  localparam int BOUND_HELD_FLITS = 90;
 
   // flit source modes
   localparam int POOL_UNIFORM = 0;
@@ -437,6 +449,17 @@ module lnk_tb;
   bit           unsettled [4];
   bit           restarted [8];
 
+  // Bytes of each flit and the cycles in which their words were taken, and the
+  // cycles in which a word waited while net_tx_ready was low, for the ready bound.
+  longint       out_word_cycle [8][BOUND_HISTORY][2];
+  int           out_word_bytes [8][BOUND_HISTORY][2];
+  bit           out_skip [8][BOUND_HISTORY];
+  bit           out_other [8][BOUND_HISTORY];
+  int           taken_length [8][BOUND_HISTORY];
+  bit           ready_withheld [8][BOUND_HISTORY];
+  bit           offer_counted [8];
+  longint       bound_checks [8];
+
   // header fields last sent by each port
   logic         header_phase [8];
   logic         header_echo [8];
@@ -552,6 +575,18 @@ module lnk_tb;
       second_nak_deadline[port] = 0;
       outstanding_peak[port] = 0;
       window_tx_busy[port] = 0;
+      offer_counted[port] = 0;
+      bound_checks[port] = 0;
+      for (int index = 0; index < BOUND_HISTORY; index++) begin
+        out_word_cycle[port][index][0] = 0;
+        out_word_cycle[port][index][1] = 0;
+        out_word_bytes[port][index][0] = 0;
+        out_word_bytes[port][index][1] = 0;
+        out_skip[port][index] = 0;
+        out_other[port][index] = 0;
+        taken_length[port][index] = 0;
+        ready_withheld[port][index] = 0;
+      end
       for (int index = 0; index < REGISTERS; index++) begin
         count[port][index] = 0;
         count_cleared_early[port][index] = 0;
@@ -682,6 +717,11 @@ module lnk_tb;
     for (int port = 0; port < 8; port++) begin
       watch_phy(port);
     end
+    if (rst_link_n && link_reset_edges >= RESET_SETTLE) begin
+      for (int port = 0; port < 8; port++) begin
+        check_ready_bound(port);
+      end
+    end
     for (int link = 0; link < 4; link++) begin
       check_progress(link * 2);
       check_progress(link * 2 + 1);
@@ -734,6 +774,15 @@ module lnk_tb;
         early_accept[port] = cycle;
       end
     end
+
+    // The ready rule counts the word offered in the last cycle whenever ready was
+    // high, so a cycle is judged only if that word was really taken.
+    taken_length[port][cycle % BOUND_HISTORY] = (net_tx_valid[port] && net_tx_ready[port] && rst_link_n) ? WORD_FULL_BYTES : 0;
+    ready_withheld[port][cycle % BOUND_HISTORY] = sustained[port] && rst_link_n && tx_state[port] == STATE_ACTIVE
+                                                  && !unsettled[port / 2] && net_tx_valid[port] && !net_tx_ready[port]
+                                                  && offer_counted[port] && !nak_open[port ^ 1] && !replaying[port]
+                                                  && new_flits[port] - acked_flits[port ^ 1] <= BOUND_HELD_FLITS;
+    offer_counted[port] = net_tx_valid[port] || !net_tx_ready[port];
 
     // offer the next word; valid and data hold until taken
     free = !net_tx_valid[port] || net_tx_ready[port];
@@ -841,6 +890,14 @@ module lnk_tb;
     slot[port]++;
     echo_turned[port] = 0;
 
+    // start this cycle's record for the ready bound
+    out_word_cycle[port][cycle % BOUND_HISTORY][0] = cycle;
+    out_word_cycle[port][cycle % BOUND_HISTORY][1] = cycle;
+    out_word_bytes[port][cycle % BOUND_HISTORY][0] = 0;
+    out_word_bytes[port][cycle % BOUND_HISTORY][1] = 0;
+    out_skip[port][cycle % BOUND_HISTORY] = kind == FLIT_SKIP;
+    out_other[port][cycle % BOUND_HISTORY] = kind == FLIT_INIT;
+
     // CRC of every flit, but one that the register asked to be wrong
     bad_crc = !crc_good(flit);
     if (bad_crc) begin
@@ -891,6 +948,52 @@ module lnk_tb;
       skip_reference[port] = slot[port];
     end
     inject(port, flit, fresh, continues_install);
+  endfunction
+
+  // A word that waited while ready was low must not have fitted: the bytes of
+  // older words still to come in its four flits, with the words that the rule
+  // still counted at full length, exceed what the bound allows.
+  function automatic void check_ready_bound(int port);
+    longint offered;
+    int     ahead;
+    int     guessed;
+    int     limit;
+    int     index;
+    bit     skip;
+    bit     other;
+    offered = cycle - (BOUND_FIRST_VISIBLE + BOUND_SLOTS - 1);
+    if (offered < BOUND_HISTORY || !ready_withheld[port][offered % BOUND_HISTORY]) begin
+      return;
+    end
+    ahead = 0;
+    skip = 0;
+    other = 0;
+    for (longint visible = offered + BOUND_FIRST_VISIBLE; visible <= cycle; visible++) begin
+      index = int'(visible % BOUND_HISTORY);
+      skip = skip | out_skip[port][index];
+      other = other | out_other[port][index];
+      for (int part = 0; part < 2; part++) begin
+        if (out_word_cycle[port][index][part] < offered) begin
+          ahead += out_word_bytes[port][index][part];
+        end
+      end
+    end
+    guessed = 0;
+    for (longint earlier = offered - BOUND_GUESS_CYCLES; earlier < offered; earlier++) begin
+      index = int'(earlier % BOUND_HISTORY);
+      if (taken_length[port][index] != 0) begin
+        guessed += WORD_FULL_BYTES - taken_length[port][index];
+      end
+    end
+    if (other) begin
+      return;
+    end
+    limit = skip ? BOUND_AHEAD_SKIP : BOUND_AHEAD;
+    bound_checks[port]++;
+    if (ahead + guessed <= limit) begin
+      fail($sformatf("port %0d held net_tx_ready low in cycle %0d with %0d bytes ahead (%0d at most while lengths were open), which the bound of %0d allows",
+                     port, offered, ahead, ahead + guessed, limit));
+    end
   endfunction
 
   function automatic void watch_init(int port, logic [191:0] flit);
@@ -1077,6 +1180,8 @@ module lnk_tb;
     logic [135:0] replayed;
     int           held;
     int           partner;
+    int           carried;
+    int           index;
     seq = flit_seq(flit);
     payload = flit_payload(flit);
     partner = port ^ 1;
@@ -1099,9 +1204,25 @@ module lnk_tb;
       if (decoder[port].needed > PAYLOAD_BYTES) begin
         case_three_flit++;
       end
+
+      // note whose bytes the flit carries: the word in progress, then the next one
+      index = cycle % BOUND_HISTORY;
+      carried = decoder[port].needed;
+      if (tx_pending[port].size() > 0) begin
+        out_word_cycle[port][index][0] = tx_pending[port][0].cycle;
+      end
+      if (tx_pending[port].size() > 1) begin
+        out_word_cycle[port][index][1] = tx_pending[port][1].cycle;
+      end
       decoder[port].feed(payload);
       if (decoder[port].error != "") begin
         fail($sformatf("port %0d seq %0d: %s", port, seq, decoder[port].error));
+      end
+      if (carried == 0) begin
+        out_word_bytes[port][index][0] = decoder[port].used;
+      end else begin
+        out_word_bytes[port][index][0] = carried < decoder[port].used ? carried : decoder[port].used;
+        out_word_bytes[port][index][1] = decoder[port].used - out_word_bytes[port][index][0];
       end
       sent_payload[port][seq] = payload;
       sent_starts[port][seq] = decoder[port].starts;
@@ -1111,6 +1232,7 @@ module lnk_tb;
     end else if (8'(newest_seq[port] - seq) < 8'(REPLAY_FLITS)) begin
 
       // a replayed flit is the original with the install bit of each word header in it cleared
+      out_other[port][cycle % BOUND_HISTORY] = 1;
       replayed = sent_payload[port][seq];
       for (int index = 0; index < PAYLOAD_BYTES; index++) begin
         if (sent_starts[port][seq][index]) begin
@@ -1143,6 +1265,9 @@ module lnk_tb;
     end
     head = tx_pending[port].pop_front();
     problem = check_link_word(data, head.word);
+    if (cycle - head.cycle < BOUND_HISTORY) begin
+      taken_length[port][head.cycle % BOUND_HISTORY] = word_length(data[207:200]);
+    end
     if (problem != "") begin
       fail($sformatf("port %0d sent word %h taken in cycle %0d as %h: %s", port, head.word, head.cycle, data, problem));
     end
@@ -1482,7 +1607,29 @@ module lnk_tb;
     end else begin
       note($sformatf("all words delivered %0d cycles after the traffic stopped", waited));
     end
+
+    // the far end commits every install that it accepted, and its headers say so
+    waited = 0;
+    while (!installs_committed() && waited < COMMIT_CYCLES) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (pending_install[port].size() != 0 && !unsettled[port / 2]) begin
+        fail($sformatf("port %0d: %0d installs delivered but not committed by port %0d after %0d cycles, the first with epoch %0d",
+                       port, pending_install[port].size(), port ^ 1, COMMIT_CYCLES, pending_install[port][0].epoch));
+      end
+    end
   endtask
+
+  function automatic bit installs_committed();
+    for (int port = 0; port < 8; port++) begin
+      if (pending_install[port].size() != 0 && !unsettled[port / 2]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   task automatic traffic(int load, int pool);
     for (int port = 0; port < 8; port++) begin
@@ -1825,6 +1972,10 @@ module lnk_tb;
     if (total(REG_TX_COMPRESSED) == 0 || total(REG_TX_INSTALLS) == 0) begin
       fail("the workload gave no compressed word or no install");
     end
+    note($sformatf("ready bound checked in %0d cycles with a word waiting", total_bound_checks()));
+    if (total_bound_checks() == 0) begin
+      fail("no cycle with ready low under sustained load, so the ready bound was not checked");
+    end
     note($sformatf("R8: %0d words over three flits, %0d skip flits inside a word", case_three_flit, case_skip_in_word));
     if (case_three_flit == 0 || case_skip_in_word == 0) begin
       fail("the workload sent no three-flit word or no skip flit inside a word");
@@ -1849,6 +2000,15 @@ module lnk_tb;
     sum = 0;
     for (int port = 0; port < 8; port++) begin
       sum += skips_certain[port] - skips_cleared_late[port];
+    end
+    return sum;
+  endfunction
+
+  function automatic longint total_bound_checks();
+    longint sum;
+    sum = 0;
+    for (int port = 0; port < 8; port++) begin
+      sum += bound_checks[port];
     end
     return sum;
   endfunction
@@ -2011,6 +2171,7 @@ module lnk_tb;
   // receive queues full on both ends of a link
   task automatic test_queues();
     logic [31:0] value;
+    logic [31:0] naks;
     bring_up(0);
     clear_counters(checked_port);
     clear_counters(checked_port ^ 1);
@@ -2030,13 +2191,28 @@ module lnk_tb;
       sink_stall_pct[port] = 20 + 15 * (port % 4);
     end
     wait_cycles(1500);
+
+    // Sinks that take about one word in twenty keep each queue full, so the
+    // oldest word sits in every queue slot in turn while the next one is due.
+    note("sinks stalled in 19 cycles of 20");
+    for (int port = 0; port < 8; port++) begin
+      sink_stall_pct[port] = 95;
+    end
+    wait_cycles(2000);
     drain(4000);
     check_counters(checked_port, EXACT_ACCEPTED | EXACT_ERRORS);
     check_counters(checked_port ^ 1, EXACT_ACCEPTED | EXACT_ERRORS);
+
+    // no flit was corrupted or lost, so every NAK was a refusal
     for (int port = 0; port < 8; port++) begin
       apb_read(port_address(port, REG_RX_QUEUE_REFUSALS), value);
+      apb_read(port_address(port, REG_RX_NAKS), naks);
+      note($sformatf("port %0d refused %0d flits and started %0d NAKs", port, value, naks));
       if (value == 0) begin
         fail($sformatf("port %0d refused no flit with its queue full", port));
+      end
+      if (value != naks) begin
+        fail($sformatf("port %0d counts %0d refusals and %0d NAKs, although no flit was corrupted or lost", port, value, naks));
       end
     end
   endtask
@@ -2107,6 +2283,10 @@ module lnk_tb;
     crc_register_pending[5] = 0;
     apb_expect(port_address(5, REG_CTRL), 32'h1);
     drain(3000);
+
+    // port 0 alone on a quiet band, then a bench far end on its receive side
+    directed_port(0);
+    test_shadow();
   endtask
 
   // init exchange with old flits in flight, and R4 by an init request
@@ -2175,6 +2355,11 @@ module lnk_tb;
     wait_cycles(150);
     record_installs[2] = 0;
 
+    // turn compression off on ports 0, 3 and 7, which the reset turns on again
+    apb_write(port_address(0, REG_CTRL), 32'h0);
+    apb_write(port_address(3, REG_CTRL), 32'h0);
+    apb_write(port_address(7, REG_CTRL), 32'h0);
+
     // an access to a port while rst_link_n is asserted ends with PSLVERR
     note("rst_link_n alone for 60 ns in mid-traffic");
     fork
@@ -2195,6 +2380,8 @@ module lnk_tb;
     if (rdata != 32'h1) begin
       fail($sformatf("the first APB access after rst_link_n read %h", rdata));
     end
+    apb_expect(port_address(0, REG_CTRL), 32'h1);
+    apb_expect(port_address(7, REG_CTRL), 32'h1);
     wait_links_active(3000);
     note($sformatf("port 2 sends again the %0d frames it installed before the reset", recorded_frames[2].size()));
     if (recorded_frames[2].size() == 0) begin
@@ -2391,6 +2578,7 @@ module lnk_tb;
   task automatic test_ppm();
     logic [31:0] deleted;
     int          window;
+    longint      start;
     window = 11000;
     for (int port = 0; port < 8; port++) begin
       rx_ppm[port] = port < 4 ? 100.0 : -100.0;
@@ -2413,12 +2601,50 @@ module lnk_tb;
     end
     note("sustained traffic with clk_rx at +100 and -100 ppm");
     wait_cycles(window);
+
+    // Each port then sends four frames of its own set, which no other port
+    // looks up, so nearly every word is compressed and the flit and word
+    // counters pass their lower 16 bits. The counters are read all along, so
+    // each is also seen just below and just above its carry.
+    note("sustained compressed traffic until the counters pass 65,536, read as they count");
+    for (int port = 0; port < 8; port++) begin
+      recorded_frames[port].delete();
+      for (int way = 0; way < 4; way++) begin
+        recorded_frames[port].push_back(fresh_frame(port));
+      end
+      pool_mode[port] = POOL_RECORDED;
+    end
+    start = cycle;
+    for (int round = 0; cycle - start < COUNTER_WINDOW; round++) begin
+      for (int port = 0; port < 8; port++) begin
+        case (round % 4)
+          0, 2: check_counter(port, REG_RX_WORDS, "RX_WORDS");
+          1: check_counter(port, REG_RX_ACCEPTED_FLITS, "RX_ACCEPTED_FLITS");
+          default: check_counter(port, REG_TX_DATA_FLITS, "TX_DATA_FLITS");
+        endcase
+      end
+    end
     for (int port = 0; port < 8; port++) begin
       sustained[port] = 0;
     end
     drain(3000);
     check_counters(checked_port, EXACT_ALL);
     check_counters(checked_port ^ 1, EXACT_ALL);
+    for (int port = 0; port < 8; port++) begin
+      note($sformatf("port %0d took %0d words, sent %0d data flits, accepted %0d flits, delivered %0d words", port,
+                     count[port][REG_TX_WORDS], count[port][REG_TX_DATA_FLITS],
+                     count[port][REG_RX_ACCEPTED_FLITS], count[port][REG_RX_WORDS]));
+      if (count[port][REG_RX_ACCEPTED_FLITS] - count_cleared_late[port][REG_RX_ACCEPTED_FLITS] <= 65536) begin
+        fail($sformatf("port %0d accepted too few flits to carry into the upper half of its counter", port));
+      end
+      if (count[port][REG_RX_WORDS] - count_cleared_late[port][REG_RX_WORDS] <= 65536) begin
+        fail($sformatf("port %0d delivered too few words to carry into the upper half of its counter", port));
+      end
+      check_counter(port, REG_TX_WORDS, "TX_WORDS");
+      check_counter(port, REG_TX_DATA_FLITS, "TX_DATA_FLITS");
+      check_counter(port, REG_RX_ACCEPTED_FLITS, "RX_ACCEPTED_FLITS");
+      check_counter(port, REG_RX_WORDS, "RX_WORDS");
+    end
     for (int port = 2; port < 4; port++) begin
       apb_read(port_address(port, REG_RX_SKIPS_DELETED), deleted);
       note($sformatf("port %0d: %0d skip flits added by the channel, %0d deleted", port, channel_filled[port ^ 1], deleted));
@@ -2546,6 +2772,12 @@ module lnk_tb;
     end
     wait_sent(port, 400);
     wait_committed(port, 400);
+
+    // once committed, the installs made again stay in the banks and compress
+    for (int index = 0; index < 8; index++) begin
+      queue_word(port, rolled[index], OUTCOME_COMPRESSED);
+    end
+    wait_sent(port, 400);
   endtask
 
   // Two ports on one bank in the same cycles: round robin grants them in turn.
@@ -2598,7 +2830,7 @@ module lnk_tb;
     logic [7:0]   bytes [$];
     sent_word_t   entry;
     int           waited;
-    note("bench far end on port 0: an install and a compressed word to its entry in consecutive flits");
+    note("bench far end on port 0: installs, each with a compressed word to its entry in consecutive flits");
     restart_cause[0] = 1;
     drop_window[0] = 1;
     far_end_seq[1] = 8'd0;
@@ -2620,38 +2852,44 @@ module lnk_tb;
     note($sformatf("port 0 active with the bench far end after %0d cycles", waited));
     wait_cycles(30);
 
-    // install at {set, way 1} with epoch 1, then two compressed words to it
-    frame = fresh_frame(random_below(64));
-    index = {frame[5:0], 2'd1};
-    for (int word = 0; word < 3; word++) begin
-      words[word] = random192();
-      words[word][NET_REQUEST_BIT] = 1'b1;
-      words[word][51:12] = frame;
-      entry.word = words[word];
-      entry.generation = link_generation[0];
-      entry.cycle = cycle;
-      entry.plain = 0;
-      entry.outcome = OUTCOME_ANY;
-      expected[1].push_back(entry);
-    end
-    append_word(bytes, {2'd2, 1'b1, 1'b0, 4'd1, index, words[0]}, WORD_FULL_BYTES);
-    append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[1][191:52], index, words[1][11:0], 32'd0}, WORD_SHORT_BYTES);
-    far_end_send(1, bytes);
+    // Each group installs at {set, way 1} with the next epoch, then sends two
+    // compressed words to it. Three words a group move the word read through the
+    // shadow copy to every slot of the receive queue in turn.
+    for (int group = 0; group < SHADOW_GROUPS; group++) begin
+      frame = fresh_frame(random_below(64));
+      index = {frame[5:0], 2'd1};
+      for (int word = 0; word < 3; word++) begin
+        words[word] = random192();
+        words[word][NET_REQUEST_BIT] = 1'b1;
+        words[word][51:12] = frame;
+        entry.word = words[word];
+        entry.generation = link_generation[0];
+        entry.cycle = cycle;
+        entry.plain = 0;
+        entry.outcome = OUTCOME_ANY;
+        expected[1].push_back(entry);
+      end
+      bytes.delete();
+      append_word(bytes, {2'd2, 1'b1, 1'b0, 4'(group + 1), index, words[0]}, WORD_FULL_BYTES);
+      append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[1][191:52], index, words[1][11:0], 32'd0}, WORD_SHORT_BYTES);
+      far_end_send(1, bytes);
 
-    // the same entry again once the copy write is done
-    wait_cycles(40);
-    bytes.delete();
-    append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[2][191:52], index, words[2][11:0], 32'd0}, WORD_SHORT_BYTES);
-    far_end_send(1, bytes);
+      // the same entry again once the copy write is done
+      wait_cycles(40);
+      bytes.delete();
+      append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, words[2][191:52], index, words[2][11:0], 32'd0}, WORD_SHORT_BYTES);
+      far_end_send(1, bytes);
+      wait_cycles(20);
+    end
     waited = 0;
     while (words_due(1) != 0 && waited < 300) begin
       @(posedge clk_link);
       waited++;
     end
     if (words_due(1) != 0) begin
-      fail($sformatf("port 0 delivered only %0d of the far end's 3 words", 3 - words_due(1)));
+      fail($sformatf("port 0 delivered only %0d of the far end's %0d words", 3 * SHADOW_GROUPS - words_due(1), 3 * SHADOW_GROUPS));
     end else begin
-      note("port 0 delivered the far end's 3 words");
+      note($sformatf("port 0 delivered the far end's %0d words", 3 * SHADOW_GROUPS));
     end
   endtask
 

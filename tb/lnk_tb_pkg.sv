@@ -201,6 +201,7 @@ package lnk_tb_pkg;
     bit            done;
     logic [207:0]  word_data;
     logic [16:0]   starts;
+    int            used;
     string         error;
 
     function new();
@@ -214,6 +215,7 @@ package lnk_tb_pkg;
       done = 0;
       word_data = '0;
       starts = '0;
+      used = 0;
       error = "";
     endfunction
 
@@ -229,6 +231,7 @@ package lnk_tb_pkg;
       logic [7:0] value;
       done = 0;
       starts = '0;
+      used = 0;
       error = "";
       for (int index = 0; index < PAYLOAD_BYTES; index++) begin
         value = payload_byte(payload, index);
@@ -249,6 +252,7 @@ package lnk_tb_pkg;
           collected = '0;
         end
         collected[207 - 8 * have -: 8] = value;
+        used++;
         have++;
         needed--;
         if (needed == 0) begin
