@@ -167,8 +167,14 @@ budget $link_arrival in $reset_latest [get_ports rst_link_n]
 budget $rx_arrival in $reset_latest [get_ports rst_rx_n]
 
 # Both resets assert asynchronously and are released through reset
-# synchronizers, so only a bound on their arrival is kept.
-set_max_delay 903 -ignore_clock_latency -from [get_ports {rst_link_n rst_rx_n}]
+# synchronizers, so only a bound on their arrival at registers is kept. The
+# bound leaves out rst_link_n to net_tx_ready and net_rx_valid, which drop as
+# the reset asserts. Those paths are timed against clk_link with the network
+# budgets, because a bound that ignores clock latency would count the
+# reference register's latency in the port's arrival but not in the output's.
+set reset_ports [get_ports {rst_link_n rst_rx_n}]
+set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+set_max_delay 903 -ignore_clock_latency -from $reset_ports -to $reset_ends
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx_n}]
 

@@ -216,6 +216,16 @@ for {set port 0} {$port < 8} {incr port} {
 set reset_ports [get_ports {rst_link_n rst_rx*_n presetn}]
 set reset_ends [concat [all_registers -data_pins] [all_registers -async_pins] [get_pins u_port*/rst_rx_n]]
 set_max_delay 903 -ignore_clock_latency -from $reset_ports -to $reset_ends
+# Partition link resets
+# Each partition's rst_link_n feeds only its reset synchronizer, whose clear
+# asserts the partition's reset at once and whose flops release it. The top's
+# retimed reset holds each level for two cycles at least (an assertion in
+# lnk_reset_stage checks it, and the minimum reset length is 44 cycles), so
+# the assertion may take two cycles to spread through the partition.
+set port_resets [registers *g_port_reset*u_stage?held_n*]
+set_multicycle_path 2 -setup -from $port_resets
+set_multicycle_path 1 -hold -from $port_resets
+
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx*_n presetn}]
 
