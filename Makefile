@@ -6,31 +6,34 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := lnk_port lnk_top
 
-.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port
+.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port signoff
 
 all: test
 
 -include model/model.mk
 -include flow/flow.mk
+-include scan/scan.mk
+-include scripts/checks/checks.mk
 
 # reference model
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-# lock, design, bench and mutants at both levels
+# lock, design, bench, coverage and mutants at both levels
 test-function:
 	@for level in $(LEVELS); do \
 	  echo "== function checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function || exit 1; \
 	done
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # constraints and taps before routing: the placed partition, and the top's synthesized netlist, which CI does not place
 PORT_RESULTS := build/flow/lnk_port/results/asap7/lnk_port/base
 TOP_RESULTS := build/flow/lnk_top/results/asap7/lnk_top/base
 
-test-early: place-lnk_port synth-lnk_top
+test-early: place-lnk_port
+	$(MAKE) --no-print-directory synth-lnk_top PORT_VIEWS_FROM=placed-views-lnk_port
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/lnk_port.early
 	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/lnk_top.early
 
@@ -40,3 +43,14 @@ test: test-model test-function test-flow test-early check-floorplan
 image-lnk_port: place-lnk_port
 	IMAGE_DB=$(PORT_RESULTS)/3_place.odb IMAGE_FILE=doc/images/lnk_port_placed.png IMAGE_SCRIPTS=flow/scripts \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
+
+# Both levels from the sources to GDS, then the sign-off command at each level
+# and the project's own checks. Every step runs, and the target fails at the
+# end if any of them failed.
+signoff: final-lnk_top
+	status=0; \
+	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_port || status=1; \
+	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_top || status=1; \
+	$(MAKE) -k check-physical || status=1; \
+	$(MAKE) -k scan-checks SCAN_STAGE=6_final || status=1; \
+	exit $$status

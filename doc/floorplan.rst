@@ -254,8 +254,17 @@ Power grid
 
 The SRAMs' M4 supply rails join the M5 straps that cross them. The vias from
 M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because
-the default via arrays break the deck's cut spacing. The grid has not yet been
-analysed for static IR drop.
+the default via arrays break the deck's cut spacing.
+
+The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
+50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
+directions. A pad lands on the M9 strap of its own net beneath it, and the drop
+analysis feeds that strap at three points under the pad (80 VDD and 76 VSS
+bumps). ``make power-sources-lnk_top`` writes these points from the top's grid
+into ``signoff/lnk_top.power.toml``. A partition is fed over its M6 pins, as
+the top's M7 straps do. The platform gives M8 and M9 no resistance, so the
+top's final report sets them to the extraction rules' values before its drop
+analysis.
 
 Clocking
 ~~~~~~~~
@@ -270,6 +279,16 @@ taps can stand. Each ``clk_rx`` pin sits on the east edge just below the middle
 of its partition, next to the elastic buffer that it clocks, so each receive
 tree stays inside its partition.
 
+Each level's tree is built by the flow's tree builder with its wires estimated
+on M5 and a buffer list of BUFx12f, BUFx8 and BUFx4f. The SRAM clock pins are
+taken off the net before the tree is built, because the builder would give the
+SRAMs a tree of their own. Once the register tree stands, each SRAM gets a
+buffer beside its clock pin, fed from the tree buffer and drive strength that
+bring it nearest 54 ps ahead of the mean arrival at the registers that drive
+its inputs (SS), with the largest lead at FF among those within 4 ps of that
+target. The partition pins at the top are sinks of the top's tree, whose
+builder reads the partition's own insertion delay from its timing view.
+
 Scan
 ~~~~
 
@@ -278,7 +297,11 @@ swap keeps drive strength and threshold voltage (DFFHQNx1 to SDFHx1, and so
 on). Both cells give QN = !D in capture, so the function is unchanged, and
 SI reaches QN inverted too, so each chain inverts at every stage. The chains
 are stitched after global placement in serpentine order over 5.4 um strips,
-and no chain ends on a synchronizer flop.
+and no chain ends on a synchronizer flop. After the clock tree each chain is
+ordered again, keeping its flops and its ports: flops that share a leaf net of
+the tree follow each other, and the leaf groups follow in serpentine order.
+The shift paths then mostly join flops whose clocks arrive together, so they
+need no hold buffers.
 
 .. list-table::
    :header-rows: 1

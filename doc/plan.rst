@@ -594,8 +594,9 @@ each partition's channel, which drives the partition's ``clk_link`` pin in the
 middle of its band-facing edge. The trunk is balanced so that the eight
 partition pins see their arrivals within 10 ps, and the band's registers are
 balanced to the partitions' total latency. Each SRAM clock pin is driven from a
-tap 50 to 58 ps (SS) ahead of the registers that drive its inputs, and at least
-27 ps ahead at FF, so most of the SRAM's 50 ps hold time is met by skew.
+tap 50 to 58 ps (SS) ahead of the mean clock arrival at the registers that
+drive its inputs, and at least 27 ps ahead at FF, so most of the SRAM's 50 ps
+hold time is met by skew.
 
 The 100 ps skew limit on clk_link holds across the hierarchy with SRAM clock
 pins counted. It is shared as 58 ps of SRAM offset, 10 ps of trunk window and
@@ -603,5 +604,46 @@ pins counted. It is shared as 58 ps of SRAM offset, 10 ps of trunk window and
 58 ps early in one partition and the latest leaf of another, 30 ps of leaf skew
 and 10 ps of trunk later, are 98 ps apart. Each clk_rx tree stays within 80 ps
 of skew and 350 ps of insertion delay, and clk_link within 600 ps.
+
+Physical targets
+----------------
+
+The sign-off command judges timing, the power grid, drop, routing and the
+decks. The targets below are judged by the project's own scripts in
+``scripts/checks``, each at the level given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Level
+   * - setup and hold slack across the hierarchy, flat, SS and FF
+     - 0 ps or more
+     - top with the eight partitions
+   * - hold slack at TT
+     - 0 ps or more
+     - each level, and flat
+   * - hold-fix cells
+     - under 10% of standard-cell area
+     - each level
+   * - SLVT cells
+     - at most 32% of standard-cell instances
+     - each level
+   * - utilization after routing
+     - at most 52%
+     - partition
+   * - channels between partitions and beside the band
+     - at most 12 um
+     - top
+   * - clk_link skew and insertion delay, SRAM clock pins counted
+     - 100 ps and 600 ps
+     - across the hierarchy
+   * - clk_rx skew and insertion delay
+     - 80 ps and 350 ps
+     - each partition
+   * - SRAM clock lead over its launching registers
+     - 50 to 58 ps at SS, 27 ps or more at FF
+     - each SRAM
 
 .. include:: floorplan.rst

@@ -1,10 +1,11 @@
-# Physical flow through placement
+# Physical flow
 
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
+FLOW_CORES   ?= 8
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
@@ -12,14 +13,15 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=8 \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' PORT_VIEWS=$(PORT_VIEWS)
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(basename $(2))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: synth-lnk_port floorplan-lnk_port place-lnk_port views-lnk_port clean-lnk_port
-.PHONY: synth-lnk_top floorplan-lnk_top place-lnk_top clean-lnk_top
-.PHONY: test-flow check-floorplan
+.PHONY: synth-lnk_port floorplan-lnk_port place-lnk_port cts-lnk_port route-lnk_port final-lnk_port
+.PHONY: views-lnk_port placed-views-lnk_port clean-lnk_port
+.PHONY: synth-lnk_top floorplan-lnk_top place-lnk_top cts-lnk_top route-lnk_top final-lnk_top clean-lnk_top
+.PHONY: test-flow check-floorplan power-sources-lnk_top
 
 # Synthesis, cell count and scan swap
 synth-lnk_port synth-lnk_top: synth-%:
@@ -30,8 +32,11 @@ synth-lnk_port synth-lnk_top: synth-%:
 	  touch $(call results,$*)/1_synth.scan; \
 	fi
 
-# The top reads the partition's abstract from its first step on
-synth-lnk_top: views-lnk_port
+# The top reads the partition's abstract from its first step on, from the
+# routed partition unless PORT_VIEWS_FROM names the placed one
+PORT_VIEWS_FROM ?= views-lnk_port
+PORT_VIEWS = $(call results,lnk_port)$(if $(filter placed-%,$(PORT_VIEWS_FROM)),/placed)
+synth-lnk_top: $(PORT_VIEWS_FROM)
 
 # Floorplan, macros, taps and grid, then the constraint, macro and supply checks
 floorplan-lnk_port floorplan-lnk_top: floorplan-%: synth-%
@@ -45,10 +50,35 @@ place-lnk_port place-lnk_top: place-%: floorplan-%
 	$(call orfs_run,$*,placed_timing.tcl)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py $*
 
-# Partition abstract and timing views, one corner a session
-views-lnk_port: place-lnk_port
-	$(call orfs_run,lnk_port,port_views.tcl) CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow
-	$(call orfs_run,lnk_port,port_views.tcl) CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast
+# Clock trees with the SRAM taps, and timing repair against them
+cts-lnk_port cts-lnk_top: cts-%: place-%
+	$(call orfs,$*) cts
+
+# Global and detailed routing
+route-lnk_port route-lnk_top: route-%: cts-%
+	$(call orfs,$*) route
+
+# Fill, final report and GDS
+final-lnk_port final-lnk_top: final-%: route-%
+	$(call orfs,$*) finish
+
+# Partition abstract and timing views from the routed database, one corner a
+# session
+views-lnk_port: final-lnk_port
+	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow
+	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=port_views_typical
+	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast
+
+# Views from the placed partition, so that the top can be placed early
+placed-views-lnk_port: place-lnk_port
+	mkdir -p $(call results,lnk_port)/placed
+	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=3_place VIEW_DIR=$(call results,lnk_port)/placed CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow
+	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=3_place VIEW_DIR=$(call results,lnk_port)/placed CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast
+
+# Bump feed points for the top's drop analysis, from its power grid
+power-sources-lnk_top: floorplan-lnk_top
+	SOURCES_DB=$(call results,lnk_top)/2_floorplan.odb SOURCES_FILE=$(PROJECT_ROOT)/signoff/lnk_top.power.toml \
+	  openroad -no_init -exit $(FLOW_DIR)/scripts/bump_sources.tcl
 
 clean-lnk_port clean-lnk_top: clean-%:
 	rm -rf $(FLOW_BUILD)/$*

@@ -1,4 +1,4 @@
-include = ["signoff/lnk_top.limits.toml", "signoff/lnk_top.timing.toml"]
+include = ["signoff/lnk_top.limits.toml", "signoff/lnk_top.timing.toml", "signoff/lnk_top.power.toml"]
 design = "design.json"
 
 # written by the flow

@@ -59,3 +59,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_rx 0 clk_link {1 2 3}
 export SCAN_STRIP_UM         = 5.4
 export SKIP_REPORT_METRICS   = 1
+
+# Clock tree
+# Timing repair after the tree runs in the hook, against the tree's own
+# arrivals, with the SRAMs already on their early taps.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(PROJECT_ROOT)/constraints/lnk_port.sdc
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_OFFSET_PS   = 54
+export SRAM_CLOCK_WINDOW_PS   = 4
+export SRAM_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Flat timing reads hold inside a partition a few ps worse than the partition
+# alone, so hold is repaired with margin.
+export HOLD_SLACK_MARGIN      = 6
+export SETUP_SLACK_MARGIN     = 5
+
+# Views, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -15,7 +15,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lnk_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 903
 
 # Memories and the partition abstract
-PORT_VIEWS = $(PROJECT_ROOT)/build/flow/lnk_port/results/asap7/lnk_port/base
+PORT_VIEWS ?= $(PROJECT_ROOT)/build/flow/lnk_port/results/asap7/lnk_port/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PORT_VIEWS)/lnk_port.lef
@@ -27,8 +27,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/lnk_port_FF.lib
 
 # Synthesis
 export SYNTH_HDL_FRONTEND      = slang
@@ -72,8 +72,25 @@ export PLACE_DENSITY         = 0.50
 export PLACED_UTILIZATION    = 25 45
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
 export SCAN_STRIP_UM         = 5.4
 export SKIP_REPORT_METRICS   = 1
+
+# Clock tree
+# Timing repair after the tree runs in the hook, against the tree's own
+# arrivals, with the SRAMs already on their early taps.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(PROJECT_ROOT)/constraints/lnk_top.sdc
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_OFFSET_PS   = 54
+export SRAM_CLOCK_WINDOW_PS   = 4
+export SRAM_CLOCK_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
