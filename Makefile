@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := lnk_port lnk_top
 
-.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port signoff
+.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port image-lnk_port-routed signoff
 
 all: test
 
@@ -39,9 +39,13 @@ test-early: place-lnk_port
 
 test: test-model test-function test-flow test-early check-floorplan
 
-# layout picture of the placed partition for the README
+# layout pictures of the partition for the README, placed and routed
 image-lnk_port: place-lnk_port
 	IMAGE_DB=$(PORT_RESULTS)/3_place.odb IMAGE_FILE=doc/images/lnk_port_placed.png IMAGE_SCRIPTS=flow/scripts \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
+
+image-lnk_port-routed: final-lnk_port
+	IMAGE_DB=$(PORT_RESULTS)/6_final.odb IMAGE_FILE=doc/images/lnk_port_routed.png IMAGE_SCRIPTS=flow/scripts \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
 
 # Both levels from the sources to GDS, then the sign-off command at each level

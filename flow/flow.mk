@@ -6,6 +6,9 @@ FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 FLOW_CORES   ?= 8
+# The top's global placement diverged (GPL-0305) at 8 threads on the routed
+# partition's views and converged at 4, so the top is pinned to 4.
+FLOW_CORES_lnk_top ?= 4
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
@@ -13,7 +16,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(FLOW_CORES) \
+  FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(or $(FLOW_CORES_$(1)),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' PORT_VIEWS=$(PORT_VIEWS)
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(basename $(2))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base

@@ -3,7 +3,7 @@ design = "design.json"
 
 # written by the flow
 [files]
-synth = "build/flow/lnk_top/results/asap7/lnk_top/base/1_synth.v"
+synth = "build/flow/lnk_top/results/asap7/lnk_top/base/1_2_yosys.v"
 odb = "build/flow/lnk_top/results/asap7/lnk_top/base/6_final.odb"
 gds = "build/flow/lnk_top/results/asap7/lnk_top/base/6_final.gds"
 

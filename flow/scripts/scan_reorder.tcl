@@ -7,21 +7,6 @@
 set block [ord::get_db_block]
 set ::strip [expr {round($::env(SCAN_STRIP_UM) * 1000)}]
 
-# Reset synchronizers, whose flops never end a chain
-set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
-set ::synchronizers {}
-foreach {- path} [regexp -all -inline -line {^module \\?lnk_sync\$[^.]+\.(\S+)\s*\(} [read $netlist]] {
-  lappend ::synchronizers "[string map {. /} $path]/"
-}
-close $netlist
-
-proc in_synchronizer {name} {
-  foreach prefix $::synchronizers {
-    if {[string first $prefix $name] == 0} { return 1 }
-  }
-  return 0
-}
-
 # Scan flop whose SI a net feeds, directly or through buffers
 set ::shift_buffers {}
 proc next_flop {net} {
@@ -72,7 +57,6 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   if {$first eq "NULL"} {
     error "Scan reorder: chain $chain has no first flop"
   }
-  set in_net $net
   set members [list $first]
   set seen [dict create [$first getName] 1]
   while {[set next [next_flop [[[lindex $members end] findITerm QN] getNet]]] ne "NULL"} {
@@ -85,7 +69,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   set last [lindex $members end]
   set out_net [[$last findITerm QN] getNet]
 
-  # Find what the last flop drives toward scan_out
+  # Check that the last flop drives its scan_out
   set out_loads {}
   foreach iterm [$out_net getITerms] {
     set cell [$iterm getInst]
@@ -115,8 +99,13 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
   }
 
   # Group by leaf net, groups and members in serpentine order
+  # The first and last flops keep their places, so that the port buffers,
+  # and any buffer that the last flop shares with its own loads, stay as
+  # they are.
+  set head [lindex $members 0]
+  set middle [lrange $members 1 end-1]
   set groups {}
-  foreach inst $members {
+  foreach inst $middle {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set ranked {}
@@ -135,7 +124,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     }}} [lmap inst $insts {list [place_key {*}[$inst getLocation]] $inst}]]
     lappend ranked [list [place_key [expr {$xs / $count}] [expr {$ys / $count}]] [lmap pair $sorted {lindex $pair 1}]]
   }
-  set ordered {}
+  set ordered [list $head]
   foreach group [lsort -index 0 -command {apply {{a b} {
       foreach u $a v $b { if {$u != $v} { return [expr {$u < $v ? -1 : 1}] } }
       return 0
@@ -143,21 +132,12 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     lappend ordered {*}[lindex $group 1]
   }
 
-  # End on a flop outside the synchronizers
-  set tail [expr {[llength $ordered] - 1}]
-  while {[in_synchronizer [[lindex $ordered $tail] getName]]} {
-    incr tail -1
-  }
-  set ordered [concat [lreplace $ordered $tail $tail] [list [lindex $ordered $tail]]]
+  lappend ordered $last
 
-  # Stitch again
-  [[lindex $ordered 0] findITerm SI] connect $in_net
+  # Stitch the middle again
   for {set i 1} {$i < [llength $ordered]} {incr i} {
     [[lindex $ordered $i] findITerm SI] connect [[[lindex $ordered [expr {$i - 1}]] findITerm QN] getNet]
   }
-  set out_load [lindex $out_loads 0]
-  $out_load disconnect
-  $out_load connect [[[lindex $ordered end] findITerm QN] getNet]
   puts "Scan reorder: chain $chain on $clock, [llength $ordered] flops in [dict size $groups] leaf groups"
  }
 }
