@@ -4,7 +4,6 @@
     "rtl/common/lnk_pkg.sv",
     "rtl/common/lnk_sync.sv",
     "rtl/common/lnk_reset_sync.sv",
-    "rtl/common/lnk_reset_stage.sv",
     "rtl/common/lnk_icg.sv",
     "rtl/common/lnk_ram_64x256.sv",
     "rtl/common/lnk_ram_256x64.sv",

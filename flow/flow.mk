@@ -6,8 +6,7 @@ FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 FLOW_CORES   ?= 8
-# The top's global placement diverged (GPL-0305) at 8 threads on the routed
-# partition's views and converged at 4, so the top is pinned to 4.
+# The top runs at 4 threads, the thread count that its recorded runs used.
 FLOW_CORES_lnk_top ?= 4
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on make's command

@@ -17,7 +17,7 @@ def bench(tmp_path_factory):
     subprocess.run(
         ["verilator", "--binary", "--timing", "-Wno-fatal", "--Mdir", str(build),
          "--top-module", "reset_stage_tb", "-o", "bench",
-         str(ROOT / "rtl/common/lnk_reset_stage.sv"),
+         str(ROOT / "rtl/top/lnk_reset_stage.sv"),
          str(ROOT / "tests/benches/reset_stage_tb.sv")],
         check=True, capture_output=True, text=True)
     return build / "bench"

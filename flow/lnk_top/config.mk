@@ -71,7 +71,10 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
 export PLACE_DENSITY         = 0.50
 export PLACED_UTILIZATION    = 25 45
 export GPL_TIMING_DRIVEN     = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routed partitions' abstracts block M1 to M6 over 78% of the core, so
+# the routability model saw over half its tiles overflowed and global
+# placement diverged (GPL-0305). The band's routing is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33

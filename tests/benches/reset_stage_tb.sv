@@ -2,7 +2,7 @@
 
 module reset_stage_tb;
   logic clk = 1'b0;
-  logic rst_in_n = 1'b1;
+  logic rst_in_n = 1'b0;
   logic rst_out_n;
   int   low_cycles;
 
@@ -16,11 +16,13 @@ module reset_stage_tb;
 
   always #1 clk = ~clk;
 
-  // drop the synchronized reset for the given number of cycles
+  // reset, then drop the synchronized reset for the given number of cycles
   initial begin
     if (!$value$plusargs("low=%d", low_cycles)) begin
       low_cycles = 3;
     end
+    repeat (4) @(negedge clk);
+    rst_in_n = 1'b1;
     repeat (4) @(negedge clk);
     rst_in_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
