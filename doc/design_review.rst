@@ -88,29 +88,36 @@ First review
      - The CRC is one stage, the result select joins the compare stage, ready
        follows an exact count of the bytes ahead of each word with skip slots
        counted, and words already accepted are sent before a replay.
-     - ``workload``, ``errors`` (latency of every word against 13)
+     - ``workload``, ``errors`` (latency of every word against 13);
+       routed partition timing in ``runs/port-route-2.rst`` (SS setup
+       +18.3 ps with the merged stages); the top is not yet routed
    * - R9
      - 23,000 cells at 0.17 um2 and two SRAMs fill a 200 x 68 um core to 52%
        at synthesis, before 8 to 24% of layout growth.
      - high
      - The core is derived from the first synthesis for 52% routed, so
        placement starts near 46%.
-     - placement of ``lnk_port`` (``runs/``); routed utilization is not yet
-       measured
+     - ``runs/port-route-2.rst``: 45.3% routed, by
+       ``scripts/checks/utilization.tcl``
    * - R10
      - SRAM clock offset, trunk window and leaf skew add to 90 to 110 ps
        against 100 ps.
      - medium
      - Offset 50 to 58 ps at SS, trunk window 10 ps, leaf skew 30 ps (see the
        second review, case 6).
-     - not yet covered: the skew script runs after the clock tree is built
+     - ``scripts/checks/clock_tree.tcl`` on the routed partition
+       (``runs/port-route-2.rst``): SRAM leads 53.4 and 49.1 ps, clk_link
+       127.2 ps with SRAM pins counted, so still open; hold cells 0.90% of
+       cell area. The top's tree is not yet built.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
      - medium
      - A skip every 4,096 flits, and ``link_gbps`` counts non-idle flits, so
        bubbles under load lower it.
-     - ``workload`` (``FIGURE link_gbps``)
+     - ``workload`` (``FIGURE link_gbps``) on the RTL, and on the routed
+       partition's netlist in gate-level simulation, 212.625 Gb/s from every
+       start (``runs/port-route-2.rst``)
 
 Second review
 -------------
@@ -165,4 +172,7 @@ Second review
      - medium
      - The SRAM offset is limited to 50 to 58 ps at SS and at least 27 ps at
        FF, 98 ps in all.
-     - not yet covered: the skew script runs after the clock tree is built
+     - ``scripts/checks/clock_tree.tcl`` on the routed partition
+       (``runs/port-route-2.rst``): SRAM leads 53.4 and 49.1 ps, clk_link
+       127.2 ps with SRAM pins counted, so still open; hold cells 0.90% of
+       cell area. The top's tree is not yet built.

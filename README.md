@@ -9,64 +9,81 @@ is built in ASAP7 at 1.107 GHz (0.903 ns) as a port partition, `lnk_port`,
 hardened once and placed eight times, under a top, `lnk_top`, that holds the
 shared dictionary banks, the committed copies and the APB registers.
 
-![Placed lnk_port](doc/images/lnk_port_placed.png)
+![Routed lnk_port](doc/images/lnk_port_routed.png)
 
-The picture shows `lnk_port` after detailed placement in `runs/port-place-3`,
-drawn by `make image-lnk_port`: transmit cells in green along the northern
-half, receive cells in yellow along the southern half next to the band, the
-port registers in grey, and the two replay SRAMs at the east end.
+The picture shows `lnk_port` after routing in `runs/port-route-2`, drawn by
+`make image-lnk_port-routed`: transmit cells in green along the northern half,
+receive cells in yellow along the southern half next to the band, the port
+registers in grey, and the two replay SRAMs at the east end.
 
 ## Status
 
-The RTL and the testbench are complete at full size, and both levels are
-placed at the real clock on designed floorplans. Nothing is routed yet, and the
-design is **not signed off**. The figures below come from commit `7d51b9e` (the testbench
-through `signoff run --only lock,design,bench`, and `runs/port-place-3`, which
-placed that RTL) unless the row says otherwise.
+The partition is routed to GDS with no router violation and has had a full
+`signoff run`. The top is placed on the routed partition's views; its clock
+tree, routing and sign-off are not done yet. Neither level is **signed off**.
+The figures below come from commit `5230a35` (`runs/port-route-2`, with
+`signoff run` and the checks in `scripts/checks`) and from commit `2017e87`
+for the top's placement (`runs/top-place-4`), unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL |
-| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.2 | testbench `workload`, RTL |
+| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL |
 | network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL |
-| `lnk_port` setup slack at SS, placed | within 45 ps of the period | +1.3 ps | `runs/port-place-3.rst` |
-| `lnk_top` register-to-register setup slack at SS, placed | within 45 ps | -173.7 ps (bank 7 to the response registers); reset paths up to -3.3 ns | `runs/top-place-2.rst` |
-| `lnk_port` cells after synthesis | 23,000 estimated | 37,545 at PENDING_DEPTH 8 | `runs/port-place-3.rst` |
-| `lnk_top` cells after synthesis | 18,000 estimated | 26,020 | `runs/top-place-1.rst` |
-| `lnk_top` SLVT share, placed | at most 32% | 15.2% | `runs/top-place-2.rst` |
-| partition utilization | 52% routed | 43.7% placed | `runs/port-place-3.rst`; routing not run |
+| `lnk_port` setup slack, routed, SS / TT / FF | 0 ps or more | +18.3 / +112.8 / +150.9 ps | `signoff run`, `runs/port-route-2.rst` |
+| `lnk_port` hold slack, routed, SS / TT / FF | 0 ps or more | +10.0 / +6.9 / +0.2 ps | `signoff run` |
+| `lnk_top` setup slack at SS, placed | within 45 ps of the period | +10.3 ps, no failing endpoint | `runs/top-place-4.rst` |
+| flat timing across the hierarchy | 0 ps or more | not run | needs the routed top |
+| `lnk_port` static IR drop | 1.0% | 0.80% | `signoff run` |
+| `lnk_top` static IR drop | 1.5% | not run | needs the routed top |
+| partition utilization | 52% routed | 45.3% | `scripts/checks/utilization.tcl` |
+| SLVT share of instances | at most 32% | 23.8% partition, 16.8% top placed | `scripts/checks/slvt_share.tcl`, `runs/top-place-4.rst` |
+| hold-fix cells | under 10% of cell area a level | 0.90% partition; top not built | `scripts/checks/hold_cells.tcl` |
+| clk_link skew and insertion, SRAM pins counted | 100 ps, 600 ps | 127.2 ps (over), 321.2 ps, partition alone | `scripts/checks/clock_tree.tcl` |
+| clk_rx skew and insertion | 80 ps, 350 ps | 12.1 ps, 201.7 ps | `scripts/checks/clock_tree.tcl` |
+| SRAM clock lead, SS | 50 to 58 ps | 53.4 and 49.1 ps (one under) | `scripts/checks/clock_tree.tcl` |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 26 and 20 | `signoff run --only mutants` |
+| line and branch coverage | 90% | 99.8% and 99.3% (partition) | `signoff run --only coverage` |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 (routed); top 2 of 2 (placed) | `make scan-sim-lnk_port`, `scan/README.rst` |
+| `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
+| `lnk_top` cells after synthesis | 18,000 estimated | 26,384 | `runs/top-place-4.rst` |
 | channels between partitions | at most 12 um | 9.72 um | `doc/floorplan.rst` |
-| SLVT share of instances | at most 32% | 24.1% (`lnk_port`, placed) | `runs/port-place-3.rst` |
-| hold-fix cells | under 10% of cell area a level | not measured | needs the clock tree |
-| clock skew and insertion delay | 100/600 ps clk_link, 80/350 ps clk_rx | not measured | needs the clock tree |
-| static IR drop | 1.0% partition, 1.5% top | not measured | needs routing |
-| `signoff run` | SIGNOFF PASS at both levels | lock, design and bench only | see below |
+| `signoff run` | SIGNOFF PASS at both levels | partition: 23 checks pass and gatesim passes on its own run at `2017e87`; 4 open; top: function checks only | `signoff/pending` |
 
 What is closed:
 
-- Specification (`doc/plan.rst` with `doc/floorplan.rst`), interface
-  (`doc/interface.rst`), constraints (`doc/constraints.rst`), review table
-  (`doc/design_review.rst`) and protocol models (`doc/models.rst`).
-- `signoff run --only lock,design,bench` passes at both levels.
-- The partition and the top are synthesized, scan-swapped, stitched and placed
-  by `make place-lnk_port` and `make place-lnk_top`.
+- Specification, interface, constraints, floorplan, review table and
+  protocol models (`doc/`).
+- Lock, design, bench, coverage and mutants pass at both levels, and run in CI.
+- The partition from RTL to GDS by `make views-lnk_port`: clock trees with
+  each SRAM on an early tap, scan chains reordered by clock leaf, routing with
+  no violation, and timing views per corner (SS, TT, FF) for the top.
+- `signoff run` on the partition passes slack, equivalence with the
+  synthesized netlist, crossings, routing, DRC, LVS, grid, IR drop, power,
+  structure and the function checks, and gate-level simulation of every run
+  on the synthesized and final netlists (the workload on the final netlist
+  gives the same three figures as the RTL).
+- The project's own checks (`scripts/checks`, `scan/`), each shown failing on
+  a bad input.
 
-What is open:
+What is open (each `signoff run` miss stands in `signoff/pending`):
 
-- Mutants: the testbench catches fewer mutants than the bars ask; the
-  survivors stand in `tb/pending`.
-- The top's placed timing: band paths from bank 7 to the response registers
-  miss by up to 174 ps, and reset paths through the test bypass and into the
-  partitions by up to 3.3 ns (`runs/top-place-2.rst`).
-- Clock trees, routing, GDS, partition views from a routed database, and the
-  full `signoff run` at both levels.
+- The top: clock tree, routing, GDS, `signoff run`, and flat timing across the
+  hierarchy. Its placement on the routed views meets setup at SS with
+  ordinary placement only; the routability model diverged on the
+  partitions' M1 to M6 blockages (`runs/top-place-4.rst`).
+- Partition `rtl`: the RTL against the final netlist differs in 2 outputs and
+  712 registers while synthesis and the final netlist are proved equal; not
+  yet explained.
+- Partition `clocks`: the east-end output registers are up to 58 ps from the
+  mean against 45 ps; `electrical`: `scan_in` pins have no port buffer.
+- The clk_link tree with SRAM pins counted is over its 100 ps budget, and one
+  SRAM leads by 49.1 ps against 50.
+- RTL freeze has not been declared.
 - The partition is 1.6 times its cell estimate at the smallest accepted
-  PENDING_DEPTH (8), because its named storage (elastic buffer, receive queue,
-  decompression pipeline and replay bookkeeping) is larger than the estimate
-  allowed for. No function was cut to reach the estimate.
+  PENDING_DEPTH (8). No function was cut to reach the estimate.
 - Protocol-model counterexamples 1 and 2 need a link partner with its own
-  `rst_link_n`, which a single `lnk_top` in the testbench cannot give; they are
-  covered by the model only.
+  `rst_link_n`; they are covered by the model only.
 
 ## Tools
 
@@ -75,18 +92,24 @@ The project needs the machine's tools and nothing it downloads at build time:
 - `signoff`, the sign-off command; only its `SIGNOFF PASS` signs a level off.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   `read_slang`, OpenROAD and OpenSTA.
-- Verilator for the testbench, Python 3 with pytest for the reference model.
+- Verilator for the testbench, Icarus Verilog for the gate-level scan and
+  reset simulations, Python 3 with pytest for the reference model.
 - `rumur` (Debian package) and a C compiler for `make model`, outside CI.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench and mutants at both levels, placement of `lnk_port` with its checks, `signoff --early` at both levels (23 minutes at 8 threads from a clean clone) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, placement of `lnk_port` with its checks, `signoff --early` at both levels (26 minutes at 8 threads from a clean clone) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
+| `make final-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, then its LEF and Liberty per corner |
+| `make final-lnk_top` | the top to GDS on the routed partition's views |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each, the own checks and the scan simulations |
+| `make check-physical`, `make scan-checks` | the project's own physical checks and the gate-level scan and reset simulations |
+| `make power-sources-lnk_top` | writes the top's bump feed points into `signoff/lnk_top.power.toml` |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
-| `make image-lnk_port` | the layout picture above, from the placed partition |
+| `make image-lnk_port`, `make image-lnk_port-routed` | the partition's layout pictures, placed and routed |
 
 ## Layout of the repository
 
@@ -100,4 +123,6 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 | `doc/` | specification, interface, constraints, floorplan, models and review |
-| `tests/` | pytest of the reference model and test inputs in `tests/cases/` |
+| `scan/` | gate-level scan shift and four-state reset simulations |
+| `scripts/` | the floorplan check and, in `checks/`, the project's own physical checks |
+| `tests/` | pytest of the reference model and the reset-stage assertion, and test inputs in `tests/cases/` |
