@@ -14,7 +14,9 @@ shared dictionary banks, the committed copies and the APB registers.
 The picture shows `lnk_port` after routing in `runs/port-route-2`, drawn by
 `make image-lnk_port-routed`: transmit cells in green along the northern half,
 receive cells in yellow along the southern half next to the band, the port
-registers in grey, and the two replay SRAMs at the east end.
+registers in grey, and the two replay SRAMs at the east end. The same
+partition after placement (`runs/port-place-3`) is in
+`doc/images/lnk_port_placed.png`, drawn by `make image-lnk_port`.
 
 ## Status
 
