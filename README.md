@@ -80,7 +80,9 @@ What is open (each `signoff run` miss stands in `signoff/pending`):
 - Partition `clocks`: the east-end output registers are up to 58 ps from the
   mean against 45 ps; `electrical`: `scan_in` pins have no port buffer.
 - The clk_link tree with SRAM pins counted is over its 100 ps budget, and one
-  SRAM leads by 49.1 ps against 50.
+  SRAM leads by 49.1 ps against 50. At the top, the tap search over all 16
+  SRAMs at once left leads from -33.5 to 161.5 ps at SS in the tree stage of
+  `make final-lnk_top` at `2017e87`, which was not carried further.
 - RTL freeze has not been declared.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
