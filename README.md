@@ -82,7 +82,9 @@ What is open (each `signoff run` miss stands in `signoff/pending`):
 - The clk_link tree with SRAM pins counted is over its 100 ps budget, and one
   SRAM leads by 49.1 ps against 50. At the top, the tap search over all 16
   SRAMs at once left leads from -33.5 to 161.5 ps at SS in the tree stage of
-  `make final-lnk_top` at `2017e87`, which was not carried further.
+  `make final-lnk_top` at `2017e87`, and after that stage's repair the top
+  read setup +5.7 ps and hold -79.3 ps. The run was stopped in global
+  routing.
 - RTL freeze has not been declared.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
