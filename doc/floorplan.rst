@@ -289,6 +289,17 @@ its inputs (SS), with the largest lead at FF among those within 4 ps of that
 target. The partition pins at the top are sinks of the top's tree, whose
 builder reads the partition's own insertion delay from its timing view.
 
+At the top this search is not enough. Its sixteen SRAMs share a dozen leaf
+buffers of the macro tree and the long delay chains that balance the band's
+registers to the partitions, and a tap on a chain delays everything below it.
+The top therefore refines each tap on its own, worst SRAM first and with the
+others held (``SRAM_CLOCK_REFINE``). Every ungated buffer of the tree within
+100 um is a candidate, and a line in the wire length for each tap buffer,
+fitted to every delay measured so far, predicts which candidate and buffer
+land nearest the target. Up to ten are timed for each SRAM, each on a net
+that no other tap uses, and a second pass takes again every SRAM that the
+later taps moved out of the window or below 30 ps of lead at FF.
+
 Scan
 ~~~~
 
@@ -297,7 +308,9 @@ swap keeps drive strength and threshold voltage (DFFHQNx1 to SDFHx1, and so
 on). Both cells give QN = !D in capture, so the function is unchanged, and
 SI reaches QN inverted too, so each chain inverts at every stage. The chains
 are stitched after global placement in serpentine order over 5.4 um strips,
-and no chain ends on a synchronizer flop. After the clock tree each chain is
+and no chain ends on a synchronizer flop. Each scan input reaches its first
+flop through a buffer placed beside the pin, because the flow buffers the other
+inputs before the chains exist. After the clock tree each chain is
 ordered again, keeping its flops and its ports: flops that share a leaf net of
 the tree follow each other, and the leaf groups follow in serpentine order.
 The shift paths then mostly join flops whose clocks arrive together, so they

@@ -6,8 +6,10 @@ FLOW_BUILD   := $(PROJECT_ROOT)/build/flow
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 FLOW_CORES   ?= 8
-# The top runs at 4 threads, the thread count that its recorded runs used.
+# The top places and builds its tree at 4 threads, the thread count that its
+# recorded placements used, and routes at 8 like the partition.
 FLOW_CORES_lnk_top ?= 4
+FLOW_ROUTE_CORES   ?= 8
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN instead.
@@ -58,11 +60,11 @@ cts-lnk_port cts-lnk_top: cts-%: place-%
 
 # Global and detailed routing
 route-lnk_port route-lnk_top: route-%: cts-%
-	$(call orfs,$*) route
+	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) route
 
 # Fill, final report and GDS
 final-lnk_port final-lnk_top: final-%: route-%
-	$(call orfs,$*) finish
+	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) finish
 
 # Partition abstract and timing views from the routed database, one corner a
 # session

@@ -92,6 +92,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 export SRAM_CLOCK_OFFSET_PS   = 54
 export SRAM_CLOCK_WINDOW_PS   = 4
 export SRAM_CLOCK_BUFFERS     = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Sixteen SRAMs share few leaf buffers here, so each tap is then refined on
+# its own among the ungated tree's buffers within reach
+export SRAM_CLOCK_REFINE      = 1
+export SRAM_CLOCK_REACH_UM    = 100
+export SRAM_CLOCK_TRIES       = 10
+export SRAM_CLOCK_FAST_MIN_PS = 30
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 5
 

@@ -2,6 +2,9 @@
 
 # Hang each SRAM on an early tap, and reorder the chains by leaf
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+if {[env_var_equals SRAM_CLOCK_REFINE 1]} {
+  source $::env(FLOW_DIR)/scripts/sram_clock_refine.tcl
+}
 detailed_placement
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb

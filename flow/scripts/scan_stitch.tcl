@@ -101,6 +101,32 @@ proc connect_scan_out {name net} {
   }
 }
 
+# Feed a chain's first flop from its scan input through a buffer beside the
+# port, as the flow buffers every other input before the chains exist
+proc connect_scan_in {name iterm} {
+  set block [ord::get_db_block]
+  set port_net [scan_port_net $name]
+  foreach load [$port_net getITerms] {
+    set cell [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+      $iterm connect [[$cell findITerm Y] getNet]
+      return
+    }
+  }
+  set index [regsub -all {\D} $name ""]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+  set bbox [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$bbox xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$bbox yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+}
+
 # Cut each clock's flops into its chains and stitch QN to SI
 foreach {clock chains} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
@@ -124,7 +150,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     }
     set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
 
-    [[lindex $members 0] findITerm SI] connect [scan_port_net scan_in\[$chain\]]
+    connect_scan_in scan_in\[$chain\] [[lindex $members 0] findITerm SI]
     for {set i 1} {$i < [llength $members]} {incr i} {
       set previous [[[lindex $members [expr {$i - 1}]] findITerm QN] getNet]
       [[lindex $members $i] findITerm SI] connect $previous
