@@ -76,6 +76,7 @@ export GPL_TIMING_DRIVEN     = 1
 # placement diverged (GPL-0305). The band's routing is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
+export PORT_FEED_REACH_UM    = 20.0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
 export SCAN_STRIP_UM         = 5.4

@@ -48,23 +48,23 @@ proc tap_mean_arrival {pins corner} {
   return [expr {$total / [llength $pins]}]
 }
 
-# True where a buffer's input comes from the clock port through buffers only,
-# so that a tap never takes a gated clock
-proc sram_tap_ungated {inst} {
-  set seen 0
-  while {$seen < 64} {
-    incr seen
+# Clock port that feeds a buffer through buffers only, or nothing behind a
+# clock gate, so that a tap never takes a gated clock or another clock
+proc sram_tap_source {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {return 0}
-    if {[llength [$net getBTerms]]} {return 1}
+    if {$net eq "NULL"} {return ""}
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {set driver [$iterm getInst]}
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {return 0}
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {return ""}
     set inst $driver
   }
-  return 0
+  return ""
 }
 
 # Score of a measured lead: in the window, the larger lead at FF is better;
@@ -96,11 +96,12 @@ foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set out [$inst findITerm Y]
   if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
-  if {![sram_tap_ungated $inst]} continue
+  set source [sram_tap_source $inst]
+  if {$source eq ""} continue
   set arrival [tap_arrival [$inst getName]/Y]
   if {$arrival eq ""} continue
   lassign [$out getAvgXY] - x y
-  lappend candidates [list [$inst getName]/Y [$out getNet] $x $y $arrival]
+  lappend candidates [list [$inst getName]/Y [$out getNet] $x $y $arrival $source]
 }
 puts "SRAM clock refine: [llength $candidates] ungated tree buffers as candidates for [llength $taps] taps"
 
@@ -175,10 +176,14 @@ foreach tap $taps {
   foreach iterm [[[$tap findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {set driver $iterm}
   }
+  set source [sram_tap_source [$driver getInst]]
+  if {$source eq ""} {
+    error "SRAM clock refine: the tap of $name is not fed from a clock port through buffers"
+  }
   set delay [expr {([tap_arrival $name/clk] - [tap_arrival [[$driver getInst] getName]/Y]) * 1e12}]
   dict lappend observations [[$tap getMaster] getName] [list [tap_distance $driver $tx $ty] $delay]
   set lead [expr {[tap_mean_arrival $launch slow] - [tap_arrival $name/clk]}]
-  lappend states [dict create tap $tap name $name launch $launch x $tx y $ty \
+  lappend states [dict create tap $tap name $name launch $launch x $tx y $ty source $source \
     error [expr {abs($lead - $offset)}]]
 }
 
@@ -228,7 +233,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set pick ""
       set pick_error ""
       foreach candidate $candidates {
-        lassign $candidate driver net x y arrival
+        lassign $candidate driver net x y arrival source
+        if {$source ne [dict get $state source]} continue
         if {[dict exists $taken [$net getName]]} continue
         set distance [expr {(abs($x - [dict get $state x]) + abs($y - [dict get $state y])) / 1000.0}]
         if {$distance * 1000 > $reach} continue
@@ -256,6 +262,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
         error "SRAM clock refine: no clock arrives at $name/clk from $driver"
       }
       set driver_arrival [tap_arrival $driver]
+
+      # Take the launching registers again, since a tap high in the tree
+      # delays them too
+      set slow_launch [tap_mean_arrival $launch slow]
+      set fast_launch [tap_mean_arrival $launch fast]
+      set target [expr {($slow_launch - $offset) * 1e12}]
       set delay [expr {($arrival - $driver_arrival) * 1e12}]
       set model_delay [tap_predict $models $slopes [$master getName] $distance]
       dict lappend observations [$master getName] [list $distance $delay]
