@@ -40,7 +40,12 @@ synth-lnk_port synth-lnk_top: synth-%:
 # routed partition unless PORT_VIEWS_FROM names the placed one
 PORT_VIEWS_FROM ?= views-lnk_port
 PORT_VIEWS = $(call results,lnk_port)$(if $(filter placed-%,$(PORT_VIEWS_FROM)),/placed)
-synth-lnk_top: $(PORT_VIEWS_FROM)
+synth-lnk_top: $(PORT_VIEWS_FROM) port-routing-lef
+
+# The partition abstract without its M6 obstruction, for the top's router
+.PHONY: port-routing-lef
+port-routing-lef: $(PORT_VIEWS_FROM)
+	$(PYTHON) $(FLOW_DIR)/scripts/top_port_lef.py $(PORT_VIEWS)/lnk_port.lef $(FLOW_BUILD)/lnk_top/lnk_port_routing.lef
 
 # Floorplan, macros, taps and grid, then the constraint, macro and supply checks
 floorplan-lnk_port floorplan-lnk_top: floorplan-%: synth-%

@@ -15,10 +15,14 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lnk_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 903
 
 # Memories and the partition abstract
+# The top reads the abstract without its M6 obstruction, written by
+# top_port_lef.py beside the top's results, so that its router can reach M7
+# over the partitions. The routing hooks close M6 there themselves.
 PORT_VIEWS ?= $(PROJECT_ROOT)/build/flow/lnk_port/results/asap7/lnk_port/base
+PORT_ROUTING_LEF ?= $(PROJECT_ROOT)/build/flow/lnk_top/lnk_port_routing.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PORT_VIEWS)/lnk_port.lef
+  $(PORT_ROUTING_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -101,6 +105,11 @@ export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_drt_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_drt_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
