@@ -1,5 +1,8 @@
 include = ["signoff/lnk_top.limits.toml", "signoff/lnk_top.timing.toml", "signoff/lnk_top.power.toml"]
 design = "design.json"
+# Sign-off reads the top flat with its eight partitions, so every tool gets
+# three times its time-out
+patience = 3
 
 # written by the flow
 [files]
