@@ -32,6 +32,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 export CELL_ESTIMATE           = 23000
+# Arrays of registers become flops word by word, under their RTL names
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_arrays.tcl
 
 # Floorplan
 export DIE_AREA          = 0 0 242.784 87.48
@@ -71,6 +73,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 export SRAM_CLOCK_OFFSET_PS   = 54
 export SRAM_CLOCK_WINDOW_PS   = 4
 export SRAM_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The joint search left one SRAM 49.1 ps ahead, so each tap is refined on
+# its own too
+export SRAM_CLOCK_REFINE      = 1
+export SRAM_CLOCK_REACH_UM    = 100
+export SRAM_CLOCK_TRIES       = 10
+export SRAM_CLOCK_FAST_MIN_PS = 30
 # Flat timing reads hold inside a partition a few ps worse than the partition
 # alone, so hold is repaired with margin.
 export HOLD_SLACK_MARGIN      = 6

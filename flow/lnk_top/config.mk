@@ -38,6 +38,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE         :=
 export CELL_ESTIMATE           = 18000
+# Arrays of registers become flops word by word, under their RTL names
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_arrays.tcl
 
 # Floorplan
 export DIE_AREA          = 0 0 247.104 975.24
