@@ -114,7 +114,10 @@ if {$constraint_mode eq "shift"} {
 
     # East edge: PHY
     budget $link_arrival out 570 $phy_tx_out
-    budget $rx_arrival in 530 $phy_rx_in
+    # The receive inputs count from the clk_rx pin, because at the top they
+    # arrive with the clock at that pin. Counted from the registers, the
+    # partition's own receive tree would leave its hold to the top's channels.
+    budget [list -clock $rx_clock] in 530 $phy_rx_in
 
     # Band-facing edge: lookup, copy and register buses
     budget $link_arrival in 650 $band_in

@@ -405,6 +405,9 @@ libraries.
 
 At the top, the clk_rx clocks reach no register of the top's own, so the
 ``phy{p}_rx_*`` delays count from the ``clk_rx{p}`` pin, while the partition's
-timing view carries its clk_rx insertion delay in its hold arcs. Keep the
-insertion delay at the partition's receive input registers small, or the top's
-hold repair adds that much delay on each ``phy{p}_rx_*`` input.
+timing view carries its clk_rx insertion delay in its hold arcs. The
+partition's own ``phy_rx_*`` budget therefore counts from its ``clk_rx`` pin
+too, so that the partition's hold repair delays the receive data by its tree's
+insertion delay inside the partition. Counted from the registers, that delay
+was left to the top, whose first tree stage put 1,536 hold buffers on the
+``phy{p}_rx_*`` inputs in the channels.

@@ -25,6 +25,7 @@ output_ns = [0.0, 0.570]
 name = ["phy_rx_*"]
 modes = ["func"]
 input_ns = [0.050, 0.530]
+against = "pin"
 
 [[timing.port]]
 name = ["lkup_*", "cpy_*", "reg_*"]
