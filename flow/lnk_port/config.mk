@@ -73,6 +73,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASA
 export SRAM_CLOCK_OFFSET_PS   = 54
 export SRAM_CLOCK_WINDOW_PS   = 4
 export SRAM_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The branches that serve the east edge stand west of the SRAMs, so leaves
+# whose port registers come more than 20 ps after their mean get a driver of
+# their own beside them.
+export PORT_CLOCK_BALANCE     = 1
+export PORT_CLOCK_NAME        = clk_link
+export PORT_CLOCK_LATE_PS     = 20
 # The joint search left one SRAM 49.1 ps ahead, so each tap is refined on
 # its own too
 export SRAM_CLOCK_REFINE      = 1

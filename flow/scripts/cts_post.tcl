@@ -1,6 +1,10 @@
 # Clock tree timing repair
 
-# Hang each SRAM on an early tap, and reorder the chains by leaf
+# Balance the port registers where the level asks for it, hang each SRAM on
+# an early tap, and reorder the chains by leaf
+if {[env_var_equals PORT_CLOCK_BALANCE 1]} {
+  source $::env(FLOW_DIR)/scripts/port_clock_balance.tcl
+}
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 if {[env_var_equals SRAM_CLOCK_REFINE 1]} {
   source $::env(FLOW_DIR)/scripts/sram_clock_refine.tcl
