@@ -212,7 +212,13 @@ pins lie on M4 on one edge.
 
 Each top network and PHY pin is placed level with the partition pin that it
 feeds, so the connection is a straight M4 wire of 2.16 um. The top pins of a
-port therefore lie beside its partition, ports 0 to 7 from north to south. In
+port therefore lie beside its partition, ports 0 to 7 from north to south.
+These ports carry no buffer at the top. The 1.08 um between a partition and
+the core edge holds no row, so a port buffer could only stand in a channel,
+up to 40 um along the edge from both of its pins, and those detours filled the
+edge strips in global routing. The partition buffers each of these pins
+itself, against the same driver and load as the top's port, and the flow
+removes the top's buffers on every port within 20 um of a partition pin. In
 ports 4 to 7 the bits within an interface run south to north, because those
 partitions are mirrored. The reset, test and APB pins (``rst_link_n``,
 ``scan_en``, ``test_mode``, ``scan_in[33:0]``, ``scan_out[33:0]``, ``pclk``,
@@ -343,6 +349,19 @@ need no hold buffers.
 Partition p's chains leave the top on ``scan_in[4p+3:4p]`` and
 ``scan_out[4p+3:4p]``. Clock gates are the ``lnk_icg`` instances of the RTL,
 with SE on ``scan_en``.
+
+Routing over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes the band's buses to the outer partitions on M7 over the nearer
+ones, with repeaters in the channels. The routed partition's abstract blocks
+M1 to M6, and the global router takes a layer as unreachable wherever every
+layer below it is blocked, so it would leave no M7 over the partitions. The
+top therefore reads a copy of the abstract without its M6 obstruction
+(``flow/scripts/top_port_lef.py``). Its global route closes M6 over each
+partition by a region adjustment, and its detailed route by an obstruction
+that is removed again once routing is done. Sign-off reads the partition's own
+abstract and GDS.
 
 Checks
 ~~~~~~

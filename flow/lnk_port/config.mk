@@ -90,5 +90,10 @@ export SRAM_CLOCK_FAST_MIN_PS = 30
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 5
 
+# Slew ECO after routing
+# Routed wires pushed a few signal pins past the 0.32 ns slew limit, so the
+# ECO repairs slew with 10% to spare.
+export ECO_SLEW_MARGIN = 10
+
 # Views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
