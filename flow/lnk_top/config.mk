@@ -109,6 +109,10 @@ export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 5
 
 # Routing
+# The repairs after global routing end in an incremental route that stops on
+# congestion (GRT-0232) at the edge strips, so the top keeps the tree stage's
+# repair, and what is left is reported by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_drt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_drt_post.tcl
