@@ -23,6 +23,7 @@ PORT_ROUTING_LEF ?= $(PROJECT_ROOT)/build/flow/lnk_top/lnk_port_routing.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PORT_ROUTING_LEF)
+export ADDITIONAL_GDS = $(PORT_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
