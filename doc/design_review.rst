@@ -89,15 +89,17 @@ First review
        follows an exact count of the bytes ahead of each word with skip slots
        counted, and words already accepted are sent before a replay.
      - ``workload``, ``errors`` (latency of every word against 13);
-       routed partition timing in ``runs/port-route-2.rst`` (SS setup
-       +18.3 ps with the merged stages); the top is not yet routed
+       routed partition timing in ``runs/port-route-4.rst`` (SS setup
+       +14.0 ps with the merged stages); the routed top misses setup by
+       34.8 ps at SS on 22 crossbar-to-bank endpoints
+       (``runs/top-route-2.rst``), so still open
    * - R9
      - 23,000 cells at 0.17 um2 and two SRAMs fill a 200 x 68 um core to 52%
        at synthesis, before 8 to 24% of layout growth.
      - high
      - The core is derived from the first synthesis for 52% routed, so
        placement starts near 46%.
-     - ``runs/port-route-2.rst``: 45.3% routed, by
+     - ``runs/port-route-4.rst``: 45.9% routed, by
        ``scripts/checks/utilization.tcl``
    * - R10
      - SRAM clock offset, trunk window and leaf skew add to 90 to 110 ps
@@ -106,9 +108,11 @@ First review
      - Offset 50 to 58 ps at SS, trunk window 10 ps, leaf skew 30 ps (see the
        second review, case 6).
      - ``scripts/checks/clock_tree.tcl`` on the routed partition
-       (``runs/port-route-2.rst``): SRAM leads 53.4 and 49.1 ps, clk_link
-       127.2 ps with SRAM pins counted, so still open; hold cells 0.90% of
-       cell area. The top's tree is not yet built.
+       (``runs/port-route-4.rst``): SRAM leads 44.9 and 58.6 ps, clk_link
+       111.6 ps with SRAM pins counted, so still open; hold cells 2.76% of
+       cell area. The top's tree stage leaves its SRAMs 47.6 to 69.6 ps ahead
+       with 2,220 hold buffers (``runs/top-route-2.rst``); the skew script and
+       the hold-cell count have not yet run at the top.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
@@ -173,6 +177,8 @@ Second review
      - The SRAM offset is limited to 50 to 58 ps at SS and at least 27 ps at
        FF, 98 ps in all.
      - ``scripts/checks/clock_tree.tcl`` on the routed partition
-       (``runs/port-route-2.rst``): SRAM leads 53.4 and 49.1 ps, clk_link
-       127.2 ps with SRAM pins counted, so still open; hold cells 0.90% of
-       cell area. The top's tree is not yet built.
+       (``runs/port-route-4.rst``): SRAM leads 44.9 and 58.6 ps, clk_link
+       111.6 ps with SRAM pins counted, so still open; hold cells 2.76% of
+       cell area. The top's tree stage leaves its SRAMs 47.6 to 69.6 ps ahead
+       with 2,220 hold buffers (``runs/top-route-2.rst``); the skew script and
+       the hold-cell count have not yet run at the top.

@@ -20,72 +20,88 @@ partition after placement (`runs/port-place-3`) is in
 
 ## Status
 
-The partition is routed to GDS with no router violation and has had a full
-`signoff run`. The top is placed on the routed partition's views; its clock
-tree, routing and sign-off are not done yet. Neither level is **signed off**.
-The figures below come from commit `5230a35` (`runs/port-route-2`, with
-`signoff run` and the checks in `scripts/checks`) and from commit `2017e87`
-for the top's placement (`runs/top-place-4`), unless the row says otherwise.
+The partition is routed to GDS and has had a full `signoff run` on its third
+pass; three items stay open. The top is built on the partition's second pass
+to GDS, and its first `signoff run` is listed
+below as far as it has run. Neither level is **signed off**. The RTL is
+frozen at commit `2017e87` (`runs/rtl-freeze.rst`). Partition figures come
+from commit `3961fb6` (`runs/port-route-4.rst`, with `signoff run` and the
+checks in `scripts/checks`), top figures from commit `9bd8f29`
+(`runs/top-route-2.rst`), unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL |
 | lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL |
 | network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL |
-| `lnk_port` setup slack, routed, SS / TT / FF | 0 ps or more | +18.3 / +112.8 / +150.9 ps | `signoff run`, `runs/port-route-2.rst` |
-| `lnk_port` hold slack, routed, SS / TT / FF | 0 ps or more | +10.0 / +6.9 / +0.2 ps | `signoff run` |
-| `lnk_top` setup slack at SS, placed | within 45 ps of the period | +10.3 ps, no failing endpoint | `runs/top-place-4.rst` |
-| flat timing across the hierarchy | 0 ps or more | not run | needs the routed top |
-| `lnk_port` static IR drop | 1.0% | 0.80% | `signoff run` |
-| `lnk_top` static IR drop | 1.5% | not run | needs the routed top |
-| partition utilization | 52% routed | 45.3% | `scripts/checks/utilization.tcl` |
-| SLVT share of instances | at most 32% | 23.8% partition, 16.8% top placed | `scripts/checks/slvt_share.tcl`, `runs/top-place-4.rst` |
-| hold-fix cells | under 10% of cell area a level | 0.90% partition; top not built | `scripts/checks/hold_cells.tcl` |
-| clk_link skew and insertion, SRAM pins counted | 100 ps, 600 ps | 127.2 ps (over), 321.2 ps, partition alone | `scripts/checks/clock_tree.tcl` |
-| clk_rx skew and insertion | 80 ps, 350 ps | 12.1 ps, 201.7 ps | `scripts/checks/clock_tree.tcl` |
-| SRAM clock lead, SS | 50 to 58 ps | 53.4 and 49.1 ps (one under) | `scripts/checks/clock_tree.tcl` |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 26 and 20 | `signoff run --only mutants` |
-| line and branch coverage | 90% | 99.8% and 99.3% (partition) | `signoff run --only coverage` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 (routed); top 2 of 2 (placed) | `make scan-sim-lnk_port`, `scan/README.rst` |
+| `lnk_port` setup slack, routed, SS / TT / FF | 0 ps or more | +14.0 / +115.6 / +153.6 ps | `signoff run` |
+| `lnk_port` hold slack, routed, SS / TT / FF | 0 ps or more | +1.8 / +8.4 / +3.7 ps | `signoff run` |
+| `lnk_port` port-register skew, clk_link | 45.2 ps from the mean | 48.2 ps at SS (over), TT and FF pass | `signoff run` |
+| `lnk_port` signal slew | at most 0.32 ns | 41 pins over at SS, worst 0.3402 ns | `signoff run` |
+| `lnk_top` setup / hold slack, routed, worst corner | 0 ps or more | -34.8 ps (SS, 22 endpoints) / -64.1 ps (SS, scan shift) | `signoff run --only timing`, `runs/top-route-2.rst` |
+| `lnk_top` global route overflow, router violations | 0 | 0, 0 | `runs/top-route-2.rst` |
+| `lnk_top` SRAM clock leads after the tree stage | 50 to 58 ps at SS | 47.6 to 69.6 ps | `runs/top-route-2.rst` |
+| `lnk_top` hold buffers from the tree stage | under 10% of cell area | 2,220 cells (6,465 on the first pass); share not measured | `runs/top-route-2.rst` |
+| flat timing across the hierarchy | 0 ps or more | not run | `make check-timing` |
+| `lnk_top` static IR drop | 1.5% | not run | `signoff run` layout group |
+| `lnk_port` static IR drop | 1.0% | 0.70% | `signoff run` |
+| `lnk_port` power (TT, workload) | none stated | 36.3 mW | `signoff run` |
+| partition utilization | 52% routed | 45.9% | `scripts/checks/utilization.tcl` |
+| SLVT share of instances | at most 32% | 24.2% partition | `scripts/checks/slvt_share.tcl` |
+| hold-fix cells | under 10% of cell area a level | 2.76% partition | `scripts/checks/hold_cells.tcl` |
+| clk_link skew and insertion, SRAM pins counted | 100 ps, 600 ps | partition alone: 111.6 ps at SS (over), 88.6 ps at FF, 316.3 ps | `scripts/checks/clock_tree.tcl` |
+| clk_rx skew and insertion | 80 ps, 350 ps | 13.1 ps, 205.9 ps | `scripts/checks/clock_tree.tcl` |
+| SRAM clock lead | 50 to 58 ps at SS, 27 ps at FF | partition 44.9 and 58.6 ps at SS, least 26.2 ps at FF (all three over) | `scripts/checks/clock_tree.tcl` |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 26 and 20 | `signoff run` |
+| line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 and top 2 of 2 on earlier passes (`runs/port-route-2.rst`, `runs/top-place-4.rst`); not rerun since | `make scan-sim-lnk_port`, `scan/README.rst` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
-| `lnk_top` cells after synthesis | 18,000 estimated | 26,384 | `runs/top-place-4.rst` |
 | channels between partitions | at most 12 um | 9.72 um | `doc/floorplan.rst` |
-| `signoff run` | SIGNOFF PASS at both levels | partition: 23 checks pass and gatesim passes on its own run at `2017e87`; 4 open; top: function checks only | `signoff/pending` |
+| `signoff run` | SIGNOFF PASS at both levels | partition: 23 checks pass, 3 open; top: timing and logic groups only, 9 checks pass and 4 fail | `signoff/pending` |
 
 What is closed:
 
 - Specification, interface, constraints, floorplan, review table and
   protocol models (`doc/`).
 - Lock, design, bench, coverage and mutants pass at both levels, and run in CI.
+- RTL freeze (`runs/rtl-freeze.rst`).
 - The partition from RTL to GDS by `make views-lnk_port`: clock trees with
-  each SRAM on an early tap, scan chains reordered by clock leaf, routing with
-  no violation, and timing views per corner (SS, TT, FF) for the top.
-- `signoff run` on the partition passes slack, equivalence with the
-  synthesized netlist, crossings, routing, DRC, LVS, grid, IR drop, power,
-  structure and the function checks, and gate-level simulation of every run
-  on the synthesized and final netlists (the workload on the final netlist
-  gives the same three figures as the RTL).
+  each SRAM on an early tap and the late port-register leaves balanced, scan
+  chains reordered by clock leaf with a buffer at each scan input, routing
+  with no violation, and timing views per corner (SS, TT, FF) for the top.
+- `signoff run` on the partition passes slack at every corner in both modes,
+  `rtl` (the RTL against the final netlist, once register arrays keep their
+  names in synthesis), equivalence with the synthesized netlist, crossings,
+  routing, DRC, LVS, grid, IR drop, power, structure, gate-level simulation
+  and the function checks.
+- The top from RTL to GDS by `make final-lnk_top`, with no global-route
+  overflow and no router violation: its ports drive the partition pins
+  directly, M7 is reachable over the partitions (`doc/floorplan.rst`), and
+  `rtl`, `equiv`, crossings and the SDC checks pass.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
 What is open (each `signoff run` miss stands in `signoff/pending`):
 
-- The top: clock tree, routing, GDS, `signoff run`, and flat timing across the
-  hierarchy. Its placement on the routed views meets setup at SS with
-  ordinary placement only; the routability model diverged on the
-  partitions' M1 to M6 blockages (`runs/top-place-4.rst`).
-- Partition `rtl`: the RTL against the final netlist differs in 2 outputs and
-  712 registers while synthesis and the final netlist are proved equal; not
-  yet explained.
-- Partition `clocks`: the east-end output registers are up to 58 ps from the
-  mean against 45 ps; `electrical`: `scan_in` pins have no port buffer.
-- The clk_link tree with SRAM pins counted is over its 100 ps budget, and one
-  SRAM leads by 49.1 ps against 50. At the top, the tap search over all 16
-  SRAMs at once left leads from -33.5 to 161.5 ps at SS in the tree stage of
-  `make final-lnk_top` at `2017e87`, and after that stage's repair the top
-  read setup +5.7 ps and hold -79.3 ps. The run was stopped in global
-  routing.
-- RTL freeze has not been declared.
+- Partition: port-register skew at SS (48.2 against 45.2 ps), 41 pins over
+  the slew limit, and the run record. The slew ECO on the routed database
+  (`make eco-lnk_port`) does not yet keep the routing it starts from, so it is
+  not part of the flow.
+- Partition clock tree: clk_link skew with SRAM pins counted is 111.6 ps at
+  SS against 100, and the SRAM leads miss the 50 to 58 ps window by up to
+  5 ps.
+- Top: setup and hold slack, port skew of the reset stages, clock slew behind
+  the copy frame gates, signal slew in the reset stages, and two unread APB
+  inputs (`runs/top-route-2.rst`). Its function, layout and project groups of
+  `signoff run` (gatesim, DRC, LVS, IR drop, power) were not run, nor flat
+  timing across the hierarchy and the own checks at the top.
+- The top's 620 network inputs beside the partition pins have their hold
+  buffers removed, because no row stands beside those pins; the partition's
+  network budget must absorb that hold, as its receive budget now does.
+- The top is built on the partition's second pass, not its third; the top's
+  layout picture is not drawn yet.
+- The clk_link tree with SRAM pins counted is over its 100 ps budget, and
+  the refined SRAM taps still drift as later taps load the shared tree.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
 - Protocol-model counterexamples 1 and 2 need a link partner with its own
