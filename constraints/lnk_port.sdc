@@ -85,10 +85,10 @@ set_load 2.6 [get_ports {lkup_req_* cpy_rd_valid cpy_rd_index* cpy_wr_* reg_ack 
 set link_arrival [at_mean_arrival $link_clock]
 set rx_arrival [at_mean_arrival $rx_clock]
 
-proc budget {arrival way latest ports} {
+proc budget {arrival way latest ports {earliest 50}} {
     if {$way eq "in"} {
         set_input_delay {*}$arrival -max $latest $ports
-        set_input_delay {*}$arrival -min 50 $ports
+        set_input_delay {*}$arrival -min $earliest $ports
     } else {
         set_output_delay {*}$arrival -max $latest $ports
         set_output_delay {*}$arrival -min 0 $ports
@@ -109,7 +109,12 @@ if {$constraint_mode eq "shift"} {
     budget $rx_arrival in 4000 $phy_rx_in
 } else {
     # West edge: network
-    budget $link_arrival in 500 $network_in
+    # At the top the network inputs drive the partition pins with no buffer
+    # between, and the top's clk_link reaches the eight partition pins up to
+    # a few tens of ps apart. The partition keeps their hold with an earliest
+    # arrival of 10 ps instead of 50, so that the top needs no hold buffer in
+    # its edge channels.
+    budget $link_arrival in 500 $network_in 10
     budget $link_arrival out 500 $network_out
 
     # East edge: PHY

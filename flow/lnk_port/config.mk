@@ -74,17 +74,22 @@ export SRAM_CLOCK_OFFSET_PS   = 54
 export SRAM_CLOCK_WINDOW_PS   = 4
 export SRAM_CLOCK_BUFFERS     = BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The branches that serve the east edge stand west of the SRAMs, so leaves
-# whose port registers come more than 20 ps after their mean get a driver of
-# their own beside them.
+# whose port registers come more than 12 ps after their mean get a driver of
+# their own beside them. Routing spreads the port registers by about 20 ps
+# more than the placed estimate (runs/port-route-4.rst), hence the low limit.
 export PORT_CLOCK_BALANCE     = 1
 export PORT_CLOCK_NAME        = clk_link
-export PORT_CLOCK_LATE_PS     = 20
+export PORT_CLOCK_LATE_PS     = 12
 # The joint search left one SRAM 49.1 ps ahead, so each tap is refined on
 # its own too
 export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
+# Repair slew and capacitance with margin before routing, since routed wires
+# pushed 41 pins in u_rx/u_ebuf past the 0.32 ns slew limit (port-route-4)
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 # Flat timing reads hold inside a partition a few ps worse than the partition
 # alone, so hold is repaired with margin.
 export HOLD_SLACK_MARGIN      = 6
