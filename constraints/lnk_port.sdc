@@ -85,13 +85,19 @@ set_load 2.6 [get_ports {lkup_req_* cpy_rd_valid cpy_rd_index* cpy_wr_* reg_ack 
 set link_arrival [at_mean_arrival $link_clock]
 set rx_arrival [at_mean_arrival $rx_clock]
 
-proc budget {arrival way latest ports {earliest 50}} {
+proc budget {arrival way latest ports {earliest ""}} {
     if {$way eq "in"} {
+        if {$earliest eq ""} {
+            set earliest 50
+        }
         set_input_delay {*}$arrival -max $latest $ports
         set_input_delay {*}$arrival -min $earliest $ports
     } else {
+        if {$earliest eq ""} {
+            set earliest 0
+        }
         set_output_delay {*}$arrival -max $latest $ports
-        set_output_delay {*}$arrival -min 0 $ports
+        set_output_delay {*}$arrival -min $earliest $ports
     }
 }
 
@@ -118,7 +124,10 @@ if {$constraint_mode eq "shift"} {
     budget $link_arrival out 500 $network_out
 
     # East edge: PHY
-    budget $link_arrival out 570 $phy_tx_out
+    # The top's phy_tx_data ports count their hold from the top's mean
+    # arrival, which the partition pin precedes, so the outputs keep 10 ps
+    # more than the 0 that the top asks.
+    budget $link_arrival out 570 $phy_tx_out -10
     # The receive inputs count from the clk_rx pin, because at the top they
     # arrive with the clock at that pin. Counted from the registers, the
     # partition's own receive tree would leave its hold to the top's channels.

@@ -31,3 +31,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the database after synthesis, and functional mode holds scan_en and test_mode at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are 32-bit words, so the byte offset is not decoded, and the slave starts each transfer in the setup phase and holds apb_pready low until the access phase, so apb_penable adds nothing"

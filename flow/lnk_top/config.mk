@@ -47,14 +47,17 @@ export CELL_ESTIMATE           = 18000
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_arrays.tcl
 
 # Floorplan
-export DIE_AREA          = 0 0 247.104 975.24
-export CORE_AREA         = 1.08 1.08 246.024 974.16
+# A strip of rows 3.24 um wide runs between each side edge and the
+# partitions, for the port buffers beside the partition pins
+export DIE_AREA          = 0 0 255.744 975.24
+export CORE_AREA         = 1.08 1.08 254.664 974.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Partitions, band macros, pins, taps and grid
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/top_macros.tcl
 export PARTITION_EDGE_UM    = 2.16
+export PARTITION_SIDE_UM    = 6.48
 export PARTITION_CHANNEL_UM = 9.72
 export BAND_HEIGHT_UM       = 212.76
 export BAND_WEST_UM         = 24.0
@@ -82,8 +85,7 @@ export GPL_TIMING_DRIVEN     = 1
 # the routability model saw over half its tiles overflowed and global
 # placement diverged (GPL-0305). The band's routing is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_place_post.tcl
-export PORT_FEED_REACH_UM    = 20.0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
 export SCAN_STRIP_UM         = 5.4
@@ -106,8 +108,15 @@ export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
-export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 5
+# Leaves below the band's clock gates are brought to their registers, since
+# the routed ones reached 285 ps of clock slew (top-route-2)
+export CLOCK_LEAF_SPLIT       = 1
+export CLOCK_LEAF_SPAN_UM     = 60
+# The top has no repair after global routing, and routed wires moved setup
+# by up to 40 ps and hold by up to 30 ps from the tree stage's estimate
+# (top-route-2), so the tree stage repairs with that much to spare.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 30
 
 # Routing
 # The repairs after global routing end in an incremental route that stops on

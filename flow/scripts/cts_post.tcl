@@ -1,7 +1,11 @@
 # Clock tree timing repair
 
-# Balance the port registers where the level asks for it, hang each SRAM on
-# an early tap, and reorder the chains by leaf
+# Bring far leaves to their registers and balance the port registers where
+# the level asks for it, hang each SRAM on an early tap, and reorder the
+# chains by leaf
+if {[env_var_equals CLOCK_LEAF_SPLIT 1]} {
+  source $::env(FLOW_DIR)/scripts/clock_leaf_split.tcl
+}
 if {[env_var_equals PORT_CLOCK_BALANCE 1]} {
   source $::env(FLOW_DIR)/scripts/port_clock_balance.tcl
 }

@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set port_master [[$block findInst u_port0] getMaster]
 set port_height [expr {[$port_master getHeight] / 1000.0}]
 set edge $::env(PARTITION_EDGE_UM)
+set side $::env(PARTITION_SIDE_UM)
 set channel $::env(PARTITION_CHANNEL_UM)
 set band $::env(BAND_HEIGHT_UM)
 set pitch [expr {$port_height + $channel}]
@@ -14,11 +15,11 @@ set band_bottom [expr {$edge + 4 * $port_height + 3 * $channel}]
 set band_top [expr {$band_bottom + $band}]
 foreach port {7 6 5 4} {
   set y [expr {$edge + (7 - $port) * $pitch}]
-  place_macro -macro_name u_port$port -location [list $edge $y] -orientation MX -exact
+  place_macro -macro_name u_port$port -location [list $side $y] -orientation MX -exact
 }
 foreach port {3 2 1 0} {
   set y [expr {$band_top + (3 - $port) * $pitch}]
-  place_macro -macro_name u_port$port -location [list $edge $y] -orientation R0 -exact
+  place_macro -macro_name u_port$port -location [list $side $y] -orientation R0 -exact
 }
 puts "Macros: band from $band_bottom to $band_top um"
 
