@@ -288,6 +288,14 @@ partitions and returns through an 8:1 read mux.
      - 50 ps
      - 50 ps
 
+Two partition budgets are stricter at the minimum than the top's. The network
+inputs have an earliest arrival of 10 ps, and the ``phy_tx_data`` outputs a
+minimum output delay of -10 ps. At the top these ports pass only a port buffer
+on their way to the partition pin, and the top counts their budgets from the
+mean arrival of its own registers, which the partition pins do not share
+exactly. The partition therefore keeps their hold with 40 ps and 10 ps to
+spare, and the top needs no hold buffer on them.
+
 Crossings and exceptions
 ------------------------
 

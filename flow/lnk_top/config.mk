@@ -108,6 +108,11 @@ export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
+# Repair slew and capacitance with margin, since the top has no repair after
+# global routing and routed wires left 95 pins over the slew limit
+# (top-route-2)
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 # Leaves below the band's clock gates are brought to their registers, since
 # the routed ones reached 285 ps of clock slew (top-route-2)
 export CLOCK_LEAF_SPLIT       = 1
