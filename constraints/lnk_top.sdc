@@ -235,3 +235,12 @@ set_false_path -hold -from [get_ports {rst_link_n rst_rx*_n presetn}]
 if {$constraint_mode eq "flow"} {
     set_max_delay 9000 -from [get_ports {scan_en test_mode}]
 }
+
+# Reset bypass in the flow
+# With test_mode free, rst_link_n reaches the partitions' reset pins and,
+# through them, the net*_rx_valid outputs over the test-mode bypass of each
+# reset stage. No mode uses that path: functional mode holds test_mode at 0
+# and shift mode holds every reset at 1.
+if {$constraint_mode eq "flow"} {
+    set_false_path -from [get_ports rst_link_n] -to [get_ports net*_rx_valid]
+}

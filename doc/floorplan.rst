@@ -57,8 +57,9 @@ scan netlist, so placement starts near 46%.
      - core plus 1.08 um on each side
 
 The width follows from the strip. With partitions of height H, channels of
-9.72 um, a band of 212.76 um and 2.16 um from the partitions to the die edge,
-the die is 8 H + 275.4 um tall and W + 4.32 um wide. A core of 20,530 um2 gives
+9.72 um, a band of 212.76 um and 2.16 um from the partitions to the north and
+south die edges, the die is 8 H + 275.4 um tall. With 6.48 um from the
+partitions to the west and east edges, it is W + 12.96 um wide. A core of 20,530 um2 gives
 a ratio near 4:1 at a core width of about 240 um.
 
 The outline also sits on the common grid of the rows (0.27 um), the sites
@@ -135,11 +136,14 @@ Top size
    * - band
      - 212.76 um
      - table below
-   * - die margins
+   * - north and south margins
      - 2 x 2.16 um
-     - top pins to partition pins on M4
+     - core inset plus a row keep-out
+   * - west and east margins
+     - 2 x 6.48 um
+     - core inset, 3.24 um of rows for the port buffers, row keep-out
    * - die
-     - 247.104 x 975.24 um, 3.95:1
+     - 255.744 x 975.24 um, 3.81:1
      - core inset by 1.08 um
 
 .. list-table:: Band height
@@ -158,9 +162,9 @@ Top size
    * - band
      - 212.76 um
 
-The band's width is the core width, 244.944 um: 24 um at the west end for the
+The band's width is the core width, 253.584 um: 24 um at the west end for the
 crossbar inputs, a pair of banks with a 20 um logic column between them, a
-20 um gap, the second pair, and 27.9 um at the east end for the APB slave and
+20 um gap, the second pair, and 36.5 um at the east end for the APB slave and
 the clock entry. The band's cells take 3,735 um2 after the scan swap and about
 4,520 um2 routed, against about 30,000 um2 of free rows in the band, so the
 band is far from full. Its height is set by the macros, not by its logic.
@@ -202,7 +206,7 @@ Top floorplan
      - MX
      - 2.16 um
 
-All partitions sit 2.16 um from the west die edge and are placed by
+All partitions sit 6.48 um from the west die edge and are placed by
 ``place_macro`` at exact positions. In the band, banks 0 to 3 form the northern
 row and banks 4 to 7 the southern row, west to east, each row in two facing
 pairs of MY and R0 around their logic column. The copies of ports 0 to 3 line
@@ -211,14 +215,12 @@ apart from 16 um east of the core edge. No SRAM is rotated, because all their
 pins lie on M4 on one edge.
 
 Each top network and PHY pin is placed level with the partition pin that it
-feeds, so the connection is a straight M4 wire of 2.16 um. The top pins of a
-port therefore lie beside its partition, ports 0 to 7 from north to south.
-These ports carry no buffer at the top. The 1.08 um between a partition and
-the core edge holds no row, so a port buffer could only stand in a channel,
-up to 40 um along the edge from both of its pins, and those detours filled the
-edge strips in global routing. The partition buffers each of these pins
-itself, against the same driver and load as the top's port, and the flow
-removes the top's buffers on every port within 20 um of a partition pin. In
+feeds. The top pins of a port therefore lie beside its partition, ports 0 to 7
+from north to south. Each of these ports has its port buffer in the 3.24 um
+strip of rows between the die edge and the partition, on the same level, so
+the connection runs straight across the strip. Without the strip a port buffer
+could only stand in a channel, up to 40 um along the edge from both of its
+pins, and those detours filled the edge strips in global routing. In
 ports 4 to 7 the bits within an interface run south to north, because those
 partitions are mirrored. The reset, test and APB pins (``rst_link_n``,
 ``scan_en``, ``test_mode``, ``scan_in[33:0]``, ``scan_out[33:0]``, ``pclk``,
@@ -244,19 +246,19 @@ Power grid
      - Top
    * - M1, M2
      - rails on every row
-     - rails on the band and channel rows
+     - rails on the band, channel and side-strip rows
    * - M5
      - 0.12 um straps, 5.4 um pitch
-     - same, band and channels
+     - same, band, channels and side strips
    * - M6
      - 0.288 um straps, 5.4 um pitch, the power pins
-     - same, band and channels
+     - same, band, channels and side strips
    * - M7
      -
      - 0.544 um straps, 10.8 um pitch, over the partitions onto their M6 pins
    * - M8, M9
      -
-     - 1.6 um straps, 21.6 um pitch, pins on M9
+     - 1.6 um straps, 10.8 um pitch, pins on M9
 
 The SRAMs' M4 supply rails join the M5 straps that cross them. The vias from
 M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because
@@ -264,8 +266,9 @@ the default via arrays break the deck's cut spacing.
 
 The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
 50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
-directions. A pad lands on the M9 strap of its own net beneath it, and the drop
-analysis feeds that strap at three points under the pad (80 VDD and 76 VSS
+directions. The M9 straps of each net are 10.8 um apart, so every pad lands on
+a strap of its own net beneath it, and the drop analysis feeds that strap at
+three points under the pad (80 VDD and 76 VSS
 bumps). ``make power-sources-lnk_top`` writes these points from the top's grid
 into ``signoff/lnk_top.power.toml``. A partition is fed over its M6 pins, as
 the top's M7 straps do. The platform gives M8 and M9 no resistance, so the
@@ -277,8 +280,8 @@ Clocking
 
 ``clk_link`` enters at the middle of the east die edge (y = 487.62 um), inside
 the band. Every partition has its ``clk_link`` pin at the middle of its
-band-facing edge, which lies on the die's vertical centre line (x = 123.55 um)
-in both orientations. The trunk therefore runs 122 um west to the centre line
+band-facing edge, which lies on the die's vertical centre line (x = 127.87 um)
+in both orientations. The trunk therefore runs 128 um west to the centre line
 and then along a spine on that line: 106 um to the pins of ports 3 and 4 and
 398 um to those of ports 0 and 7. The spine crosses the channels, where its
 taps can stand. Each ``clk_rx`` pin sits on the east edge just below the middle
@@ -305,6 +308,16 @@ fitted to every delay measured so far, predicts which candidate and buffer
 land nearest the target. Up to ten are timed for each SRAM, each on a net
 that no other tap uses, and a second pass takes again every SRAM that the
 later taps moved out of the window or below 30 ps of lead at FF.
+
+The top's builder also leaves some leaf buffers below the band's clock gates
+up to 140 um from their registers, and some leaves with registers spread over
+150 um. Routed, such leaves reached 285 ps of clock slew. Once the tree
+stands, each leaf whose registers span more than 60 um (width plus height) is
+cut at the median of its longer side until every part fits, and each part
+beyond the first gets a copy of the leaf buffer on the same input net, so no
+register gains a level. The leaf buffer of such a leaf, or of one whose buffer
+stands more than 30 um from its registers' centre, moves to that centre
+(``CLOCK_LEAF_SPLIT``).
 
 Scan
 ~~~~

@@ -41,7 +41,9 @@ foreach {name start} {VDD 0.0 VSS 25.0} {
           set best [list $distance {*}$strap]
         }
       }
-      if {$best eq ""} continue
+      if {$best eq ""} {
+        error [format "Bump sources: the %s bump at (%.1f, %.1f) lands on no strap of its net" $name $x $y]
+      }
       incr bumps
       lassign $best - strap_x low high
       foreach dy [list [expr {-$pad / 2 + 2}] 0.0 [expr {$pad / 2 - 2}]] {
