@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Select the mode
 # Sign-off sets SIGNOFF_MODE to func or shift. The physical flow leaves it
-# unset and gets the functional clocks with scan_en and test_mode free, so
-# that shift paths get hold repair too.
+# unset and gets the functional clocks with scan_en free, so that shift paths
+# get hold repair too.
 set constraint_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set constraint_mode $::env(SIGNOFF_MODE)
@@ -79,6 +79,10 @@ if {$constraint_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # The tester holds every reset released while the chains shift.
     set_case_analysis 1 [get_ports {rst_link_n rst_rx*_n presetn}]
+} else {
+    # test_mode selects only the reset bypasses, whose inputs are held while
+    # the chains shift, so the flow parks it low and leaves scan_en free.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drive and load
@@ -161,11 +165,9 @@ budget $link_arrival out $scan_latest [get_ports {scan_out[32]}]
 budget $apb_arrival in $scan_latest [get_ports {scan_in[33]}]
 budget $apb_arrival out $scan_latest [get_ports {scan_out[33]}]
 
-# Test controls, free in the flow only
-# A test_mode held by case analysis would get neither a port buffer nor
-# repair, and its net spans the die.
+# Scan enable, free in the flow only
 if {$constraint_mode eq "flow"} {
-    set controls [get_ports {scan_en test_mode}]
+    set controls [get_ports scan_en]
     set_input_delay {*}$link_arrival -max 50 $controls
     set_input_delay {*}$link_arrival -min 50 $controls
     set_input_delay {*}$apb_arrival -max 50 -add_delay $controls
@@ -227,20 +229,10 @@ set_multicycle_path 1 -hold -from $port_resets
 # The synchronizers absorb the release, so there is no removal check.
 set_false_path -hold -from [get_ports {rst_link_n rst_rx*_n presetn}]
 
-# Test controls in the flow
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair and the test_mode net gets buffers. Both change only between tests,
-# at the 10 ns test clock, so their setup is bounded by that period rather
-# than by clk_link.
+# Scan enable in the flow
+# The flow leaves scan_en free so that shift paths get hold repair. It changes
+# only between tests, at the 10 ns test clock, so its setup is bounded by that
+# period rather than by clk_link.
 if {$constraint_mode eq "flow"} {
-    set_max_delay 9000 -from [get_ports {scan_en test_mode}]
-}
-
-# Reset bypass in the flow
-# With test_mode free, rst_link_n reaches the partitions' reset pins and,
-# through them, the net*_rx_valid outputs over the test-mode bypass of each
-# reset stage. No mode uses that path: functional mode holds test_mode at 0
-# and shift mode holds every reset at 1.
-if {$constraint_mode eq "flow"} {
-    set_false_path -from [get_ports rst_link_n] -to [get_ports net*_rx_valid]
+    set_max_delay 9000 -from [get_ports scan_en]
 }

@@ -75,7 +75,11 @@ skew), and every budget across the boundary below allows that 40 ps.
      - one 10 ns test clock on each clock port
 
 The flow mode lets placement and clock tree repair see the scan shift paths,
-so they get hold repair on the same trees that shift mode times. In shift mode
+so they get hold repair on the same trees that shift mode times. At the top the
+flow still holds ``test_mode`` at 0, because it selects only the reset
+bypasses, and left free it would time the reset ports through every bypass.
+Its net gets a port buffer and a buffer tree in a step of its own before the
+placement repair (``flow/scripts/top_resize_pre.tcl``). In shift mode
 each clock port gets its own 10 ns test clock (``clk_test`` on ``clk_link``,
 ``clk_test_rx`` or ``clk_test_rx0`` to ``clk_test_rx7``, and ``clk_test_pclk``).
 They have the same waveform, so paths between them are timed as in one clock,

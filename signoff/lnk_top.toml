@@ -20,9 +20,13 @@ name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
 # the hardened partition, placed eight times and simulated as its RTL
+# The top is built on the partition's abstract without its M6 obstruction,
+# because the global router takes M7 as unreachable over a fully blocked M1 to
+# M6. The route hooks keep the top's wires off M6 over the partitions, and DRC
+# reads the merged GDS.
 [[macro]]
 name = "lnk_port"
-lef = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port.lef"
+lef = "build/flow/lnk_top/lnk_port_routing.lef"
 gds = "build/flow/lnk_port/results/asap7/lnk_port/base/6_final.gds"
 lib = { slow = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_SS.lib", typical = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_TT.lib", fast = "build/flow/lnk_port/results/asap7/lnk_port/base/lnk_port_FF.lib" }
 

@@ -86,6 +86,12 @@ export GPL_TIMING_DRIVEN     = 1
 # placement diverged (GPL-0305). The band's routing is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/top_resize_pre.tcl
+# Repair slew and capacitance with margin, since the top has no repair after
+# global routing and routed wires left 95 pins over the slew limit
+# (top-route-2)
+export SLEW_MARGIN           = 15
+export CAP_MARGIN            = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
 export SCAN_STRIP_UM         = 5.4
@@ -108,11 +114,6 @@ export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
-# Repair slew and capacitance with margin, since the top has no repair after
-# global routing and routed wires left 95 pins over the slew limit
-# (top-route-2)
-export SLEW_MARGIN            = 15
-export CAP_MARGIN             = 10
 # Leaves below the band's clock gates are brought to their registers, since
 # the routed ones reached 285 ps of clock slew (top-route-2)
 export CLOCK_LEAF_SPLIT       = 1
