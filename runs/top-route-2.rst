@@ -24,9 +24,25 @@ written. Two earlier attempts in this pass stopped: global routing with 13,187
 of overflow while the edge ports kept their hold buffers, and the repair after
 global routing on congestion (GRT-0232) in its incremental route.
 
-``signoff run signoff/lnk_top.toml`` ran with ``--only timing`` and
-``--only logic`` (each with its own ``--out``). The function, layout and
-project groups were not run in this pass.
+``signoff run signoff/lnk_top.toml`` ran first with ``--only timing`` and
+``--only logic`` (each with its own ``--out``), then in full with ``-j 6``
+(commit ``9bd8f29``, 61 minutes, most of it in DRC). The full run gave 21
+passes and these misses::
+
+   FAIL  macros       fail lef/lnk_port: 1 differences from the LEF that the layout was made with: the obstructions on M6
+   FAIL  ir           fail drop/VDD: 8.6294 % (at most 1.5), 60.4 mV at u_port0 (123.552, 928.077)
+                      fail drop/VSS: 6.02 % (at most 1.5), 42.1 mV at u_port2 (123.552, 733.293)
+   FAIL  electrical   fail port_buffers: 6192 ports meet logic with no buffer or pad between
+   FAIL  levels       fail lnk_port: build/signoff/lnk_port/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for lnk_top
+   PASS  drc          234154 markers lie in 20 rules that stock blocks break too, and are not judged
+   PASS  gatesim, lvs, grid, routing, placement, power (415.65 mW), mutants, coverage, bench, goals
+
+The drop is highest along the die's centre line because the VDD bumps of
+the middle column (x = 125 um) found no VDD strap of M9 under their pads, at a
+strap pitch of 21.6 um for each net, and the source script skipped them
+without an error. The missing port buffers are those that this pass removed
+on purpose, which the electrical check does not allow.
 
 .. list-table::
    :header-rows: 1
