@@ -268,8 +268,8 @@ The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
 50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
 directions. The M9 straps of each net are 10.8 um apart, so every pad lands on
 a strap of its own net beneath it, and the drop analysis feeds that strap at
-three points under the pad (80 VDD and 76 VSS
-bumps). ``make power-sources-lnk_top`` writes these points from the top's grid
+three points under the pad (100 VDD and 95 VSS
+bumps). The script stops if a bump finds no strap of its net. ``make power-sources-lnk_top`` writes these points from the top's grid
 into ``signoff/lnk_top.power.toml``. A partition is fed over its M6 pins, as
 the top's M7 straps do. The platform gives M8 and M9 no resistance, so the
 top's final report sets them to the extraction rules' values before its drop

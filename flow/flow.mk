@@ -71,22 +71,20 @@ route-lnk_port route-lnk_top: route-%: cts-%
 final-lnk_port final-lnk_top: final-%: route-%
 	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) finish
 
-# Slew ECO on the routed partition, then its final report and GDS again.
-# The stamp keeps a later make from repeating it on the same routing. Its
-# detailed route does not yet keep the routing it starts from, so the stage is
-# left out of the views' chain (runs/port-route-4.rst).
+# Threshold ECO on the routed partition, then its final report and GDS again.
+# The stamp keeps a later make from repeating it on the same routing.
 eco_stamp = $(call results,$(1))/6_eco.stamp
 .PHONY: eco-lnk_port
 eco-lnk_port: final-lnk_port
 	if [ ! $(call eco_stamp,lnk_port) -nt $(call results,lnk_port)/5_route.odb ]; then \
-	  $(call orfs_run,lnk_port,eco_slew.tcl) && \
+	  $(call orfs_run,lnk_port,eco_vt.tcl) && \
 	  $(call orfs,lnk_port) do-6_report do-gds && \
 	  touch $(call eco_stamp,lnk_port); \
 	fi
 
 # Partition abstract and timing views from the routed database, one corner a
 # session
-views-lnk_port: final-lnk_port
+views-lnk_port: eco-lnk_port
 	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow
 	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=port_views_typical
 	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast

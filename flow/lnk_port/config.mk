@@ -95,10 +95,11 @@ export CAP_MARGIN             = 10
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 5
 
-# Slew ECO after routing
-# Routed wires pushed a few signal pins past the 0.32 ns slew limit, so the
-# ECO repairs slew with 10% to spare.
-export ECO_SLEW_MARGIN = 10
+# Threshold ECO after routing
+# Routed wires took a few SRAM read paths a few ps past the tree stage's
+# estimate (port-route-5), so the logic of every path within 15 ps of failing
+# at SS is moved to SLVT on the routed database.
+export ECO_SETUP_MARGIN_PS = 15
 
 # Views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
