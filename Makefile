@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := lnk_port lnk_top
 
-.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port image-lnk_port-routed signoff
+.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port image-lnk_port-routed image-lnk_top-routed signoff
 
 all: test
 
@@ -46,6 +46,12 @@ image-lnk_port: place-lnk_port
 
 image-lnk_port-routed: final-lnk_port
 	IMAGE_DB=$(PORT_RESULTS)/6_final.odb IMAGE_FILE=doc/images/lnk_port_routed.png IMAGE_SCRIPTS=flow/scripts \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
+
+# the routed top, band and APB slave coloured, the partitions as blocks
+image-lnk_top-routed: final-lnk_top
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=doc/images/lnk_top_routed.png IMAGE_SCRIPTS=flow/scripts \
+	  IMAGE_GROUPS='u_band/* u_apb/*' IMAGE_WIDTH_PX=300 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_image.tcl
 
 # Both levels from the sources to GDS, then the sign-off command at each level

@@ -4,14 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # Time against the routed wires
-# Extraction annotates one corner only, so its SPEF is read back into each.
-# The constraints come after it, because the port budgets count from the
-# mean clock arrival.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+# The final report's SPEF is read into each corner, since the swaps change no
+# wire. A database written after extraction in the same session lost most of
+# its routing (port-route-5). The constraints come after the parasitics, because
+# the port budgets count from the mean clock arrival.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
