@@ -89,17 +89,18 @@ First review
        follows an exact count of the bytes ahead of each word with skip slots
        counted, and words already accepted are sent before a replay.
      - ``workload``, ``errors`` (latency of every word against 13);
-       routed partition timing in ``runs/port-route-4.rst`` (SS setup
-       +14.0 ps with the merged stages); the routed top misses setup by
-       34.8 ps at SS on 22 crossbar-to-bank endpoints
-       (``runs/top-route-2.rst``), so still open
+       routed partition signed off in ``runs/port-route-5.rst`` (SS setup
+       +23.5 ps with the merged stages, after a threshold ECO on three SRAM
+       read paths); the routed top passes setup at every corner in
+       ``signoff run`` (``runs/top-route-3.rst``) and misses it by 14.9 ps
+       in flat timing, so still open at the top
    * - R9
      - 23,000 cells at 0.17 um2 and two SRAMs fill a 200 x 68 um core to 52%
        at synthesis, before 8 to 24% of layout growth.
      - high
      - The core is derived from the first synthesis for 52% routed, so
        placement starts near 46%.
-     - ``runs/port-route-4.rst``: 45.9% routed, by
+     - ``runs/port-route-5.rst``: 46.1% routed, by
        ``scripts/checks/utilization.tcl``
    * - R10
      - SRAM clock offset, trunk window and leaf skew add to 90 to 110 ps
@@ -108,20 +109,21 @@ First review
      - Offset 50 to 58 ps at SS, trunk window 10 ps, leaf skew 30 ps (see the
        second review, case 6).
      - ``scripts/checks/clock_tree.tcl`` on the routed partition
-       (``runs/port-route-4.rst``): SRAM leads 44.9 and 58.6 ps, clk_link
-       111.6 ps with SRAM pins counted, so still open; hold cells 2.76% of
-       cell area. The top's tree stage leaves its SRAMs 47.6 to 69.6 ps ahead
-       with 2,220 hold buffers (``runs/top-route-2.rst``); the skew script and
-       the hold-cell count have not yet run at the top.
+       (``runs/port-route-5.rst``): SRAM leads 51.8 to 67.8 ps at SS and
+       21.4 ps at FF, clk_link 101.5 ps with SRAM pins counted; flat from the
+       top (``runs/top-route-3.rst``): clk_link 177.2 ps at SS, insertion
+       732.1 ps, SRAM leads 31.4 to 68.7 ps at SS, so still open. Hold cells
+       3.36% of cell area in the partition and 8.57% at the top.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
      - medium
      - A skip every 4,096 flits, and ``link_gbps`` counts non-idle flits, so
        bubbles under load lower it.
-     - ``workload`` (``FIGURE link_gbps``) on the RTL, and on the routed
-       partition's netlist in gate-level simulation, 212.625 Gb/s from every
-       start (``runs/port-route-2.rst``)
+     - ``workload`` (``FIGURE link_gbps``) on the RTL, 212.625 Gb/s, and
+       ``signoff run``'s gate-level simulation of the bench on the final
+       netlists of both levels, which passes (``runs/port-route-5.rst``,
+       ``runs/top-route-3.rst``)
 
 Second review
 -------------
@@ -177,8 +179,8 @@ Second review
      - The SRAM offset is limited to 50 to 58 ps at SS and at least 27 ps at
        FF, 98 ps in all.
      - ``scripts/checks/clock_tree.tcl`` on the routed partition
-       (``runs/port-route-4.rst``): SRAM leads 44.9 and 58.6 ps, clk_link
-       111.6 ps with SRAM pins counted, so still open; hold cells 2.76% of
-       cell area. The top's tree stage leaves its SRAMs 47.6 to 69.6 ps ahead
-       with 2,220 hold buffers (``runs/top-route-2.rst``); the skew script and
-       the hold-cell count have not yet run at the top.
+       (``runs/port-route-5.rst``): SRAM leads 51.8 to 67.8 ps at SS and
+       21.4 ps at FF, clk_link 101.5 ps with SRAM pins counted; flat from the
+       top (``runs/top-route-3.rst``): clk_link 177.2 ps at SS, insertion
+       732.1 ps, SRAM leads 31.4 to 68.7 ps at SS, so still open. Hold cells
+       3.36% of cell area in the partition and 8.57% at the top.

@@ -54,15 +54,15 @@ routing that the slew ECO of port-route-4 lost.
    * - setup slack SS / TT / FF
      - +14.0 / +115.6 / +153.6 ps
      - -8.0 / +123.7 / +150.0 ps
-     - SIGNOFF_SETUP
+     - +23.5 / +123.7 / +150.0 ps
    * - hold slack SS / TT / FF
      - +1.8 / +8.4 / +3.7 ps
      - +11.6 / +9.5 / +3.0 ps
-     - SIGNOFF_HOLD
+     - +11.6 / +9.5 / +3.0 ps
    * - port skew, clk_link, worst corner
      - 48.2 ps (over)
      - 18.0 ps
-     - SIGNOFF_PORT_SKEW
+     - 18.0 ps
    * - pins over the 0.32 ns slew limit
      - 41
      - 0
@@ -70,7 +70,7 @@ routing that the slew ECO of port-route-4 lost.
    * - IR drop, power (TT)
      - 0.70%, 36.3 mW
      - 0.66%, 36.4 mW
-     - SIGNOFF_IR
+     - 0.66%, 36.4 mW
    * - utilization, DRC
      - 45.9%, 0
      - 46.1%, 0
@@ -93,3 +93,10 @@ changes no clock cell::
 The scan shift simulation through all four chains and the four-state reset
 simulation passed on the final netlist before the ECO (``make scan-sim-lnk_port
 xprop-lnk_port SCAN_STAGE=6_final``).
+
+``signoff run signoff/lnk_port.toml --record`` on the routed partition after
+the ECO (commit of this record)::
+
+   SIGNOFF PASS lnk_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``.
