@@ -70,7 +70,7 @@ Sign-off
      - passes
    * - static drop VDD / VSS
      - 8.63% / 6.02%
-     - 1.59% / 1.87%
+     - 3.24% / 3.97% (1.62% / 1.89% at the band's cells)
    * - macros (abstract)
      - fails on the M6 obstruction
      - passes
@@ -82,7 +82,22 @@ Sign-off
      - pass
    * - levels
      - partition not passed
-     - fails in the full run, which read the partition's report before that run had passed; passes when run alone afterwards (``--only levels``)
+     - fails in the full run, which read the partition's report before that
+       run had passed; passes when run again afterwards
+
+The full run counted no power for the partitions, because it read the
+partition's report before the partition's last run had passed (127.4 mW in
+all), so power, drop and ``levels`` ran again alone afterwards
+(``--only power,ir,levels``): 418.3 mW with 36.4 mW for each partition,
+``levels`` passes, and the drop is worst at the centres of the outer
+partitions, where sign-off draws each partition's power::
+
+   fail drop/VDD: 3.2369 % (at most 1.5), 22.7 mV at u_port0 (127.872, 928.077)
+   fail drop/VSS: 3.9731 % (at most 1.5), 27.8 mV at u_port7 (127.872, 47.547)
+
+The band's own cells see 1.62% on VDD (at ``u_band/u_bank1``'s SRAM) and 1.89%
+on VSS (at a clock buffer at the band's west end). The first full run's 1.59%
+and 1.87% left the partitions out.
 
 Own checks on the same databases (``make -k check-physical``, and
 ``scripts/checks/timing.tcl`` and ``clock_tree.tcl`` at the other corners)::

@@ -43,8 +43,8 @@ from the flow of commit `cbfb706` (`runs/port-route-5.rst`,
 | `lnk_top` hold slack, routed | 0 ps or more | -30.2 ps at SS (46 endpoints), -15.3 ps at FF | `signoff run` |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 84.2 ps at SS (reset stages) | `signoff run` |
 | `lnk_top` signal slew | at most 0.32 ns | 24 pins over at SS, worst 0.4886 ns | `signoff run` |
-| `lnk_top` static IR drop | 1.5% | 1.59% VDD, 1.87% VSS | `signoff run` |
-| `lnk_top` power (TT, workload) | none stated | 127.4 mW of its own cells, 415.7 mW with the partitions (top-route-2) | `signoff run` |
+| `lnk_top` static IR drop | 1.5% | 3.24% VDD, 3.97% VSS at the outer partitions; 1.62% and 1.89% at the band's cells | `signoff run --only power,ir` |
+| `lnk_top` power (TT, workload) | none stated | 418.3 mW, 36.4 mW of it in each partition | `signoff run --only power,ir` |
 | `lnk_top` global route overflow, router violations, DRC | 0 | 0, 0, 0 | `runs/top-route-3.rst`, `signoff run` |
 | flat timing across the hierarchy, setup / hold | 0 ps or more | -14.9 ps at slow / -22.3 (slow), -40.4 (typical), -48.5 ps (fast) | `scripts/checks/timing.tcl` |
 | partition utilization | 52% routed | 46.1% | `scripts/checks/utilization.tcl` |
@@ -85,15 +85,17 @@ What is open (each `signoff run` miss stands in `signoff/pending`):
   global routing and no routed hold ECO yet.
 - Top port skew: the reset stages' registers are 84.2 ps from the mean.
 - Top slew: 24 pins over the limit in the copies.
-- Top static drop: 1.59% and 1.87% against 1.5% in the band's west half.
+- Top static drop: 3.24% and 3.97% against 1.5%, worst at the outer
+  partitions, and 1.62% and 1.89% at the band's own cells.
 - Flat timing across the hierarchy misses setup by 14.9 ps and hold by up to
   48.5 ps; the flat clk_link tree is 177 ps of skew and 732 ps deep, and the
   SRAM leads miss their window at both levels.
 - The top's scan chain 32 comes out six cycles short in the zero-delay shift
   simulation; the cause is not traced.
-- The top's `levels` item failed in the full run because that run read the
-  partition's report before the partition's last run had passed; alone
-  afterwards it passes. The top's record waits for the level to pass.
+- The top's full run read the partition's report before the partition's last
+  run had passed, so its `levels` item failed and it counted no partition
+  power; `levels`, power and drop were run again afterwards, and those
+  figures stand above. The top's record waits for the level to pass.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
 - Protocol-model counterexamples 1 and 2 need a link partner with its own
