@@ -70,3 +70,10 @@ min = 50.0
 [[goal]]
 figure = "bench_tx_latency_max"
 max = 13
+
+# Outline at RTL freeze: eight partitions of at most 18,750 um2 at 52%
+# utilization, six channels of 9.72 um, the SRAM band of 212.76 um and the
+# margins of the routed top (255.744 um wide) give about 229,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 229000

@@ -36,8 +36,10 @@ export CELL_ESTIMATE           = 23000
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_arrays.tcl
 
 # Floorplan
-export DIE_AREA          = 0 0 242.784 87.48
-export CORE_AREA         = 1.08 1.08 241.704 86.4
+# 52% routed utilization of 6,278 um2 of cells and 3,112 um2 of SRAMs
+# (doc/floorplan.rst)
+export DIE_AREA          = 0 0 237.6 78.84
+export CORE_AREA         = 1.08 1.08 236.52 77.76
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export IO_CONSTRAINTS    = $(FLOW_DIR)/scripts/port_pins.tcl
@@ -53,7 +55,7 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/port_pdn.tcl
 
 # Placement
 export PLACE_DENSITY         = 0.62
-export PLACED_UTILIZATION    = 42 50
+export PLACED_UTILIZATION    = 46 54
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
@@ -85,7 +87,9 @@ export PORT_CLOCK_LATE_PS     = 12
 export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
-export SRAM_CLOCK_FAST_MIN_PS = 30
+# Routing took the least FF lead from 30 to 21.4 ps (port-route-5), so the
+# search asks for 36 at the tree stage
+export SRAM_CLOCK_FAST_MIN_PS = 36
 # Repair slew and capacitance with margin before routing, since routed wires
 # pushed 41 pins in u_rx/u_ebuf past the 0.32 ns slew limit (port-route-4)
 export SLEW_MARGIN            = 15

@@ -49,8 +49,8 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/scripts/synth_arrays.tcl
 # Floorplan
 # A strip of rows 3.24 um wide runs between each side edge and the
 # partitions, for the port buffers beside the partition pins
-export DIE_AREA          = 0 0 255.744 975.24
-export CORE_AREA         = 1.08 1.08 254.664 974.16
+export DIE_AREA          = 0 0 250.56 906.12
+export CORE_AREA         = 1.08 1.08 249.48 905.04
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

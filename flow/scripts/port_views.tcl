@@ -35,3 +35,23 @@ if {[info exists ::env(VIEW_DIR)]} {
 write_timing_model -scene $corner $folder/$::env(DESIGN_NAME)_$name.lib
 write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
 puts "Views: $::env(DESIGN_NAME)_$name.lib and $::env(DESIGN_NAME).lef written to $folder from $::env(VIEW_STAGE)"
+
+# Record the mean register arrival behind clk_link, which the top's clock
+# trunk matches at the band. Derates stay off, as in the tree's own measure.
+unset_timing_derate
+set arrivals {}
+foreach pin [all_registers -clock clk_link -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  error "Views: no clk_link register has an arrival"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set out [open $folder/$::env(DESIGN_NAME)_clock_$name.txt w]
+puts $out [format "clk_link %d %.2f %.2f %.2f" [llength $arrivals] $mean \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $out
+puts [format "Views: clk_link registers at %s, mean %.1f ps from the pin" $name $mean]
