@@ -18,9 +18,8 @@ utilization window of the check.
 Partition size
 ~~~~~~~~~~~~~~
 
-The partition is sized for 52% utilization once routed. Cell area grows by
-about 16% for repair and the clock tree and by 5% for hold cells after the
-scan netlist, so placement starts near 46%.
+The partition is sized for 52% utilization once routed, from the frozen RTL's
+routed cell area (port-route-5).
 
 .. list-table::
    :header-rows: 1
@@ -28,44 +27,38 @@ scan netlist, so placement starts near 46%.
    * - Item
      - Value
      - Source
-   * - standard-cell area after synthesis
-     - 5,595 um2
-     - 40,454 cells, of which 8,913 flops
-   * - scan swap, DFFHQN to SDFH
-     - +650 um2
-     - 8,913 flops, 0.0729 um2 each
-   * - scan netlist
-     - 6,245 um2
-     -
-   * - growth to routing, 1.21
-     - 7,556 um2
-     - 16% repair and tree, 5% hold cells
+   * - standard-cell area, routed
+     - 6,278 um2
+     - port-route-5, the frozen RTL
    * - replay SRAMs
      - 3,112 um2
      - two fakeram7_64x256, 33.25 x 46.8 um
    * - core area at 52% routed
-     - 20,516 um2
-     - (7,556 + 3,112) / 0.52
+     - 18,058 um2
+     - (6,278 + 3,112) / 0.52
    * - core chosen
-     - 240.624 x 85.32 um, 20,530 um2
+     - 235.44 x 76.68 um, 18,054 um2
      - see below
-   * - utilization at placement
-     - 45.6%
-     - (6,245 + 3,112) / 20,530
    * - partition outline
-     - 242.784 x 87.48 um
-     - core plus 1.08 um on each side
+     - 237.6 x 78.84 um, 18,732 um2
+     - core plus 1.08 um on each side, at most 18,750 um2
+
+The outline sits on the common grid of the rows (0.27 um), the sites
+(0.054 um) and the M4 and M5 pin tracks (0.048 um). The width is a multiple of
+0.432 um. The height is 1.08 um more than a multiple of 2.16 um, so a copy
+mirrored about x still has its M4 pins on the top's tracks. On this grid the
+heights near the target are 76.68 and 78.84 um.
 
 The width follows from the strip. With partitions of height H, channels of
 9.72 um, a band of 212.76 um and 2.16 um from the partitions to the north and
 south die edges, the die is 8 H + 275.4 um tall. With 6.48 um from the
-partitions to the west and east edges, it is W + 12.96 um wide. A core of 20,530 um2 gives
-a ratio near 4:1 at a core width of about 240 um.
-
-The outline also sits on the common grid of the rows (0.27 um), the sites
-(0.054 um) and the M4 and M5 pin tracks (0.048 um). The width is a multiple of
-0.432 um. The height is 1.08 um more than a multiple of 2.16 um, so a copy
-mirrored about x still has its M4 pins on the top's tracks.
+partitions to the west and east edges, it is W + 12.96 um wide. At the former
+width of 242.784 um the partition would be 76.68 um tall and the top 3.47:1. A
+narrower partition keeps the top nearer 4:1 and gives the 388 pins of each
+side edge more length, and the band's two pairs of banks still fit its
+248.4 um core width with 31.4 um to spare at the east end. 237.6 um is the
+widest partition on the grid that stays under 18,750 um2 at 78.84 um, which
+makes the top 3.62:1.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -128,11 +121,11 @@ Top size
      - Value
      - Source
    * - partitions
-     - 8 x 87.48 um
+     - 8 x 78.84 um
      - partition outline
    * - channels
      - 6 x 9.72 um
-     - at most 12 um; the partition pitch of 97.2 um is a multiple of 2.16 um
+     - at most 12 um; the partition pitch of 88.56 um is a multiple of 2.16 um
    * - band
      - 212.76 um
      - table below
@@ -143,7 +136,7 @@ Top size
      - 2 x 6.48 um
      - core inset, 3.24 um of rows for the port buffers, row keep-out
    * - die
-     - 255.744 x 975.24 um, 3.81:1
+     - 250.56 x 906.12 um, 3.62:1, 227,035 um2 (at most 229,000)
      - core inset by 1.08 um
 
 .. list-table:: Band height
@@ -162,9 +155,9 @@ Top size
    * - band
      - 212.76 um
 
-The band's width is the core width, 253.584 um: 24 um at the west end for the
+The band's width is the core width, 248.4 um: 24 um at the west end for the
 crossbar inputs, a pair of banks with a 20 um logic column between them, a
-20 um gap, the second pair, and 36.5 um at the east end for the APB slave and
+20 um gap, the second pair, and 31.4 um at the east end for the APB slave and
 the clock entry. The band's cells take 3,735 um2 after the scan swap and about
 4,520 um2 routed, against about 30,000 um2 of free rows in the band, so the
 band is far from full. Its height is set by the macros, not by its logic.
@@ -180,28 +173,28 @@ Top floorplan
      - Lower edge
    * - ``u_port0``
      - R0
-     - 885.6 um
+     - 825.12 um
    * - ``u_port1``
      - R0
-     - 788.4 um
+     - 736.56 um
    * - ``u_port2``
      - R0
-     - 691.2 um
+     - 648.0 um
    * - ``u_port3``
      - R0
-     - 594.0 um
+     - 559.44 um
    * - band
      -
-     - 381.24 um
+     - 346.68 um
    * - ``u_port4``
      - MX
-     - 293.76 um
+     - 267.84 um
    * - ``u_port5``
      - MX
-     - 196.56 um
+     - 179.28 um
    * - ``u_port6``
      - MX
-     - 99.36 um
+     - 90.72 um
    * - ``u_port7``
      - MX
      - 2.16 um
@@ -258,7 +251,7 @@ Power grid
      - 0.544 um straps, 10.8 um pitch, over the partitions onto their M6 pins
    * - M8, M9
      -
-     - 1.6 um straps, 10.8 um pitch, pins on M9
+     - 1.5 um straps, 5.4 um pitch for each net, pins on M9
 
 The SRAMs' M4 supply rails join the M5 straps that cross them. The vias from
 M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because
@@ -266,10 +259,12 @@ the default via arrays break the deck's cut spacing.
 
 The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
 50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
-directions. The M9 straps of each net are 10.8 um apart, so every pad lands on
-a strap of its own net beneath it, and the drop analysis feeds that strap at
-three points under the pad (100 VDD and 95 VSS
-bumps). The script stops if a bump finds no strap of its net. ``make power-sources-lnk_top`` writes these points from the top's grid
+directions. The pattern is centred on the die so that every pad lies on it,
+which gives 90 VDD and 90 VSS bumps. The M9 straps of each net are 5.4 um
+apart, so every pad lands on straps of its own net beneath it, and the drop
+analysis feeds the nearest strap at three points under the pad. The script
+stops if a bump finds no strap of its net. ``make power-sources-lnk_top``
+writes these points from the top's grid
 into ``signoff/lnk_top.power.toml``. A partition is fed over its M6 pins, as
 the top's M7 straps do. The platform gives M8 and M9 no resistance, so the
 top's final report sets them to the extraction rules' values before its drop
@@ -278,15 +273,71 @@ analysis.
 Clocking
 ~~~~~~~~
 
-``clk_link`` enters at the middle of the east die edge (y = 487.62 um), inside
+``clk_link`` enters at the middle of the east die edge (y = 453.06 um), inside
 the band. Every partition has its ``clk_link`` pin at the middle of its
-band-facing edge, which lies on the die's vertical centre line (x = 127.87 um)
-in both orientations. The trunk therefore runs 128 um west to the centre line
-and then along a spine on that line: 106 um to the pins of ports 3 and 4 and
-398 um to those of ports 0 and 7. The spine crosses the channels, where its
-taps can stand. Each ``clk_rx`` pin sits on the east edge just below the middle
-of its partition, next to the elastic buffer that it clocks, so each receive
-tree stays inside its partition.
+band-facing edge, which lies on the die's vertical centre line (x = 125.28 um)
+in both orientations. The pins of ports 3 and 4 face the band, and those of
+ports 0 to 2 and 5 to 7 face a channel, so the centre line crosses the band and
+every channel, where trunk buffers can stand. Each ``clk_rx`` pin sits on the
+east edge just below the middle of its partition, next to the elastic buffer
+that it clocks, so each receive tree stays inside its partition.
+
+Clock trunk and insertion budget
+''
+
+A path between a partition and the band is launched and captured by
+registers on two different trees: the top's trunk followed by the partition's
+own tree, and the band's tree. Both must deliver the edge at the same time, or
+the difference appears as skew on every boundary path (it was 177 ps flat in
+top-route-3, where the builder hung the partition pins on its macro tree). The
+top therefore builds the trunk to the partitions itself
+(``flow/scripts/clock_trunk.tcl``, ``CLOCK_TRUNK``) and leaves only the band's
+registers to the tree builder.
+
+- The eight partition clock pins are taken off the net before the tree is
+  built, as the SRAM clock pins are.
+- Once the band's tree stands, one root buffer in the middle of the band, fed
+  from the ``clk_link`` port, drives eight chains of four BUFx12f, one chain
+  to each partition pin. Each chain's stages stand on the centre line, in the
+  channels that it crosses and at the band edge, and its remaining stages in
+  the band, so the last stage drives its pin over a few um. No chain shares a
+  wire with another, and every chain has the same number of stages.
+- The chains that arrive early at the slow corner are padded at their pin
+  with buffers chosen one at a time from BUFx12f down to BUFx2, each timed,
+  until every pin is within a quarter of the 10 ps window of the latest.
+- The partition's own mean register arrival behind its pin is read from the
+  views (``lnk_port_clock_SS.txt`` and ``lnk_port_clock_FF.txt``, written
+  with the timing views). If the band's registers see the edge earlier than
+  the partitions' registers, the band's tree is delayed at its root beside the
+  port by buffers chosen the same way. If they see it later, the trunk is
+  delayed at its root instead.
+- The trunk's nets are marked dont_touch, and no SRAM tap is taken from them.
+
+The script finds the partitions, their pins, the band and the channels by
+query and prints the arrival at each partition pin and at the band's
+registers by unit, at SS and FF, before and after padding.
+
+.. list-table:: Insertion budget of ``clk_link`` at SS, flat
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Source
+   * - port to the partition pins, trunk and padding
+     - at most 200 ps
+     - eight chains of four stages plus padding, about 25 ps a stage
+   * - partition pin to the partition's registers
+     - at most 300 ps
+     - the partition's own tree (about 277 ps in port-route-5)
+   * - port to the band's registers
+     - equal to the two above, within 10 ps of their sum
+     - the band's tree and its root delay
+   * - flat insertion delay
+     - at most 500 ps, against the limit of 600 ps
+     -
+   * - partition pins, largest minus smallest arrival
+     - at most 10 ps at SS and FF
+     - the plan's window
 
 Each level's tree is built by the flow's tree builder with its wires estimated
 on M5 and a buffer list of BUFx12f, BUFx8 and BUFx4f. The SRAM clock pins are
@@ -295,8 +346,7 @@ SRAMs a tree of their own. Once the register tree stands, each SRAM gets a
 buffer beside its clock pin, fed from the tree buffer and drive strength that
 bring it nearest 54 ps ahead of the mean arrival at the registers that drive
 its inputs (SS), with the largest lead at FF among those within 4 ps of that
-target. The partition pins at the top are sinks of the top's tree, whose
-builder reads the partition's own insertion delay from its timing view.
+target. At the top, the partition pins are driven by the trunk described above.
 
 At the top this search is not enough. Its sixteen SRAMs share a dozen leaf
 buffers of the macro tree and the long delay chains that balance the band's
@@ -393,7 +443,7 @@ settings and fails unless every item holds.
    * - outline
      - die and core equal the settings
    * - utilization
-     - cells and macros over the core, 42% to 50% for the partition
+     - cells and macros over the core, 46% to 54% for the partition at placement
    * - keep-outs
      - no cell within 2.16 um of a macro
    * - pins

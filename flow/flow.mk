@@ -82,6 +82,15 @@ eco-lnk_port: final-lnk_port
 	  touch $(call eco_stamp,lnk_port); \
 	fi
 
+# Hold ECO on the routed top, then its final report and GDS again
+.PHONY: eco-lnk_top
+eco-lnk_top: final-lnk_top
+	if [ ! $(call eco_stamp,lnk_top) -nt $(call results,lnk_top)/5_route.odb ]; then \
+	  $(call orfs_run,lnk_top,eco_hold.tcl) NUM_CORES=$(FLOW_ROUTE_CORES) && \
+	  $(call orfs,lnk_top) do-6_report do-gds && \
+	  touch $(call eco_stamp,lnk_top); \
+	fi
+
 # Partition abstract and timing views from the routed database, one corner a
 # session
 views-lnk_port: eco-lnk_port

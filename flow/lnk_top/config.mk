@@ -89,8 +89,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/top_resize_pre.tcl
 # Repair slew and capacitance with margin, since the top has no repair after
 # global routing and routed wires left 95 pins over the slew limit
-# (top-route-2)
-export SLEW_MARGIN           = 15
+# (top-route-2), and 24 pins at the copies with 15% to spare (top-route-3)
+export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
@@ -114,6 +114,15 @@ export SRAM_CLOCK_REFINE      = 1
 export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
+# The partitions' clock pins get a trunk of their own from the middle of the
+# band, four stages to every pin, balanced within the window, and the band's
+# tree is delayed to meet the partitions' registers (doc/floorplan.rst)
+export CLOCK_TRUNK              = 1
+export CLOCK_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_PAD_BUFFERS  = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_STAGES       = 4
+export CLOCK_TRUNK_WINDOW_PS    = 10
+export PORT_CLOCK_VIEWS         = $(PORT_VIEWS)
 # Leaves below the band's clock gates are brought to their registers, since
 # the routed ones reached 285 ps of clock slew (top-route-2)
 export CLOCK_LEAF_SPLIT       = 1
@@ -135,3 +144,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_drt_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
+
+# Hold ECO after routing
+# The tree stage's hold repair leaves the routed boundary and shift paths a
+# few ps short (top-route-3), so hold is repaired once more on the routed
+# database, against its own parasitics, with this margin.
+export ECO_HOLD_MARGIN_PS = 8

@@ -16,3 +16,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clocks] SRAM clock pins taken off the tree"
+
+# Take the partition clock pins off the tree
+# They go on a trunk of their own once the band's tree stands (clock_trunk.tcl).
+set ::port_clock_pins {}
+if {[env_var_equals CLOCK_TRUNK 1]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "lnk_port"} continue
+    set pin [$inst findITerm clk_link]
+    lappend ::port_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+  }
+  puts "Clock tree: [llength $::port_clock_pins] partition clock pins taken off the tree"
+}

@@ -10,12 +10,19 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 set ::env(LNK_TIMING_VIEW) 1
 read_sdc $::env(SDC_FILE)
 
-# Take parasitics from the wires once routed, else from placement
+# Take parasitics from the wires once routed, from global routing once the
+# tree stands, else from placement
 if {$::env(VIEW_STAGE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {$::env(VIEW_STAGE) eq "5_1_grt"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -global_routing
 } else {
   source $::env(SET_RC_TCL)
   estimate_parasitics -placement

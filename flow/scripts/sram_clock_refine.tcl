@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 set candidates {}
 foreach inst [$block getInsts] {
   if {[string match sram_clock_tap_* [$inst getName]]} continue
+  if {[string match clock_trunk_* [$inst getName]]} continue
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set out [$inst findITerm Y]
   if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue

@@ -14,10 +14,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
-# M8 and M9 carry no signals. Each net gets a strap every 10.8 um, so that
-# every 16 um bump pad lands on a strap of its own net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.4
+# M8 and M9 carry no signals, so each net gets a strap every 5.4 um, as
+# dense as the deck's 1.0 um spacing of wide straps allows, and every 16 um
+# bump pad lands on straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.2 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.2 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,409 @@
+# Partition clock trunk
+
+# Each partition's clk_link pin gets a chain of its own from one root in the
+# middle of the band. Every chain has the same number of stages and about the
+# same wire in each stage, so that the chains match at both corners: the near
+# chains make up the length of the far ones in the band's free rows. The
+# chains are then trimmed by buffer size, and the band's own tree is delayed
+# until its registers see the clock when the partitions' registers do.
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set ::pad_masters [lmap name $::env(CLOCK_TRUNK_PAD_BUFFERS) {[ord::get_db] findMaster $name}]
+set stages $::env(CLOCK_TRUNK_STAGES)
+set window [expr {$::env(CLOCK_TRUNK_WINDOW_PS) * 1e-12}]
+set ::trunk_tolerance [expr {$window / 4}]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_count 0
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# Rising clk_link arrival at a pin at one corner, in seconds
+proc trunk_arrival {name corner} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner \\S+ clk_link \\^ \\(clock prop\\)" [$path tag]]} {
+      set late [expr {$late eq "" ? [$path arrival] : max($late, [$path arrival])}]
+    }
+  }
+  $paths finish
+  if {$late eq ""} {
+    error "Clock trunk: no clk_link edge reaches $name at the $corner corner"
+  }
+  return $late
+}
+
+# Update the clock network, after new wires or only new masters
+proc trunk_refresh {} {
+  report_clock_latency -clocks clk_link > /dev/null
+}
+
+proc trunk_update {} {
+  estimate_parasitics -placement
+  trunk_refresh
+}
+
+# Place a new buffer on a row near a point, fed by one net and driving another
+proc trunk_buffer {master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master clock_trunk_$::trunk_count]
+  incr ::trunk_count
+  set row_y [expr {1080 + round(($y * 1000 - 1080) / 270.0) * 270}]
+  set site_x [expr {round($x * 1000 / 54.0) * 54}]
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc trunk_net {} {
+  set net [odb::dbNet_create [ord::get_db_block] clock_trunk_net_$::trunk_count]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Insert stages between a net and some of its loads, beside a point
+proc trunk_insert {net loads count master x y} {
+  set added {}
+  for {set i 0} {$i < $count} {incr i} {
+    set output [trunk_net]
+    foreach load $loads {
+      $load connect $output
+    }
+    lappend added [trunk_buffer $master [expr {$x + ($i % 8) * 1.08}] [expr {$y + ($i / 8) * 0.27}] $net $output]
+    set net $output
+  }
+  return $added
+}
+
+# Arrivals of every partition pin at both corners
+proc trunk_pins {} {
+  set found {}
+  foreach name [lsort [dict keys $::trunk_chains]] {
+    dict set found $name [list [trunk_arrival $name/clk_link slow] [trunk_arrival $name/clk_link fast]]
+  }
+  return $found
+}
+
+# Distance of a pin from the targets, the larger of the two corners
+proc trunk_error {name targets} {
+  lassign [trunk_arrival $name/clk_link slow] slow
+  lassign [trunk_arrival $name/clk_link fast] fast
+  return [expr {max(abs($slow - [lindex $targets 0]), abs($fast - [lindex $targets 1]))}]
+}
+
+# Resize the stages of a chain, last stage first, towards the targets
+proc trunk_trim {name targets} {
+  set best [trunk_error $name $targets]
+  foreach inst [lreverse [dict get $::trunk_chains $name]] {
+    if {$best <= $::trunk_tolerance} break
+    set keep [$inst getMaster]
+    foreach master $::pad_masters {
+      $inst swapMaster $master
+      trunk_refresh
+      set error [trunk_error $name $targets]
+      if {$error < $best} {
+        set best $error
+        set keep $master
+      }
+    }
+    $inst swapMaster $keep
+    trunk_refresh
+  }
+  return $best
+}
+
+# Bring every early pin to the latest at each corner, padding a chain at its
+# pin where resizing alone cannot slow it enough
+proc trunk_balance {label} {
+  set arrivals [trunk_pins]
+  set targets [list [tcl::mathfunc::max {*}[lmap {name times} $arrivals {lindex $times 0}]] \
+                    [tcl::mathfunc::max {*}[lmap {name times} $arrivals {lindex $times 1}]]]
+  dict for {name times} $arrivals {
+    for {set round 0} {$round < 4} {incr round} {
+      set error [trunk_trim $name $targets]
+      if {$error <= $::trunk_tolerance || [trunk_arrival $name/clk_link slow] > [lindex $targets 0]} break
+
+      # Pad at the pin, and take the pad out again if it lands farther off
+      set chain [dict get $::trunk_chains $name]
+      set masters [lmap inst $chain {$inst getMaster}]
+      set iterm [[[ord::get_db_block] findInst $name] findITerm clk_link]
+      set input [$iterm getNet]
+      lassign [[lindex $chain end] getLocation] x y
+      set pad [trunk_insert $input [list $iterm] 1 [lindex $::pad_masters 0] [expr {$x / 1000.0 + 2.16}] [expr {$y / 1000.0}]]
+      dict lappend ::trunk_chains $name {*}$pad
+      trunk_update
+      if {[trunk_trim $name $targets] < $error} continue
+      set output [$iterm getNet]
+      $iterm connect $input
+      odb::dbInst_destroy [lindex $pad 0]
+      odb::dbNet_destroy $output
+      foreach inst $chain master $masters {
+        $inst swapMaster $master
+      }
+      dict set ::trunk_chains $name $chain
+      trunk_update
+      break
+    }
+  }
+  trunk_table $label
+}
+
+proc trunk_table {label} {
+  set arrivals [trunk_pins]
+  puts "Clock trunk: partition pins, $label"
+  puts [format "  %-8s %10s %10s %7s" pin "SS (ps)" "FF (ps)" stages]
+  dict for {name times} $arrivals {
+    puts [format "  %-8s %10s %10s %7d" $name [ps [lindex $times 0]] [ps [lindex $times 1]] \
+      [llength [dict get $::trunk_chains $name]]]
+  }
+  foreach index {0 1} corner {SS FF} {
+    set values [lmap {name times} $arrivals {lindex $times $index}]
+    puts [format "  %s window %s ps, mean %s ps" $corner \
+      [ps [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]] \
+      [ps [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]]
+  }
+}
+
+# Band registers, by unit, at both corners
+proc band_table {label} {
+  set groups {}
+  foreach pin [all_registers -clock clk_link -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $ref] || $ref eq "lnk_port"} continue
+    set name [get_full_name $pin]
+    set parts [split $name /]
+    set unit [expr {[llength $parts] > 2 ? [join [lrange $parts 0 1] /] : [lindex $parts 0]}]
+    dict lappend groups $unit [list [trunk_arrival $name slow] [trunk_arrival $name fast]]
+  }
+  if {![dict size $groups]} {
+    error "Clock trunk: no band register on clk_link"
+  }
+  puts "Clock trunk: band registers by unit, $label"
+  puts [format "  %-24s %6s %22s %22s" unit count "SS min/mean/max (ps)" "FF min/mean/max (ps)"]
+  set all {0 {} 1 {}}
+  foreach unit [lsort [dict keys $groups]] {
+    set cells {}
+    foreach index {0 1} {
+      set values [lmap entry [dict get $groups $unit] {lindex $entry $index}]
+      dict lappend all $index {*}$values
+      lappend cells "[ps [tcl::mathfunc::min {*}$values]]/[ps [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]/[ps [tcl::mathfunc::max {*}$values]]"
+    }
+    puts [format "  %-24s %6d %22s %22s" $unit [llength [dict get $groups $unit]] {*}$cells]
+  }
+  return [lmap index {0 1} {
+    set values [dict get $all $index]
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+# Registers inside a partition, behind its pin, from its views
+proc port_clock {corner} {
+  set file [file join $::env(PORT_CLOCK_VIEWS) lnk_port_clock_$corner.txt]
+  if {![file exists $file]} {
+    error "Clock trunk: $file is missing"
+  }
+  set channel [open $file]
+  set line [string trim [read $channel]]
+  close $channel
+  if {![regexp {^clk_link \d+ ([0-9.]+)( |$)} $line -> mean]} {
+    error "Clock trunk: cannot read $file"
+  }
+  return [expr {$mean * 1e-12}]
+}
+
+# Partition registers and band registers at both corners
+proc trunk_levels {label} {
+  set arrivals [trunk_pins]
+  set partitions [lmap index {0 1} corner {SS FF} {
+    expr {[tcl::mathop::+ {*}[lmap {name times} $arrivals {lindex $times $index}]] / [dict size $arrivals] + [port_clock $corner]}
+  }]
+  set band [band_table $label]
+  puts "Clock trunk: $label, partition registers at [ps [lindex $partitions 0]] ps (SS) and [ps [lindex $partitions 1]] ps (FF), band registers at [ps [lindex $band 0]] and [ps [lindex $band 1]] ps"
+  return [list $partitions $band]
+}
+
+# Find the partition pins, the centre line and the band
+set pins {}
+set centre_x 0.0
+foreach entry $::port_clock_pins {
+  lassign $entry name
+  set iterm [[$block findInst $name] findITerm clk_link]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "Clock trunk: no shape on $name/clk_link"
+  }
+  dict set pins $name $iterm
+  dict set pin_y $name [expr {$y / double($dbu)}]
+  set centre_x [expr {$centre_x + $x / double($dbu)}]
+}
+if {[dict size $pins] != 8} {
+  error "Clock trunk: expected eight partition clock pins, found [dict size $pins]"
+}
+set centre_x [expr {$centre_x / [dict size $pins]}]
+set band_top [expr {[[[$block findInst u_port3] getBBox] yMin] / double($dbu)}]
+set band_bottom [expr {[[[$block findInst u_port4] getBBox] yMax] / double($dbu)}]
+set band_middle [expr {($band_top + $band_bottom) / 2}]
+puts [format "Clock trunk: centre line x = %.2f um, band %.2f to %.2f um" $centre_x $band_bottom $band_top]
+
+# Find the channels between the partitions, and the hop between them
+set edges [lsort -real -index 0 [lmap name [dict keys $pins] {
+  set box [[$block findInst $name] getBBox]
+  list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}]]
+set channels {}
+foreach lower [lrange $edges 0 end-1] upper [lrange $edges 1 end] {
+  set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+  if {$gap > 0 && $gap < 20} {
+    lappend channels [expr {([lindex $upper 0] + [lindex $lower 1]) / 2}]
+  }
+}
+set hop [expr {[lindex $channels 1] - [lindex $channels 0]}]
+puts "Clock trunk: [llength $channels] channels at [lmap c $channels {format %.2f $c}] um, hop $hop um"
+
+# Find the rows that cross the band between its SRAMs
+set halo $::env(MACRO_ROWS_HALO_Y)
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend blocked [list [expr {[$box yMin] / double($dbu) - $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+}
+set corridors {}
+set reach $band_bottom
+foreach span [lsort -real -index 0 $blocked] {
+  lassign $span low high
+  if {$low - $reach > 2.0 && $reach > $band_bottom} {
+    lappend corridors [expr {($low + $reach) / 2}]
+  }
+  set reach [expr {max($reach, $high)}]
+}
+if {[llength $corridors] != 3} {
+  error "Clock trunk: expected three rows of free rows across the band, found [llength $corridors]"
+}
+lassign $corridors south_corridor middle_corridor north_corridor
+puts "Clock trunk: rows across the band at [lmap c $corridors {format %.2f $c}] um"
+
+# Root in the middle of the band, fed from the clk_link port
+set port_net [[$block findBTerm clk_link] getNet]
+set root_net [trunk_net]
+set root [trunk_buffer $trunk_master $centre_x $middle_corridor $port_net $root_net]
+
+# Build each chain: the band edge and the channels on its way, led by its
+# spare stages in the band, which go out along the middle row and back, and
+# by half a hop along the row on its own side
+set ::trunk_chains {}
+set column 0
+foreach name [lsort [dict keys $pins]] {
+  set y_pin [dict get $pin_y $name]
+  set north [expr {$y_pin > $band_middle}]
+  set sign [expr {$north ? 1 : -1}]
+  set edge [expr {$north ? $band_top - 3.0 : $band_bottom + 3.0}]
+  set side [expr {$north ? $north_corridor : $south_corridor}]
+  set on_way [lmap c $channels {expr {($north && $c > $band_top && $c < $y_pin) || (!$north && $c < $band_bottom && $c > $y_pin) ? $c : [continue]}}]
+  set on_way [lsort -real [expr {$north ? "-increasing" : "-decreasing"}] $on_way]
+  set offset [expr {(($column % 4) - 1.5) * 1.08}]
+  incr column
+  set forced [list [list $centre_x $edge] {*}[lmap y $on_way {list $centre_x $y}]]
+  set far [list [expr {$centre_x + $sign * $hop}] $middle_corridor]
+  set back [list $centre_x $middle_corridor]
+  set aside [list [expr {$centre_x - $sign * $hop / 2}] $side]
+  switch [expr {$stages - [llength $forced]}] {
+    0 { set spare {} }
+    1 { set spare [list $aside] }
+    2 { set spare [list $far $back] }
+    3 { set spare [list $far $back $aside] }
+    default { error "Clock trunk: $name needs [llength $forced] stages, not $stages" }
+  }
+  set net $root_net
+  set chain {}
+  foreach station [concat $spare $forced] {
+    lassign $station x y
+    set output [trunk_net]
+    lappend chain [trunk_buffer $trunk_master [expr {$x + $offset}] $y $net $output]
+    set net $output
+  }
+  [dict get $pins $name] connect $net
+  dict set ::trunk_chains $name $chain
+  puts "Clock trunk: $name pin at y = [format %.2f $y_pin] um, stages at [lmap s [concat $spare $forced] {format (%.1f,%.1f) {*}$s}]"
+}
+set_propagated_clock [all_clocks]
+trunk_update
+trunk_table "as built"
+
+# Trim the chains to the latest pin at both corners
+trunk_balance "trimmed"
+
+# Delay whichever side is early at the slow corner: the band at its tree's
+# root beside the port, or the trunk at its root
+lassign [trunk_levels "before the band balance"] partitions band
+set difference [expr {[lindex $partitions 0] - [lindex $band 0]}]
+if {abs($difference) > $::trunk_tolerance} {
+  if {$difference > 0} {
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] eq $root} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        error "Clock trunk: [[$iterm getInst] getName] on the clk_link port net is not a tree buffer"
+      }
+      lappend loads $iterm
+    }
+    set side band
+  } else {
+    set loads [list [$root findITerm A]]
+    set side trunk
+  }
+  set first [lindex $loads 0]
+  set measure [[$first getInst] getName]/[[$first getMTerm] getName]
+  set before [trunk_arrival $measure slow]
+  lassign [[$first getInst] getLocation] x y
+  set x [expr {$x / 1000.0 - 10.0}]
+  set y [expr {$y / 1000.0}]
+
+  # Time one stage, then add the rest at once and resize the last ones
+  set delay_stages [trunk_insert $port_net $loads 1 [lindex $::pad_masters end] $x $y]
+  trunk_update
+  set step [expr {[trunk_arrival $measure slow] - $before}]
+  if {$step < 1e-12} {
+    error "Clock trunk: a delay stage adds [ps $step] ps"
+  }
+  set count [expr {max(0, round(abs($difference) / $step) - 1)}]
+  if {$count > 60} {
+    error "Clock trunk: the $side needs [expr {$count + 1}] delay stages"
+  }
+  set input [[[lindex $delay_stages end] findITerm Y] getNet]
+  lappend delay_stages {*}[trunk_insert $input $loads $count [lindex $::pad_masters end] [expr {$x - 1.08}] [expr {$y + 0.54}]]
+  trunk_update
+  set target [expr {$before + abs($difference)}]
+  foreach inst [lrange [lreverse $delay_stages] 0 5] {
+    set keep [$inst getMaster]
+    set best [expr {abs([trunk_arrival $measure slow] - $target)}]
+    foreach master $::pad_masters {
+      $inst swapMaster $master
+      trunk_refresh
+      set error [expr {abs([trunk_arrival $measure slow] - $target)}]
+      if {$error < $best} {
+        set best $error
+        set keep $master
+      }
+    }
+    $inst swapMaster $keep
+    trunk_refresh
+  }
+  puts "Clock trunk: the $side delayed by [llength $delay_stages] stages, [ps [expr {[trunk_arrival $measure slow] - $before}]] ps for [ps [expr {abs($difference)}]] ps"
+}
+
+# Trim again, since the delay stages changed the port net's load
+trunk_balance "final"
+trunk_levels "final"
+puts "Clock trunk: $::trunk_count buffers"
+foreach net [$block getNets] {
+  if {[string match clock_trunk_net_* [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}

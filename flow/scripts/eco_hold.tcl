@@ -1,0 +1,83 @@
+# Hold ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+# Time against the routed wires
+# The final report's SPEF goes into each corner; extracting here and then
+# writing the database loses the routing (port-route-5).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# Keep every cell that stands now where it is
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+source $::env(FLOW_DIR)/scripts/top_route_pre.tcl
+global_route -start_incremental
+
+# Repair hold with margin
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}] -verbose
+
+# Legalize only the new cells, then reroute the nets that they touch
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend added $inst
+  }
+}
+puts "Hold ECO: [llength $added] cells added"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+
+# Route with the partitions' M6 closed, as the flow's own detailed route
+source $::env(FLOW_DIR)/scripts/top_drt_pre.tcl
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+source $::env(FLOW_DIR)/scripts/top_drt_post.tcl
+if {![design_is_routed]} {
+  error "Hold ECO: the design has unrouted nets"
+}
+
+# Fill and write
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
