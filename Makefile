@@ -6,12 +6,14 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 LEVELS := lnk_port lnk_top
 
-.PHONY: all test test-model test-function test-flow test-early check-floorplan model image-lnk_port image-lnk_port-routed image-lnk_top-routed signoff
+.PHONY: all test test-model test-function test-pair test-pair-faults test-flow test-early check-floorplan model image-lnk_port image-lnk_port-routed image-lnk_top-routed signoff
+.PHONY: handoff handoff-check hold-reports unit-area
 
 all: test
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scan/scan.mk
 -include scripts/checks/checks.mk
 
@@ -28,6 +30,27 @@ test-function:
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+# Two lnk_top dies joined PHY to PHY. The sign-off bench takes one instance
+# of the design, so these runs are built and judged here.
+PAIR_BUILD ?= build/pair
+PAIR_JOBS ?= 2
+PAIR_SOURCES := $(shell $(PYTHON) tb/run_pair.py --sources)
+PAIR_BENCH := $(PAIR_BUILD)/obj/bench
+
+$(PAIR_BENCH): $(PAIR_SOURCES) tb/run_pair.py
+	@mkdir -p $(PAIR_BUILD)
+	@echo "== building the two-die bench"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique -j $(PAIR_JOBS) --Mdir $(PAIR_BUILD)/obj --top-module lnk_pair_tb -o bench \
+	  $(PAIR_SOURCES) > $(PAIR_BUILD)/build.log 2>&1 || { tail -20 $(PAIR_BUILD)/build.log; exit 1; }
+
+test-pair: $(PAIR_BENCH)
+	$(PYTHON) tb/run_pair.py $(PAIR_BENCH) $(PAIR_BUILD)/logs
+
+# each fault case must fail on its own check
+test-pair-faults: $(PAIR_BENCH)
+	$(PYTHON) tb/run_pair.py --faults $(PAIR_BENCH) $(PAIR_BUILD)/fault_logs
+
 # constraints and taps before routing: the placed partition, and the top's synthesized netlist, which CI does not place
 PORT_RESULTS := build/flow/lnk_port/results/asap7/lnk_port/base
 TOP_RESULTS := build/flow/lnk_top/results/asap7/lnk_top/base
@@ -37,7 +60,7 @@ test-early: place-lnk_port
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/lnk_port.early
 	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/lnk_top.early
 
-test: test-model test-function test-flow test-early check-floorplan
+test: test-model test-function test-pair test-pair-faults test-flow test-early check-floorplan
 
 # layout pictures of the partition for the README, placed and routed
 image-lnk_port: place-lnk_port
@@ -57,7 +80,7 @@ image-lnk_top-routed: final-lnk_top
 # Both levels from the sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs, and the target fails at the
 # end if any of them failed.
-signoff: final-lnk_top
+signoff: eco-lnk_top
 	status=0; \
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_port || status=1; \
 	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_top || status=1; \

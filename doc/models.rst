@@ -336,9 +336,10 @@ Counterexamples
 
 Each trace below is the checker's, shortened to its steps. Port A and port B
 are the two ends of one link. Each counterexample is also a directed test.
-Test 1 needs a link partner with its own ``rst_link_n``, such as a second
-``lnk_top`` instance, because one top has a single ``rst_link_n`` for all its
-ports.
+Test 1 needs a link partner with its own ``rst_link_n``, because one top has
+a single ``rst_link_n`` for all its ports, so tests 1 and 2 run in the two-die
+testbench (runs ``holdoff`` and ``open_epoch``). Test 1 is reproduced up to
+its cause, as the test plan in the specification explains.
 
 1. Reset port takes a confirm from the previous session (``INIT_HOLDOFF``)
 

@@ -1,0 +1,22 @@
+// Clock gate cell for simulation
+
+// The kit's model of this cell is written for event simulators with timing
+// checks, so the bench compiles this latch and AND in its place.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
