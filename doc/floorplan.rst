@@ -296,21 +296,27 @@ registers to the tree builder.
 
 - The eight partition clock pins are taken off the net before the tree is
   built, as the SRAM clock pins are.
-- Once the band's tree stands, one root buffer in the middle of the band, fed
-  from the ``clk_link`` port, drives eight chains of four BUFx12f, one chain
-  to each partition pin. Each chain's stages stand on the centre line, in the
-  channels that it crosses and at the band edge, and its remaining stages in
-  the band, so the last stage drives its pin over a few um. No chain shares a
-  wire with another, and every chain has the same number of stages.
-- The chains that arrive early at the slow corner are padded at their pin
-  with buffers chosen one at a time from BUFx12f down to BUFx2, each timed,
-  until every pin is within a quarter of the 10 ps window of the latest.
+- Once the band's tree stands, the ``clk_link`` port gets a BUFx12f beside
+  it, which feeds the band's tree and one root buffer in the middle of the
+  band. The root drives eight chains of four BUFx12f, one chain to each
+  partition pin. A chain's stages stand on the centre line at the band edge
+  and in the channels that it crosses, so its last stage drives its pin over
+  a few um. A chain to a nearer partition has stages left over, and these go
+  out and back along the free rows between the band's SRAMs (one hop east or
+  west along the middle row, half a hop along the row on its own side), so
+  every stage drives about one partition pitch of wire. The chains then match
+  at both corners, because wire and cell delay are the same in each.
 - The partition's own mean register arrival behind its pin is read from the
   views (``lnk_port_clock_SS.txt`` and ``lnk_port_clock_FF.txt``, written
   with the timing views). If the band's registers see the edge earlier than
-  the partitions' registers, the band's tree is delayed at its root beside the
-  port by buffers chosen the same way. If they see it later, the trunk is
-  delayed at its root instead.
+  the partitions' registers at SS, the band's tree is delayed at its root by
+  BUFx2 stages, as many as the delay of one such stage divides into the
+  difference. If they see it
+  later, the trunk is delayed at its root instead.
+- The reset stages and the link reset synchronizer are the level's port
+  registers on ``clk_link``. They move to one leaf buffer at their centre,
+  hung on the tree buffer that brings their mean nearest the band
+  registers' mean.
 - The trunk's nets are marked dont_touch, and no SRAM tap is taken from them.
 
 The script finds the partitions, their pins, the band and the channels by

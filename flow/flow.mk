@@ -78,6 +78,8 @@ eco_stamp = $(call results,$(1))/6_eco.stamp
 eco-lnk_port: final-lnk_port
 	if [ ! $(call eco_stamp,lnk_port) -nt $(call results,lnk_port)/5_route.odb ]; then \
 	  $(call orfs_run,lnk_port,eco_vt.tcl) && \
+	  $(call orfs,lnk_port) do-6_report && \
+	  $(call orfs_run,lnk_port,eco_hold.tcl) && \
 	  $(call orfs,lnk_port) do-6_report do-gds && \
 	  touch $(call eco_stamp,lnk_port); \
 	fi

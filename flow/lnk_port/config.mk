@@ -107,3 +107,8 @@ export ECO_SETUP_MARGIN_PS = 15
 
 # Views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Hold ECO after routing
+# Routing took hold at SS from +6 ps at the tree stage to -1.8 ps
+# (port-route-6), so hold is repaired once more on the routed database.
+export ECO_HOLD_MARGIN_PS = 8

@@ -115,11 +115,11 @@ export SRAM_CLOCK_REACH_UM    = 100
 export SRAM_CLOCK_TRIES       = 10
 export SRAM_CLOCK_FAST_MIN_PS = 30
 # The partitions' clock pins get a trunk of their own from the middle of the
-# band, four stages to every pin, balanced within the window, and the band's
-# tree is delayed to meet the partitions' registers (doc/floorplan.rst)
+# band, four stages to every pin, and the band's tree is delayed to meet the
+# partitions' registers (doc/floorplan.rst)
 export CLOCK_TRUNK              = 1
 export CLOCK_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
-export CLOCK_TRUNK_PAD_BUFFERS  = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_TRUNK_STAGES       = 4
 export CLOCK_TRUNK_WINDOW_PS    = 10
 export PORT_CLOCK_VIEWS         = $(PORT_VIEWS)

@@ -4,11 +4,11 @@
 # middle of the band. Every chain has the same number of stages and about the
 # same wire in each stage, so that the chains match at both corners: the near
 # chains make up the length of the far ones in the band's free rows. The
-# chains are then trimmed by buffer size, and the band's own tree is delayed
-# until its registers see the clock when the partitions' registers do.
+# band's own tree is then delayed until its registers see the clock when the
+# partitions' registers do.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
-set ::pad_masters [lmap name $::env(CLOCK_TRUNK_PAD_BUFFERS) {[ord::get_db] findMaster $name}]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_DELAY_BUFFER)]
 set stages $::env(CLOCK_TRUNK_STAGES)
 set window [expr {$::env(CLOCK_TRUNK_WINDOW_PS) * 1e-12}]
 set ::trunk_tolerance [expr {$window / 4}]
@@ -37,9 +37,11 @@ proc trunk_arrival {name corner} {
   return $late
 }
 
-# Update the clock network, after new wires or only new masters
+# Update the timing, after new wires or only new masters
+# The path iterator reads arrivals as they stand, so the search must be run
+# again after every change.
 proc trunk_refresh {} {
-  report_clock_latency -clocks clk_link > /dev/null
+  sta::worst_slack_cmd max
 }
 
 proc trunk_update {} {
@@ -90,70 +92,6 @@ proc trunk_pins {} {
   return $found
 }
 
-# Distance of a pin from the targets, the larger of the two corners
-proc trunk_error {name targets} {
-  lassign [trunk_arrival $name/clk_link slow] slow
-  lassign [trunk_arrival $name/clk_link fast] fast
-  return [expr {max(abs($slow - [lindex $targets 0]), abs($fast - [lindex $targets 1]))}]
-}
-
-# Resize the stages of a chain, last stage first, towards the targets
-proc trunk_trim {name targets} {
-  set best [trunk_error $name $targets]
-  foreach inst [lreverse [dict get $::trunk_chains $name]] {
-    if {$best <= $::trunk_tolerance} break
-    set keep [$inst getMaster]
-    foreach master $::pad_masters {
-      $inst swapMaster $master
-      trunk_refresh
-      set error [trunk_error $name $targets]
-      if {$error < $best} {
-        set best $error
-        set keep $master
-      }
-    }
-    $inst swapMaster $keep
-    trunk_refresh
-  }
-  return $best
-}
-
-# Bring every early pin to the latest at each corner, padding a chain at its
-# pin where resizing alone cannot slow it enough
-proc trunk_balance {label} {
-  set arrivals [trunk_pins]
-  set targets [list [tcl::mathfunc::max {*}[lmap {name times} $arrivals {lindex $times 0}]] \
-                    [tcl::mathfunc::max {*}[lmap {name times} $arrivals {lindex $times 1}]]]
-  dict for {name times} $arrivals {
-    for {set round 0} {$round < 4} {incr round} {
-      set error [trunk_trim $name $targets]
-      if {$error <= $::trunk_tolerance || [trunk_arrival $name/clk_link slow] > [lindex $targets 0]} break
-
-      # Pad at the pin, and take the pad out again if it lands farther off
-      set chain [dict get $::trunk_chains $name]
-      set masters [lmap inst $chain {$inst getMaster}]
-      set iterm [[[ord::get_db_block] findInst $name] findITerm clk_link]
-      set input [$iterm getNet]
-      lassign [[lindex $chain end] getLocation] x y
-      set pad [trunk_insert $input [list $iterm] 1 [lindex $::pad_masters 0] [expr {$x / 1000.0 + 2.16}] [expr {$y / 1000.0}]]
-      dict lappend ::trunk_chains $name {*}$pad
-      trunk_update
-      if {[trunk_trim $name $targets] < $error} continue
-      set output [$iterm getNet]
-      $iterm connect $input
-      odb::dbInst_destroy [lindex $pad 0]
-      odb::dbNet_destroy $output
-      foreach inst $chain master $masters {
-        $inst swapMaster $master
-      }
-      dict set ::trunk_chains $name $chain
-      trunk_update
-      break
-    }
-  }
-  trunk_table $label
-}
-
 proc trunk_table {label} {
   set arrivals [trunk_pins]
   puts "Clock trunk: partition pins, $label"
@@ -177,8 +115,8 @@ proc band_table {label} {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match fakeram* $ref] || $ref eq "lnk_port"} continue
     set name [get_full_name $pin]
-    set parts [split $name /]
-    set unit [expr {[llength $parts] > 2 ? [join [lrange $parts 0 1] /] : [lindex $parts 0]}]
+    set parts [lrange [split $name /] 0 end-2]
+    set unit [expr {[llength $parts] ? [join [lrange $parts 0 1] /] : "top"}]
     dict lappend groups $unit [list [trunk_arrival $name slow] [trunk_arrival $name fast]]
   }
   if {![dict size $groups]} {
@@ -228,6 +166,8 @@ proc trunk_levels {label} {
   return [list $partitions $band]
 }
 
+set_propagated_clock [all_clocks]
+
 # Find the partition pins, the centre line and the band
 set pins {}
 set centre_x 0.0
@@ -267,12 +207,11 @@ set hop [expr {[lindex $channels 1] - [lindex $channels 0]}]
 puts "Clock trunk: [llength $channels] channels at [lmap c $channels {format %.2f $c}] um, hop $hop um"
 
 # Find the rows that cross the band between its SRAMs
-set halo $::env(MACRO_ROWS_HALO_Y)
 set blocked {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend blocked [list [expr {[$box yMin] / double($dbu) - $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  lappend blocked [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set corridors {}
 set reach $band_bottom
@@ -289,8 +228,23 @@ if {[llength $corridors] != 3} {
 lassign $corridors south_corridor middle_corridor north_corridor
 puts "Clock trunk: rows across the band at [lmap c $corridors {format %.2f $c}] um"
 
-# Root in the middle of the band, fed from the clk_link port
-set port_net [[$block findBTerm clk_link] getNet]
+# Buffer the clk_link port beside it, since the port's driver would
+# otherwise drive the wires to the middle of the band
+set port [$block findBTerm clk_link]
+set port_net [$port getNet]
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set port_x [expr {min($port_x, [$core xMax] - 3000) / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+set loads [$port_net getITerms]
+set port_buffer [lindex [trunk_insert $port_net $loads 1 $trunk_master $port_x $port_y] 0]
+set port_net [[$port_buffer findITerm Y] getNet]
+trunk_update
+puts "Clock trunk: port buffer at ([format %.1f $port_x], [format %.1f $port_y]) um, [ps [trunk_arrival [$port_buffer getName]/Y slow]] ps at SS"
+
+# Root in the middle of the band, fed from the port buffer
 set root_net [trunk_net]
 set root [trunk_buffer $trunk_master $centre_x $middle_corridor $port_net $root_net]
 
@@ -332,12 +286,9 @@ foreach name [lsort [dict keys $pins]] {
   dict set ::trunk_chains $name $chain
   puts "Clock trunk: $name pin at y = [format %.2f $y_pin] um, stages at [lmap s [concat $spare $forced] {format (%.1f,%.1f) {*}$s}]"
 }
-set_propagated_clock [all_clocks]
 trunk_update
+puts "Clock trunk: root at [ps [trunk_arrival [$root getName]/A slow]] ps, SS"
 trunk_table "as built"
-
-# Trim the chains to the latest pin at both corners
-trunk_balance "trimmed"
 
 # Delay whichever side is early at the slow corner: the band at its tree's
 # root beside the port, or the trunk at its root
@@ -365,42 +316,88 @@ if {abs($difference) > $::trunk_tolerance} {
   set x [expr {$x / 1000.0 - 10.0}]
   set y [expr {$y / 1000.0}]
 
-  # Time one stage, then add the rest at once and resize the last ones
-  set delay_stages [trunk_insert $port_net $loads 1 [lindex $::pad_masters end] $x $y]
+  # Time two stages, then add as many as the difference needs
+  # A full timing update takes about half a minute at the top, so the count
+  # follows from the second stage's delay rather than from a stage at a time.
+  set net $port_net
+  set delay_stages [trunk_insert $net $loads 2 $delay_master $x $y]
   trunk_update
-  set step [expr {[trunk_arrival $measure slow] - $before}]
+  set step [expr {[trunk_arrival [[lindex $delay_stages 1] getName]/Y slow] - [trunk_arrival [[lindex $delay_stages 0] getName]/Y slow]}]
   if {$step < 1e-12} {
     error "Clock trunk: a delay stage adds [ps $step] ps"
   }
-  set count [expr {max(0, round(abs($difference) / $step) - 1)}]
-  if {$count > 60} {
-    error "Clock trunk: the $side needs [expr {$count + 1}] delay stages"
+  set missing [expr {$before + abs($difference) - [trunk_arrival $measure slow]}]
+  set count [expr {max(0, round($missing / $step))}]
+  if {[llength $delay_stages] + $count > 60} {
+    error "Clock trunk: the $side needs [expr {[llength $delay_stages] + $count}] delay stages"
   }
-  set input [[[lindex $delay_stages end] findITerm Y] getNet]
-  lappend delay_stages {*}[trunk_insert $input $loads $count [lindex $::pad_masters end] [expr {$x - 1.08}] [expr {$y + 0.54}]]
-  trunk_update
-  set target [expr {$before + abs($difference)}]
-  foreach inst [lrange [lreverse $delay_stages] 0 5] {
-    set keep [$inst getMaster]
-    set best [expr {abs([trunk_arrival $measure slow] - $target)}]
-    foreach master $::pad_masters {
-      $inst swapMaster $master
-      trunk_refresh
-      set error [expr {abs([trunk_arrival $measure slow] - $target)}]
-      if {$error < $best} {
-        set best $error
-        set keep $master
-      }
-    }
-    $inst swapMaster $keep
-    trunk_refresh
+  if {$count > 0} {
+    set net [[[lindex $delay_stages end] findITerm Y] getNet]
+    lappend delay_stages {*}[trunk_insert $net $loads $count $delay_master [expr {$x - 2.16}] [expr {$y + 0.54}]]
+    trunk_update
   }
   puts "Clock trunk: the $side delayed by [llength $delay_stages] stages, [ps [expr {[trunk_arrival $measure slow] - $before}]] ps for [ps [expr {abs($difference)}]] ps"
 }
 
-# Trim again, since the delay stages changed the port net's load
-trunk_balance "final"
-trunk_levels "final"
+trunk_table "final"
+lassign [trunk_levels "final"] partitions band
+
+# Put the reset registers on one leaf
+# The reset stages and the link reset synchronizer hold the level's port
+# registers on clk_link, and the band's tree spread them by about 100 ps. They
+# move to one buffer at their centre, hung on the tree buffer that brings
+# their mean nearest the band registers' mean at SS.
+set resets {}
+set centre {0 0}
+foreach inst [$block getInsts] {
+  if {![regexp {^(g_port_reset\[\d+\]\.u_stage/held_n|u_link_reset/)} [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  lappend resets $clock
+  lassign [$inst getLocation] x y
+  set centre [list [expr {[lindex $centre 0] + $x}] [expr {[lindex $centre 1] + $y}]]
+}
+if {[llength $resets] < 8} {
+  error "Clock trunk: found [llength $resets] reset registers, expected at least eight"
+}
+proc reset_mean {resets} {
+  set total 0.0
+  foreach iterm $resets {
+    set total [expr {$total + [trunk_arrival [[$iterm getInst] getName]/CLK slow]}]
+  }
+  return [expr {$total / [llength $resets]}]
+}
+set leaf_net [trunk_net]
+set leaf [trunk_buffer $trunk_master [expr {[lindex $centre 0] / 1000.0 / [llength $resets]}] \
+  [expr {[lindex $centre 1] / 1000.0 / [llength $resets]}] [[lindex $resets 0] getNet] $leaf_net]
+foreach iterm $resets {
+  $iterm connect $leaf_net
+}
+trunk_update
+set leaf_delay [expr {[reset_mean $resets] - [trunk_arrival [$leaf getName]/A slow]}]
+set skip [concat [list $root] {*}[dict values $::trunk_chains] [list $leaf]]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $skip $inst] >= 0} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  if {[catch {trunk_arrival [$inst getName]/Y slow} arrival]} continue
+  lappend candidates [list [expr {abs($arrival + $leaf_delay - [lindex $band 0])}] [$output getNet]]
+}
+set best ""
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+  [$leaf findITerm A] connect [lindex $candidate 1]
+  trunk_update
+  set error [expr {abs([reset_mean $resets] - [lindex $band 0])}]
+  if {$best eq "" || $error < [lindex $best 0]} {
+    set best [list $error [lindex $candidate 1]]
+  }
+}
+[$leaf findITerm A] connect [lindex $best 1]
+trunk_update
+set arrivals [lmap iterm $resets {trunk_arrival [[$iterm getInst] getName]/CLK slow}]
+puts "Clock trunk: [llength $resets] reset registers on [$leaf getName] from [[lindex $best 1] getName], [ps [tcl::mathfunc::min {*}$arrivals]] to [ps [tcl::mathfunc::max {*}$arrivals]] ps at SS, band mean [ps [lindex $band 0]] ps"
 puts "Clock trunk: $::trunk_count buffers"
 foreach net [$block getNets] {
   if {[string match clock_trunk_net_* [$net getName]]} {

@@ -1,4 +1,4 @@
-# Hold ECO on the routed top
+# Hold ECO on a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -22,13 +22,16 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+set top [expr {$::env(DESIGN_NAME) eq "lnk_top"}]
 remove_fillers
-source $::env(FLOW_DIR)/scripts/top_route_pre.tcl
+if {$top} {
+  source $::env(FLOW_DIR)/scripts/top_route_pre.tcl
+}
 global_route -start_incremental
 
-# Repair hold with margin
+# Repair hold with margin, in ps, the libraries' time unit
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}] -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 
 # Legalize only the new cells, then reroute the nets that they touch
 set added {}
@@ -66,11 +69,15 @@ dict for {name net} $touched {
 puts "Hold ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
-# Route with the partitions' M6 closed, as the flow's own detailed route
-source $::env(FLOW_DIR)/scripts/top_drt_pre.tcl
+# Route as the flow's own detailed route, at the top with the partitions' M6 closed
+if {$top} {
+  source $::env(FLOW_DIR)/scripts/top_drt_pre.tcl
+}
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
-source $::env(FLOW_DIR)/scripts/top_drt_post.tcl
+if {$top} {
+  source $::env(FLOW_DIR)/scripts/top_drt_post.tcl
+}
 if {![design_is_routed]} {
   error "Hold ECO: the design has unrouted nets"
 }

@@ -107,3 +107,60 @@ test-check-floorplan:
 	  openroad -no_splash -exit $(CHECKS_CASES)/move_partition.tcl
 	@$(call expect,: FAIL,CHECK_OUT=$(CHECKS_BUILD)/tests \
 	  $(call on_db,lnk_top,$(CHECKS_BUILD)/tests/moved_partition.odb,channels))
+
+# Hold at SS, TT and FF for each level and flat across the hierarchy, with
+# each level's hold cells against the budget. Every report runs, and the
+# target fails at the end if any of them failed.
+HOLD_BUILD := $(CHECKS_BUILD)/hold
+on_hold = CHECK_OUT=$(HOLD_BUILD)/$(1) $(call on_views,$(2),$(3),hold_report,$(4))
+hold_corners = for corner in slow typical fast; do $(1) || status=1; done
+
+.PHONY: hold-reports hold-reports-lnk_port hold-reports-lnk_top hold-reports-flat
+
+hold-reports:
+	status=0; \
+	for scope in lnk_port lnk_top flat; do \
+	  $(MAKE) --no-print-directory hold-reports-$$scope || status=1; \
+	done; \
+	cd $(HOLD_BUILD) && grep -H -e 'failing endpoints' -e 'hold WNS at' -e 'share of standard-cell area' \
+	  -e 'CANNOT RUN' */hold_??.txt */hold_cells.txt | tee summary.txt; \
+	exit $$status
+
+hold-reports-lnk_port: $(port_views).spef
+	rm -rf $(HOLD_BUILD)/lnk_port
+	status=0; \
+	$(call hold_corners,$(call on_hold,lnk_port,lnk_port,$$corner)); \
+	CHECK_OUT=$(HOLD_BUILD)/lnk_port $(call on_db,lnk_port,$(port_db),hold_cells) || status=1; \
+	exit $$status
+
+hold-reports-lnk_top: $(top_views).spef
+	rm -rf $(HOLD_BUILD)/lnk_top
+	status=0; \
+	$(call hold_corners,$(call on_hold,lnk_top,lnk_top,$$corner)); \
+	CHECK_OUT=$(HOLD_BUILD)/lnk_top $(call on_db,lnk_top,$(top_db),hold_cells) || status=1; \
+	exit $$status
+
+hold-reports-flat: $(port_views).spef $(top_views).spef
+	rm -rf $(HOLD_BUILD)/flat
+	status=0; \
+	$(call hold_corners,$(call on_hold,flat,lnk_top,$$corner,CHECK_FLAT=1)); \
+	exit $$status
+
+# Bad inputs of the hold reports: parasitics or a timing view missing, and
+# an impossible margin
+.PHONY: test-check-hold test-check-hold-top
+test-checks: test-check-hold test-check-hold-top
+
+test-check-hold: $(port_views).spef
+	@echo "== partition hold without its parasitics"
+	@$(call expect,: CANNOT RUN: missing,CHECK_OUT=$(CHECKS_BUILD)/tests \
+	  $(call on_views,lnk_port,fast,hold_report,CHECK_PORT_SPEF=$(CHECKS_BUILD)/tests/none.spef))
+	@echo "== partition hold at typical against an impossible margin"
+	@$(call expect,hold_TT: FAIL,$(call bad_limits,slack_margin) $(call on_views,lnk_port,typical,hold_report))
+
+test-check-hold-top: $(port_views).spef $(top_views).spef
+	@echo "== top hold without the partition's timing view"
+	@$(call expect,: CANNOT RUN: missing,CHECK_OUT=$(CHECKS_BUILD)/tests \
+	  $(call on_views,lnk_top,slow,hold_report,CHECK_PORT_LIBERTY=$(CHECKS_BUILD)/tests/none.lib))
+	@echo "== flat hold at fast against an impossible margin"
+	@$(call expect,hold_FF: FAIL,$(call bad_limits,slack_margin) $(call on_views,lnk_top,fast,hold_report,CHECK_FLAT=1))
