@@ -4,8 +4,9 @@ import os
 import re
 from collections import defaultdict
 
+SEQUENTIAL_MODELS = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 CELL_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "asap7sc7p5t_OA_RVT_TT_201020.v", SEQUENTIAL_MODELS,
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -258,6 +259,30 @@ class Netlist:
         base = re.sub(r"\[\d+\]$", "", net)
         return self.ports[base][0] if base in self.ports else None
 
+    def clock_path(self, flop):
+        """Cells between the clock port and a flop's clock pin, nearest the flop first."""
+        cells = []
+        net = self.pin_net(flop, "CLK")
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                break
+            name, pin, bit = drivers[0]
+            if name == "assign":
+                net = pin
+                continue
+            master = self.master(name)
+            if BUFFER.match(master) or INVERTER.match(master):
+                net = self.pin_net(name, "A")
+            elif CLOCK_GATE.match(master):
+                net = self.pin_net(name, "CLK")
+            else:
+                break
+            cells.append((name, master))
+        return cells
+
     def clock_of(self, flop):
         kind, where = self.walk_back(self.pin_net(flop, "CLK"))
         return where if kind == "port" else None
@@ -290,6 +315,7 @@ def trace_chains(netlist):
             continue
 
         flops = []
+        parities = []
         inversions = steps[0][2]
         current = steps[0][1]
         end = None
@@ -300,6 +326,7 @@ def trace_chains(netlist):
             on_chain[current] = index
             flops.append(current)
             inversions += 1
+            parities.append(inversions % 2)
             reached = netlist.walk_forward(netlist.pin_net(current, "QN"))
             steps = [entry for entry in reached if entry[0] in ("flop", "port") and
                      (entry[0] == "flop" or entry[1].startswith("scan_out"))]
@@ -322,7 +349,7 @@ def trace_chains(netlist):
         clocks = sorted(set(netlist.clock_of(flop) or "unknown" for flop in flops))
         if len(clocks) != 1 or clocks[0] == "unknown":
             problems.append("chain %d is clocked by %s" % (index, ", ".join(clocks)))
-        chains.append({"index": index, "flops": flops, "length": len(flops),
+        chains.append({"index": index, "flops": flops, "parities": parities, "length": len(flops),
                        "inversions": inversions, "clock": ", ".join(clocks)})
 
     # every scan flop on a chain, every other flop an asynchronous-reset synchronizer flop

@@ -11,6 +11,7 @@ FAULTS = {
     "si-reconnect": "scan input of a mid-chain flop moved to its own data input",
     "flop-left-out": "a mid-chain flop bypassed, its scan input tied low",
     "scan-enable-low": "scan enable of a mid-chain flop tied low",
+    "clock-inverted": "clock of a mid-chain flop taken through an added inverter",
 }
 
 
@@ -33,6 +34,17 @@ def rewire(text, instance, pin, net):
     if count != 1:
         raise SystemExit("fault: pin %s of %s not found" % (pin, instance))
     return text[:start] + changed + text[end:]
+
+
+def add_cell(text, top, wire, cell):
+    """Declare a new net just after the top module's header, ahead of any use,
+    and add a cell at the end of the module, after every net it connects."""
+    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
+    header_end = text.find(";", start.end()) if start else -1
+    end = text.find("endmodule", header_end) if start else -1
+    if header_end < 0 or end < 0:
+        raise SystemExit("fault: module %s not found" % top)
+    return text[:header_end + 1] + "\n wire %s;" % wire + text[header_end + 1:end] + cell + "\n" + text[end:]
 
 
 def main():
@@ -62,8 +74,14 @@ def main():
     elif args.fault == "flop-left-out":
         text = rewire(text, after, "SI", connection(design.pin_net(victim, "SI")))
         text = rewire(text, victim, "SI", "1'b0")
-    else:
+    elif args.fault == "scan-enable-low":
         text = rewire(text, victim, "SE", "1'b0")
+    else:
+        # The trace follows clocks back through inverters, so only the simulation
+        # can see that this flop now captures on the falling edge
+        text = rewire(text, victim, "CLK", "scan_fault_clock")
+        text = add_cell(text, args.top, "scan_fault_clock", " INVx1_ASAP7_75t_R scan_fault_inverter (.A(%s),\n"
+                        "    .Y(scan_fault_clock));" % connection(design.pin_net(victim, "CLK")))
 
     with open(args.output, "w") as handle:
         handle.write(text)

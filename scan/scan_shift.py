@@ -20,6 +20,7 @@ module scan_shift_tb;
   reg [{msb}:0] stimulus [0:{last}];
   integer row;
   integer response;
+{probe_handles}
 
 {ports}
 
@@ -32,20 +33,32 @@ module scan_shift_tb;
     scan_in = 0;
     $readmemb("stimulus.txt", stimulus);
     response = $fopen("response.txt", "w");
+{probe_opens}
     for (row = 0; row <= {last}; row = row + 1) begin
       #4;
       $fdisplay(response, "%b", scan_out);
+      if (row >= {probe_first} && row < {probe_end}) begin
+{probe_writes}
+      end
       scan_in = stimulus[row][{width_msb}:0];
       #1 clock = stimulus[row][{msb}];
       #5 clock = 1'b0;
     end
     $fclose(response);
+{probe_closes}
     $display("SHIFT DONE %0d rows", row);
     $finish;
   end
 
 endmodule
 """
+
+
+# Clock-to-Q of every flop in ns. It must exceed the spread of clock arrivals,
+# which is zero time but many delta cycles with zero-delay cells, and stay well
+# under the 10 ns test period. 1 ns is also longer than the deepest routed
+# clk_link insertion, so the result would not change if the clock cells had delays.
+CLOCK_TO_Q = 1.0
 
 
 def ideal_chain(length, inverting, inputs, runs):
@@ -69,6 +82,83 @@ def measure_delay(inputs, outputs, limit):
     return None, None
 
 
+def escaped(name):
+    return name + " " if name.startswith("\\") else name
+
+
+def probe_statements(chains):
+    """Testbench lines that write the output of every chain flop, chain order, once a row."""
+    handles, opens, writes, closes = [], [], [], []
+    for chain in chains:
+        handle = "probe_%d" % chain["index"]
+        handles.append("  integer %s;" % handle)
+        opens.append('    %s = $fopen("%s.txt", "w");' % (handle, handle))
+        terms = ["dut.%s.QN" % escaped(flop) for flop in chain["flops"]]
+        lines = ",\n          ".join(", ".join(terms[start:start + 4]) for start in range(0, len(terms), 4))
+        writes.append('        $fdisplay(%s, "%%b", {\n          %s});' % (handle, lines))
+        closes.append("    $fclose(%s);" % handle)
+    return "\n".join(handles), "\n".join(opens), "\n".join(writes), "\n".join(closes)
+
+
+def flop_delays(stream, first, window, histories):
+    """Delay and polarity at which each flop of a chain follows the input, None where it follows none."""
+    text = "".join(str(bit) for bit in stream[:first + window])
+    flipped = text.translate(str.maketrans("01", "10"))
+    measured = []
+    for position, history in enumerate(histories):
+        if len(history) != window or set(history) - set("01"):
+            measured.append((None, None))
+            continue
+        found = []
+        for polarity, source in ((0, text), (1, flipped)):
+            start = source.find(history)
+            while start >= 0:
+                found.append((first - start, polarity))
+                start = source.find(history, start + 1)
+        if not found:
+            measured.append((None, None))
+            continue
+        measured.append(min(found, key=lambda entry: abs(entry[0] - position - 1)))
+    return measured
+
+
+def report_slips(design, chain, measured, path):
+    """Write every flop's delay and clock path, print where the delays stop following the positions."""
+    slips = []
+    with open(path, "w") as handle:
+        handle.write("position flop delay polarity expected_polarity clock_depth clock_driver\n")
+        previous = 0
+        for position, (flop, (delay, polarity)) in enumerate(zip(chain["flops"], measured)):
+            clock = design.clock_path(flop)
+            driver = clock[0][0].lstrip("\\") if clock else "port"
+            handle.write("%d %s %s %s %d %d %s\n" % (position + 1, flop.lstrip("\\"), delay, polarity,
+                                                      chain["parities"][position], len(clock), driver))
+            wrong = delay is None or polarity != chain["parities"][position] or delay != previous + 1
+            if wrong:
+                slips.append((position, delay, polarity, len(clock), driver))
+            previous = delay if delay is not None else previous + 1
+    for position, delay, polarity, depth, driver in slips[:12]:
+        flop = chain["flops"][position]
+        if position:
+            before = chain["flops"][position - 1]
+            before_clock = design.clock_path(before)
+            origin = "after %s (clock depth %d, %s)" % (before.lstrip("\\"), len(before_clock),
+                                                        before_clock[0][0].lstrip("\\") if before_clock else "port")
+        else:
+            origin = "first on the chain"
+        if delay is None:
+            seen = "follows no input"
+        else:
+            seen = "delay %d, %s (expected %d, %s)" % (delay, "inverting" if polarity else "non-inverting",
+                                                       position + 1,
+                                                       "inverting" if chain["parities"][position] else "non-inverting")
+        print("  chain %d flop %d %s: %s, clock depth %d (%s), %s" %
+              (chain["index"], position + 1, flop.lstrip("\\"), seen, depth, driver, origin))
+    if len(slips) > 12:
+        print("  chain %d: %d more flops out of step" % (chain["index"], len(slips) - 12))
+    return slips
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a gate netlist")
     parser.add_argument("--netlist", required=True)
@@ -77,6 +167,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=256)
     parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--clock-to-q", type=float, default=CLOCK_TO_Q,
+                        help="flop clock-to-Q delay in ns, 0 for the kit's zero-delay models")
+    parser.add_argument("--probe-rows", type=int, default=64)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -143,11 +236,19 @@ def main():
     for name in clocks:
         ports = ports.replace("  reg %s;" % name, "  wire %s = clock;" % name)
 
+    # Record every chain flop over the last rows of the flush
+    flush_end = starts["flush"] + phases[0][1]
+    probe_rows = max(32, min(args.probe_rows, args.margin))
+    probe_first = flush_end - probe_rows
+    probe_handles, probe_opens, probe_writes, probe_closes = probe_statements(chains)
+
     testbench = os.path.join(args.work, "scan_shift_tb.v")
     with open(testbench, "w") as handle:
         handle.write(TESTBENCH.format(msb=width, last=rows - 1, width_msb=width - 1, top=args.top, ports=ports,
                                       connections=gatesim.port_connections(design),
-                                      settings="\n".join(settings)))
+                                      settings="\n".join(settings), probe_handles=probe_handles,
+                                      probe_opens=probe_opens, probe_writes=probe_writes,
+                                      probe_closes=probe_closes, probe_first=probe_first, probe_end=flush_end))
     print("Stimulus: %d rows, test clock on %s" % (rows, ", ".join(sorted(clocks))), flush=True)
 
     # Simulate
@@ -161,9 +262,12 @@ def main():
     if os.path.exists(response_path):
         os.remove(response_path)
     try:
+        models = gatesim.delayed_models(args.work, args.clock_to_q)
+        if args.clock_to_q <= 0:
+            print("Cell models: the kit's own, zero delay", flush=True)
         output = gatesim.build_and_run(args.work, testbench, "scan_shift_tb", [renamed],
-                                       args.timeout, [gatesim.SRAM_MODELS, stubs_path])
-    except gatesim.SimulationError as error:
+                                       args.timeout, [gatesim.SRAM_MODELS, stubs_path], models)
+    except (gatesim.SimulationError, netlist_module.NetlistError) as error:
         print("SCAN FAIL %s" % error)
         return 1
     if "SHIFT DONE %d rows" % rows not in output:
@@ -177,7 +281,7 @@ def main():
 
     # Compare each chain with an ideal shift register of its traced length and polarity
     failures = 0
-    flush_end = starts["flush"] + phases[0][1]
+    pairs = []
     for chain in chains:
         index = chain["index"]
         inverting = chain["inversions"] % 2
@@ -207,10 +311,36 @@ def main():
                    samples[first][width - 1 - index]))
         else:
             print("  chain %d unload after pause: %d bits: %s" % (index, chain["length"], "pass" if shift_ok else "FAIL"))
-        result = flush_ok and shift_ok
+
+        # Each flop must follow the input by its own position
+        probe_path = os.path.join(args.work, "probe_%d.txt" % index)
+        if not os.path.exists(probe_path):
+            print("SCAN FAIL probe of chain %d missing" % index)
+            return 1
+        with open(probe_path) as handle:
+            records = [line.strip() for line in handle if line.strip()]
+        if len(records) != probe_rows or any(len(record) != chain["length"] for record in records):
+            print("SCAN FAIL probe of chain %d has %d rows, expected %d of %d bits" %
+                  (index, len(records), probe_rows, chain["length"]))
+            return 1
+        histories = ["".join(record[position] for record in records) for position in range(chain["length"])]
+        measured = flop_delays(inputs[index], probe_first, probe_rows, histories)
+        slips = report_slips(design, chain, measured, os.path.join(args.work, "chain_%d.txt" % index))
+        for position, *_ in slips:
+            if position:
+                pairs.append("%d %d %s %s" % (index, position + 1, chain["flops"][position - 1].lstrip("\\"),
+                                              chain["flops"][position].lstrip("\\")))
+        print("  chain %d flops: %s" % (index, "each follows the input by its position: pass" if not slips else
+                                         "%d out of step, first at flop %d: FAIL" % (len(slips), slips[0][0] + 1)))
+
+        result = flush_ok and shift_ok and not slips
         failures += 0 if result else 1
         print("SCAN %s chain %d: %d flops on %s" % ("PASS" if result else "FAIL", index, chain["length"], chain["clock"]),
               flush=True)
+
+    # List the flop pairs where a chain slips, for a timing report of each
+    with open(os.path.join(args.work, "slips.txt"), "w") as handle:
+        handle.write("".join(pair + "\n" for pair in pairs))
 
     if failures:
         print("SCAN FAIL %s: %d of %d chains" % (args.top, failures, len(chains)))
