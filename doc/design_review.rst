@@ -184,3 +184,99 @@ Second review
        top (``runs/top-route-3.rst``): clk_link 177.2 ps at SS, insertion
        732.1 ps, SRAM leads 31.4 to 68.7 ps at SS, so still open. Hold cells
        3.36% of cell area in the partition and 8.57% at the top.
+
+Clock trunk review
+------------------
+
+The top's clock trunk (``doc/floorplan.rst``, Clock trunk and insertion
+budget) was reviewed before its runs by a reader who had only the
+specification and the change. The first version of the trunk, reviewed here,
+put a near chain's spare stages on the centre line and padded the early
+chains at their pins with buffers timed at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The far chain has 374 um of wire and the near one 109 um. Cell pads
+       that match them at SS give 0.58 of their delay at FF, where the wire
+       difference stays, so the FF window is 19.2 ps against 10.
+     - high
+     - A near chain's spare stages go out and back along the band's free
+       rows, so every stage drives about one partition pitch of wire and the
+       chains match at both corners without pads.
+     - top CTS stage of the closure run: 6.7 ps at SS and 6.8 ps at FF as
+       built
+   * - T2
+     - The trunk is estimated on M5 and routed on M7 over the partitions, and
+       nothing measures it after routing.
+     - high
+     - Open. The window is printed again after the SRAM taps and
+       legalization, and the flat clock check measures the registers on the
+       routed top; no check measures the partition pins after routing.
+     - open
+   * - T3
+     - One pad stage costs at least 17 ps at SS, so a pin 4 ps early lands
+       13 ps late.
+     - medium
+     - Pads are no longer used (T1).
+     - as T1
+   * - T4
+     - The band's root delay stops silently after 16 stages.
+     - high
+     - The stage count follows from the measured delay of a stage, surplus
+       stages are taken out, and the script stops above 60 stages.
+     - top CTS stage: band registers 518.8 ps against the partitions'
+       506.3 ps at SS, 321.7 against 323.6 ps at FF
+   * - T5
+     - The balance is measured before the SRAM taps and legalization.
+     - medium
+     - The pins and levels are measured and printed again after both.
+     - top CTS stage log
+   * - T6
+     - Differences under 5 ps are left, which with the SRAM lead and leaf
+       skew passes 100 ps.
+     - medium
+     - The tolerance is a quarter of the window, 2.5 ps.
+     - as T4
+   * - T7
+     - At FF the band's delay chain scales less than the partitions' trees,
+       so band-to-partition hold loses up to 15 ps.
+     - medium
+     - Hold repair after the tree and the routed hold ECO.
+     - open until the top is signed off
+   * - T8
+     - The insertion budget understated the trunk (about 252 ps at SS
+       against 200).
+     - low
+     - The budget table gives the measured figures.
+     - ``doc/floorplan.rst``
+   * - T9
+     - The floorplan document gave the old outline.
+     - low
+     - Updated.
+     - ``doc/floorplan.rst``
+   * - T10
+     - The view file is parsed only with a space after the mean.
+     - low
+     - The pattern accepts the end of the line.
+     - top CTS stage
+   * - T11
+     - The band's root delay moves every iterm on the port net.
+     - low
+     - It moves only loads, and stops on a load that is not a tree buffer.
+       This version also moved the driver's own pin, which the first runs
+       showed (a stage measured at -1.5 ps), and that was fixed.
+     - top CTS stage
+   * - T12
+     - "No chain shares a wire" does not hold, since all chains leave one
+       root net.
+     - low
+     - The wording was changed.
+     - ``doc/floorplan.rst``

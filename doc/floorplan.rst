@@ -323,27 +323,31 @@ The script finds the partitions, their pins, the band and the channels by
 query and prints the arrival at each partition pin and at the band's
 registers by unit, at SS and FF, before and after padding.
 
-.. list-table:: Insertion budget of ``clk_link`` at SS, flat
+.. list-table:: Insertion budget of ``clk_link`` at SS and the tree stage's estimate
    :header-rows: 1
 
    * - Segment
      - Budget
-     - Source
-   * - port to the partition pins, trunk and padding
-     - at most 200 ps
-     - eight chains of four stages plus padding, about 25 ps a stage
+     - Tree stage, SS / FF
+   * - port to the partition pins, port buffer, root and four stages
+     - at most 350 ps
+     - 333.1 / 224.0 ps, window 6.8 / 6.8 ps
    * - partition pin to the partition's registers
-     - at most 300 ps
-     - the partition's own tree (about 277 ps in port-route-5)
+     - at most 200 ps
+     - 173.3 / 99.6 ps (routed partition, port-route-6)
    * - port to the band's registers
-     - equal to the two above, within 10 ps of their sum
-     - the band's tree and its root delay
+     - the sum of the two above, within 10 ps at SS
+     - 518.8 / 321.7 ps, against 506.3 / 323.6 ps
    * - flat insertion delay
-     - at most 500 ps, against the limit of 600 ps
+     - at most 550 ps, against the limit of 600 ps
      -
    * - partition pins, largest minus smallest arrival
      - at most 10 ps at SS and FF
-     - the plan's window
+     - 6.8 / 6.8 ps
+
+The tree stage's figures come from wires estimated on M5 at placement. Each
+trunk stage drives about 90 um and takes about 55 ps at SS on that estimate,
+more than the 25 ps that the first budget assumed.
 
 Each level's tree is built by the flow's tree builder with its wires estimated
 on M5 and a buffer list of BUFx12f, BUFx8 and BUFx4f. The SRAM clock pins are

@@ -106,6 +106,12 @@ brings the partition nearest its estimate of 23,000 cells (37,545 cells after
 synthesis at 8 and 40,122 at 16). With 8 entries at most 8 installs are
 outstanding, so the 15-epoch limit of the epoch field never binds.
 
+The tables below count the cells of each unit in the final databases, against
+the partition's estimate and the top's estimate of 18,000 cells, which leaves
+out the partitions. You can rebuild them with ``make unit-area``.
+
+.. include:: unit_area.rst
+
 Memories
 --------
 
@@ -645,5 +651,161 @@ decks. The targets below are judged by the project's own scripts in
    * - SRAM clock lead over its launching registers
      - 50 to 58 ps at SS, 27 ps or more at FF
      - each SRAM
+
+Test plan
+---------
+
+Two testbenches check the block against this specification. The top-level
+testbench ``tb/lnk_tb.sv`` holds one ``lnk_top`` and joins its ports in pairs
+(0 with 1, 2 with 3 and so on), so both ends of every link share one set of
+resets. Its twelve runs are the ``+test`` entries of ``design.json``, and
+``signoff run`` runs them in its bench, coverage, mutant and gate-level
+checks. The two-die testbench ``tb/lnk_pair_tb.sv`` holds two ``lnk_top``
+instances, die A and die B, each with its own clocks and resets. Port p of one
+die drives port p of the other through a lane that delays every flit by a set
+number of the sender's cycles, and the receiving port's ``clk_rx`` is the
+sender's ``clk_link`` delayed by the lane's phase (50 to 400 ps). You run its
+four runs with ``make test-pair`` and its two fault cases with
+``make test-pair-faults``. Both are part of ``make test``.
+
+.. list-table:: Two-die runs
+   :header-rows: 1
+
+   * - Run
+     - Lanes, clocks
+     - What it does
+   * - ``holdoff``
+     - A to B 200 to 215 cycles, B to A 16 to 24
+     - Counterexample 1: one link restarted by an init request in its lane,
+       ``rst_link_n`` of die B for 40 ns while die A's confirms are still in
+       the lane, then counterexample 2 on every port of both dies
+   * - ``open_epoch``
+     - 20 to 49 cycles
+     - Counterexample 2 on every port of both dies after power-up, and again
+       after ``rst_link_n`` of die A alone for 40 ns
+   * - ``reset_alone``
+     - 12 to 61 cycles, die B's clk_link 80 ppm slow
+     - ``rst_link_n`` of die B, then of die A, ``rst_rx{p}_n`` of one port of
+       each die and ``presetn`` of die B, each alone at its minimum length in
+       traffic on all sixteen directions
+   * - ``reset_sweep``
+     - 12 to 31 cycles, die B's clk_link 60 ppm fast, random start
+     - every reset of both dies together at its minimum, then die B's resets
+       swept over the transfers between clocks, then every reset of one die
+       together in traffic, three times
+
+Every two-die run checks that words arrive in order, unchanged and never
+twice, and that a word is missing only if it was taken before the last
+restart of its link. It checks every CRC and link word, that a compressed
+word names an entry that the far end committed in the current session, that
+the first install of every session carries epoch 1, that a port sends nothing
+but init requests for 256 cycles after ``rst_link_n``, that a port restarts
+only after a reset or the far end's request, and that no port goes active
+while its far end still holds the session from before a reset. At the end it
+polls every port's ``STATUS`` until the link is active with its rows clear.
+On one port a die it then reads ``STATUS`` as 0x6, and ``TX_WORDS``,
+``RX_WORDS``, ``TX_DATA_FLITS``, ``TX_COMPRESSED`` and ``TX_INSTALLS`` against
+its own counts since that die's last ``rst_link_n``. The two
+compression counters are compared only on a die whose links have not
+restarted on a request since its reset, because such a restart drops words
+that the port had counted. The fault case ``forge`` changes one body bit of a
+data flit in its lane and recomputes the CRC, and must fail on the delivered
+word. The fault case ``epoch`` expects epoch 0 for the first install, and must
+fail on that check.
+
+.. list-table:: Resets and counterexamples
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - Reset
+     - Runs
+   * - alone in mid-traffic
+     - ``rst_link_n``
+     - two-die ``reset_alone`` (each die alone, the far end in traffic);
+       ``reset_link`` (both ends of every link are in the one die)
+   * -
+     - ``rst_rx{p}_n``
+     - ``reset_rx`` (every port); two-die ``reset_alone`` (one port a die)
+   * -
+     - ``presetn``
+     - ``reset_apb``; two-die ``reset_alone``
+   * - an access in the first cycle after the reset
+     - ``rst_link_n``
+     - APB: ``reset_link``, ``reset_apb``, ``reset_all``, two-die
+       ``reset_alone`` (CTRL reads its reset value 0x1) and ``holdoff``
+       (STATUS reads link state 0). Network: words are offered across every
+       reset, and the benches check that ready stays low in reset and that no
+       word is taken more than 4 cycles before the link's first data or idle
+       flit.
+   * -
+     - ``rst_rx{p}_n``
+     - a flit in the first clk_rx cycle after the release: ``reset_rx``,
+       two-die ``reset_alone`` and ``reset_sweep``
+   * -
+     - ``presetn``
+     - ``reset_apb``; two-die ``reset_alone``
+   * - alone at its minimum length
+     - ``rst_link_n``, 40 ns
+     - ``reset_apb``; two-die ``holdoff``, ``open_epoch``, ``reset_alone``,
+       ``reset_sweep``
+   * -
+     - ``rst_rx{p}_n``, 10 ns
+     - ``reset_rx``; two-die ``reset_alone``, ``reset_sweep``
+   * -
+     - ``presetn``, 20 ns
+     - ``reset_apb``; two-die ``reset_alone``
+   * - all together at their minimum, from a random start state
+     - all
+     - ``reset_all`` and two-die ``reset_sweep``, both from random register
+       and memory contents, then again in traffic
+   * - in each cycle of a transfer between clocks: APB bridge
+     - ``presetn``
+     - ``reset_apb`` (each third of each pclk cycle of a transfer, 21 steps)
+   * -
+     - ``rst_link_n``
+     - two-die ``reset_sweep`` (each clk_link cycle from 0 to 79 after the
+       setup phase); ``reset_apb`` (each cycle to 15, then every fourth to 71)
+   * - in each cycle of a transfer between clocks: elastic buffer
+     - ``rst_rx{p}_n``
+     - ``reset_rx`` and two-die ``reset_sweep`` (each third of the eight
+       clk_rx cycles after a data flit arrives, 24 steps)
+   * -
+     - ``rst_link_n``
+     - two-die ``reset_sweep`` (each third of the same eight cycles)
+   * - counterexample 1, confirm from the previous session
+     - ``rst_link_n`` of one die
+     - two-die ``holdoff``
+   * - counterexample 2, restart with O = 0
+     - ``rst_link_n`` of one die, and restart by a request
+     - two-die ``open_epoch`` and ``holdoff``
+   * - link model's reset of one port in mid-traffic
+     - ``rst_link_n`` of one die
+     - two-die ``reset_alone``
+
+The following is not covered:
+
+* Counterexample 1 is reproduced up to its cause and not to its symptom. Its
+  trace commits an install while the confirm is in flight. In the design a
+  port holds ``net_tx_ready`` low while it has a confirm to send, and it sends
+  one for every acknowledge until it takes the far end's first data or idle
+  flit, so no word is taken while confirms are in flight and that install
+  cannot be made. This condition is not among those that the transmit
+  pipeline section gives for ``net_tx_ready``. The ``holdoff`` run resets die
+  B with about 200 of die A's confirms in the lane and with an install that
+  was committed before the link restarted.
+* A reset alone starts from a random point of seeded random traffic, not from
+  random register contents, because a reset of one domain leaves the other
+  domains as they were. Only the resets together start from random contents.
+* The two-die runs are outside ``signoff run``, which takes one instance of
+  the design, so they count for neither coverage nor mutants and run on the
+  RTL only. Their clock gate is a latch model in ``tb/lnk_pair_cells.sv``.
+* The lanes never corrupt or lose a flit of their own, and ``phy{p}_rx_valid``
+  is always high. Each port's ``clk_rx`` keeps one phase to its sender's
+  ``clk_link`` for a whole run, and the frequency offsets are 60 and 80 ppm,
+  well inside the 200 ppm that the skip deletion absorbs.
+* ``presetn`` is not swept over a transfer in the two-die runs, and the resets
+  are not simulated in test mode, where the synchronizers are bypassed.
+* Counterexamples 3 to 5 are not reviewed in this table.
 
 .. include:: floorplan.rst

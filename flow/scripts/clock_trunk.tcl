@@ -298,7 +298,7 @@ if {abs($difference) > $::trunk_tolerance} {
   if {$difference > 0} {
     set loads {}
     foreach iterm [$port_net getITerms] {
-      if {[$iterm getInst] eq $root} continue
+      if {[$iterm getInst] eq $root || [$iterm isOutputSignal]} continue
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         error "Clock trunk: [[$iterm getInst] getName] on the clk_link port net is not a tree buffer"
       }
@@ -316,24 +316,49 @@ if {abs($difference) > $::trunk_tolerance} {
   set x [expr {$x / 1000.0 - 10.0}]
   set y [expr {$y / 1000.0}]
 
-  # Time two stages, then add as many as the difference needs
+  # Time two stages and a third, then add as many as the difference needs
   # A full timing update takes about half a minute at the top, so the count
-  # follows from the second stage's delay rather than from a stage at a time.
-  set net $port_net
-  set delay_stages [trunk_insert $net $loads 2 $delay_master $x $y]
+  # follows from the third stage's delay rather than from a stage at a time.
+  # The first stage also sharpens the edge at the loads, so it says little.
+  set delay_stages [trunk_insert $port_net $loads 2 $delay_master $x $y]
   trunk_update
-  set step [expr {[trunk_arrival [[lindex $delay_stages 1] getName]/Y slow] - [trunk_arrival [[lindex $delay_stages 0] getName]/Y slow]}]
+  set two [trunk_arrival $measure slow]
+  set net [[[lindex $delay_stages end] findITerm Y] getNet]
+  lappend delay_stages {*}[trunk_insert $net $loads 1 $delay_master [expr {$x - 2.16}] $y]
+  trunk_update
+  set three [trunk_arrival $measure slow]
+  set step [expr {$three - $two}]
   if {$step < 1e-12} {
     error "Clock trunk: a delay stage adds [ps $step] ps"
   }
-  set missing [expr {$before + abs($difference) - [trunk_arrival $measure slow]}]
-  set count [expr {max(0, round($missing / $step))}]
+  set count [expr {max(0, round(($before + abs($difference) - $three) / $step))}]
   if {[llength $delay_stages] + $count > 60} {
     error "Clock trunk: the $side needs [expr {[llength $delay_stages] + $count}] delay stages"
   }
   if {$count > 0} {
     set net [[[lindex $delay_stages end] findITerm Y] getNet]
-    lappend delay_stages {*}[trunk_insert $net $loads $count $delay_master [expr {$x - 2.16}] [expr {$y + 0.54}]]
+    lappend delay_stages {*}[trunk_insert $net $loads $count $delay_master [expr {$x - 4.32}] [expr {$y + 0.54}]]
+    trunk_update
+  }
+
+  # Take out the stages that the short nets between them made too many
+  set target [expr {$before + abs($difference)}]
+  set average [expr {([trunk_arrival $measure slow] - $before) / [llength $delay_stages]}]
+  set extra [expr {min([llength $delay_stages] - 1, round(([trunk_arrival $measure slow] - $target) / $average))}]
+  for {set i 0} {$i < $extra} {incr i} {
+    set inst [lindex $delay_stages 1]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set delay_stages [lreplace $delay_stages 1 1]
+  }
+  if {$extra > 0} {
     trunk_update
   }
   puts "Clock trunk: the $side delayed by [llength $delay_stages] stages, [ps [expr {[trunk_arrival $measure slow] - $before}]] ps for [ps [expr {abs($difference)}]] ps"
@@ -342,20 +367,18 @@ if {abs($difference) > $::trunk_tolerance} {
 trunk_table "final"
 lassign [trunk_levels "final"] partitions band
 
-# Put the reset registers on one leaf
+# Put the reset registers together on one leaf
 # The reset stages and the link reset synchronizer hold the level's port
-# registers on clk_link, and the band's tree spread them by about 100 ps. They
-# move to one buffer at their centre, hung on the tree buffer that brings
-# their mean nearest the band registers' mean at SS.
+# registers on clk_link, and the band's tree spread them by about 100 ps.
+# Spread over the band, one leaf still left them 118 ps apart, so they move
+# beside each other next to the trunk's root, on one buffer hung on the tree
+# buffer that brings their mean nearest the band registers' mean at SS.
 set resets {}
-set centre {0 0}
 foreach inst [$block getInsts] {
-  if {![regexp {^(g_port_reset\[\d+\]\.u_stage/held_n|u_link_reset/)} [$inst getName]]} continue
+  if {![regexp {^(g_port_reset\\?\[\d+\\?\]\.u_stage/held_n|u_link_reset/)} [$inst getName]]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL"} continue
   lappend resets $clock
-  lassign [$inst getLocation] x y
-  set centre [list [expr {[lindex $centre 0] + $x}] [expr {[lindex $centre 1] + $y}]]
 }
 if {[llength $resets] < 8} {
   error "Clock trunk: found [llength $resets] reset registers, expected at least eight"
@@ -367,14 +390,30 @@ proc reset_mean {resets} {
   }
   return [expr {$total / [llength $resets]}]
 }
+set source_net [[lindex $resets 0] getNet]
+set source_arrival ""
+foreach iterm [$source_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set source_arrival [trunk_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] slow]
+  }
+}
+if {$source_arrival eq ""} {
+  error "Clock trunk: no driver on [$source_net getName]"
+}
 set leaf_net [trunk_net]
-set leaf [trunk_buffer $trunk_master [expr {[lindex $centre 0] / 1000.0 / [llength $resets]}] \
-  [expr {[lindex $centre 1] / 1000.0 / [llength $resets]}] [[lindex $resets 0] getNet] $leaf_net]
+set leaf [trunk_buffer $trunk_master [expr {$centre_x + 8.64}] $middle_corridor $source_net $leaf_net]
+set index 0
+foreach iterm $resets {
+  set x [expr {$centre_x + 10.8 + ($index % 5) * 1.08}]
+  set y [expr {$middle_corridor + (($index / 5) - 0.5) * 0.54}]
+  [$iterm getInst] setLocation [expr {round($x * 1000 / 54.0) * 54}] [expr {1080 + round(($y * 1000 - 1080) / 270.0) * 270}]
+  incr index
+}
 foreach iterm $resets {
   $iterm connect $leaf_net
 }
 trunk_update
-set leaf_delay [expr {[reset_mean $resets] - [trunk_arrival [$leaf getName]/A slow]}]
+set leaf_delay [expr {[reset_mean $resets] - $source_arrival}]
 set skip [concat [list $root] {*}[dict values $::trunk_chains] [list $leaf]]
 set candidates {}
 foreach inst [$block getInsts] {
