@@ -458,8 +458,11 @@ lookup bus carries ``lkup_rsp_*`` three cycles after the request on
 cycle in which ``net_tx_valid`` and ``net_tx_ready`` are both high.
 
 ``net_tx_ready`` is high when the port is active, no NAK is pending or
-replaying, the replay store holds at most 116 flits, and the bytes ahead of a
-new word leave room for it within the bound. A word accepted in cycle ``a``
+replaying, no confirm is waiting for a free slot, the replay store holds at
+most 116 flits, and the bytes ahead of a new word leave room for it within the
+bound. A port owes a confirm for every acknowledge that it takes until the far
+end's first data or idle flit arrives, so no word is taken while confirms are
+in flight. A word accepted in cycle ``a``
 reaches the packer in slot ``a + 7``, and slot ``s`` is visible on
 ``phy_tx_data`` in cycle ``s + 3``, so the word has four slots (68 bytes) for
 itself and everything ahead of it. At most 42 bytes may be ahead, or 25 when a
@@ -790,8 +793,8 @@ The following is not covered:
   port holds ``net_tx_ready`` low while it has a confirm to send, and it sends
   one for every acknowledge until it takes the far end's first data or idle
   flit, so no word is taken while confirms are in flight and that install
-  cannot be made. This condition is not among those that the transmit
-  pipeline section gives for ``net_tx_ready``. The ``holdoff`` run resets die
+  cannot be made (the confirm condition of the transmit pipeline section). The
+  ``holdoff`` run resets die
   B with about 200 of die A's confirms in the lane and with an install that
   was committed before the link restarted.
 * A reset alone starts from a random point of seeded random traffic, not from

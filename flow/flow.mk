@@ -63,6 +63,13 @@ place-lnk_port place-lnk_top: place-%: floorplan-%
 cts-lnk_port cts-lnk_top: cts-%: place-%
 	$(call orfs,$*) cts
 
+# Restart a clock-tree stage from its saved tree (4_0_cts_tree.odb), when only
+# what follows the tree changed (cts_post_repair.tcl and what it sources)
+.PHONY: cts-resume-lnk_port cts-resume-lnk_top
+cts-resume-lnk_port cts-resume-lnk_top: cts-resume-%:
+	$(call orfs_run,$*,cts_resume.tcl)
+	$(call orfs,$*) cts
+
 # Global and detailed routing
 route-lnk_port route-lnk_top: route-%: cts-%
 	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) route

@@ -150,3 +150,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl
 # few ps short (top-route-3), so hold is repaired once more on the routed
 # database, against its own parasitics, with this margin.
 export ECO_HOLD_MARGIN_PS = 8
+# Slew at the band's edges is repaired there too, with the placed margin
+export ECO_REPAIR_DESIGN  = 1
+export ECO_SLEW_MARGIN    = 25

@@ -23,17 +23,6 @@ if {[env_var_equals CLOCK_TRUNK 1]} {
   trunk_levels "after the SRAM taps and legalization"
 }
 source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+# The tree as built, from which the stage can restart (cts_resume.tcl)
 write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
-
-# Time against the built tree
-# The flow has unset SDC_FILE by now, so the constraints come by a name of
-# their own. The port budgets then count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-report_worst_slack -max
-report_worst_slack -min
+source $::env(FLOW_DIR)/scripts/cts_post_repair.tcl

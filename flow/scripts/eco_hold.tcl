@@ -20,7 +20,7 @@ report_tns -min
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set top [expr {$::env(DESIGN_NAME) eq "lnk_top"}]
 remove_fillers
@@ -29,15 +29,24 @@ if {$top} {
 }
 global_route -start_incremental
 
-# Repair hold with margin, in ps, the libraries' time unit
+# Repair slew and load where the level asks for it
+# Routed nets at the band's edges came out longer than their placed estimate
+# and broke the slew limit (top-route-3), so the drivers are sized or
+# buffered once more before hold.
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
+# Repair hold with margin, in ps, the libraries' time unit
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 
-# Legalize only the new cells, then reroute the nets that they touch
+# Legalize only the new and resized cells, then reroute the nets that they touch
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -46,7 +55,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "Hold ECO: [llength $added] cells added"
+puts "Hold ECO: [llength $added] cells added or resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
