@@ -16,6 +16,7 @@ all: test
 -include flow/handoff.mk
 -include scan/scan.mk
 -include scripts/checks/checks.mk
+-include scripts/ir.mk
 
 # reference model
 test-model:

@@ -314,9 +314,13 @@ registers to the tree builder.
   difference. If they see it
   later, the trunk is delayed at its root instead.
 - The reset stages and the link reset synchronizer are the level's port
-  registers on ``clk_link``. They move to one leaf buffer at their centre,
-  hung on the tree buffer that brings their mean nearest the band
-  registers' mean.
+  registers on ``clk_link``, so sign-off holds them near the mean arrival of
+  the registers at ports, which stand inside the partitions. They move to one
+  leaf buffer beside the root. Once the SRAM taps and the chain order stand,
+  that leaf is fed from the root through a chain of BUFx2 stages, counted as
+  for the band, until the reset registers meet the partition registers' mean
+  at SS (``flow/scripts/clock_trunk_resets.tcl``). Hung on a band buffer, they
+  had come about 110 ps early.
 - The trunk's nets are marked dont_touch, and no SRAM tap is taken from them.
 
 The script finds the partitions, their pins, the band and the channels by
