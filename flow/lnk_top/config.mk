@@ -76,6 +76,10 @@ export TAPCELL_TCL          = $(FLOW_DIR)/scripts/top_taps.tcl
 export CHANNEL_LIMIT_UM     = 12.0
 export CHANNEL_TAP_PITCH_UM = 20.0
 export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
+# M5 strap ends at the partition edges are cut back so that the partition
+# pins above them can be reached (top-route-4)
+export POST_PDN_TCL         = $(FLOW_DIR)/scripts/strap_trim.tcl
+export STRAP_TRIM_UM        = 0.8
 
 # Placement
 export PLACE_DENSITY         = 0.50
@@ -153,3 +157,6 @@ export ECO_HOLD_MARGIN_PS = 8
 # Slew at the band's edges is repaired there too, with the placed margin
 export ECO_REPAIR_DESIGN  = 1
 export ECO_SLEW_MARGIN    = 25
+# The strap ends are cut on the routed database too, where the grid was
+# built before the cut (top-route-4), and the nets on their pins routed again
+export ECO_STRAP_TRIM     = 1

@@ -27,6 +27,11 @@ remove_fillers
 if {$top} {
   source $::env(FLOW_DIR)/scripts/top_route_pre.tcl
 }
+
+# Cut back the M5 strap ends under partition pins where the level asks for it
+if {[env_var_equals ECO_STRAP_TRIM 1]} {
+  source $::env(FLOW_DIR)/scripts/strap_trim.tcl
+}
 global_route -start_incremental
 
 # Repair slew and load where the level asks for it
@@ -73,6 +78,11 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+if {[info exists ::strap_trim_nets]} {
+  dict for {name net} $::strap_trim_nets {
+    dict set touched $name $net
   }
 }
 puts "Hold ECO: [dict size $touched] nets to route again"
