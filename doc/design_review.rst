@@ -100,8 +100,9 @@ First review
      - high
      - The core is derived from the first synthesis for 52% routed, so
        placement starts near 46%.
-     - ``runs/port-route-5.rst``: 46.1% routed, by
-       ``scripts/checks/utilization.tcl``
+     - ``runs/port-route-5.rst``: 46.1% routed on the former outline;
+       ``runs/port-route-6.rst``: 52.3% routed on the outline sized for 52%,
+       by ``scripts/checks/utilization.tcl``, so 0.3 points over
    * - R10
      - SRAM clock offset, trunk window and leaf skew add to 90 to 110 ps
        against 100 ps.
@@ -113,7 +114,13 @@ First review
        21.4 ps at FF, clk_link 101.5 ps with SRAM pins counted; flat from the
        top (``runs/top-route-3.rst``): clk_link 177.2 ps at SS, insertion
        732.1 ps, SRAM leads 31.4 to 68.7 ps at SS, so still open. Hold cells
-       3.36% of cell area in the partition and 8.57% at the top.
+       3.36% of cell area in the partition and 8.57% at the top. On the 52%
+       outline (``runs/port-route-6.rst``, ``runs/top-route-4.rst``): the
+       partition's clk_link reaches 133.2 ps with SRAM pins and its SRAM leads
+       46.5 and 63.5 ps at SS; at the top's tree stage the partition pins lie
+       within 7.0 ps, the reset registers within 2 ps of the partitions'
+       registers at SS, and the band's registers spread over 124 ps, with its
+       clock gates on an earlier branch than their registers; still open.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
@@ -183,7 +190,13 @@ Second review
        21.4 ps at FF, clk_link 101.5 ps with SRAM pins counted; flat from the
        top (``runs/top-route-3.rst``): clk_link 177.2 ps at SS, insertion
        732.1 ps, SRAM leads 31.4 to 68.7 ps at SS, so still open. Hold cells
-       3.36% of cell area in the partition and 8.57% at the top.
+       3.36% of cell area in the partition and 8.57% at the top. On the 52%
+       outline (``runs/port-route-6.rst``, ``runs/top-route-4.rst``): the
+       partition's clk_link reaches 133.2 ps with SRAM pins and its SRAM leads
+       46.5 and 63.5 ps at SS; at the top's tree stage the partition pins lie
+       within 7.0 ps, the reset registers within 2 ps of the partitions'
+       registers at SS, and the band's registers spread over 124 ps, with its
+       clock gates on an earlier branch than their registers; still open.
 
 Clock trunk review
 ------------------

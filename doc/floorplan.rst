@@ -270,6 +270,166 @@ the top's M7 straps do. The platform gives M8 and M9 no resistance, so the
 top's final report sets them to the extraction rules' values before its drop
 analysis.
 
+Drop budget
+~~~~~~~~~~~
+
+The specification allows 2.5% of static drop on each rail. The drop of the
+top and that of a partition add up, so the limit is shared between the two
+levels: the top may lose 1.5% (10.5 mV at 0.7 V) from the bumps to each
+partition's terminal, and the partition 1.0% (7.0 mV) from its pins to its
+cells. The partition uses about half of its share.
+
+.. list-table:: Partition drop at 36.5 mW (port-route-6, sign-off drop analysis)
+   :header-rows: 1
+
+   * - Net
+     - Worst terminal
+     - vias, V1 to V5
+     - M5 and M6
+     - M1 and M2 rails
+   * - VDD
+     - 3.61 mV, 0.52%
+     - 1.16 mV
+     - 0.50 mV
+     - 1.95 mV
+   * - VSS
+     - 3.25 mV, 0.46%
+     - 1.16 mV
+     - 0.52 mV
+     - 1.57 mV
+
+The split by segment comes from ``scripts/ir_breakdown.py`` on the drop files
+of that run.
+
+Sign-off draws a partition's whole current at its terminal, and the solver
+ties that terminal to the centre of each M6 pin of the net. All 52.1 mA of a
+partition (36.5 mW at 0.7 V, port-route-6) therefore leaves the top's grid at
+15 points on the partition's vertical centre line (x = 125.28 um), 3.48 mA at
+each. Current reaches such a point along its M6 pin from the two nearest M7
+straps of the net, and the M7 straps get it from the M8 and M9 mesh, which
+the bumps feed. The table follows that path back from the worst partition of
+each net. Every figure in it is computed by hand from the grid as built
+(``flow/scripts/top_pdn.tcl``, ``flow/scripts/port_pdn.tcl``), the bump
+pattern of ``flow/scripts/bump_sources.tcl``, the sign-off script's layer
+resistances as port-route-6's drop script lists them (M6 0.38, M7 to M9
+0.401 ohm per square, V6 and V7 8.2, V8 6.3 ohm per cut) and the current of
+port-route-6. They are estimates.
+
+.. list-table:: Top drop at the partition centre, computed
+   :header-rows: 1
+
+   * - Segment
+     - Resistance, VSS
+     - Current, VSS
+     - VSS at ``u_port0``
+     - VDD at ``u_port7``
+     - Budget
+   * - bump to M9
+     - ideal source
+     -
+     - 0
+     - 0
+     - 0
+   * - M9 and M8, bump to the centre-line M7 strap
+     - 0.547 ohm
+     - 14.2 mA
+     - 7.74 mV
+     - 7.79 mV
+     - 5.0 mV
+   * - V8 under the bump, 169 cuts
+     - 0.037 ohm
+     - 4.7 mA
+     - 0.18 mV
+     - 0.24 mV
+     - 0.4 mV
+   * - V7, 133 cuts
+     - 0.062 ohm
+     - 1.6 mA
+     - 0.10 mV
+     - 0.10 mV
+     - 0.2 mV
+   * - M7, M8 crossing to the pin crossing
+     - 0.951 ohm
+     - 2.57 mA
+     - 2.45 mV
+     - 2.76 mV
+     - 1.0 mV
+   * - V6, 28 cuts
+     - 0.293 ohm
+     - 2.57 mA
+     - 0.75 mV
+     - 0.83 mV
+     - 1.0 mV
+   * - M6 pin, V6 to the pin centre
+     - 3.56 ohm
+     - 2.57 mA
+     - 9.17 mV
+     - 7.07 mV
+     - 2.0 mV
+   * - margin
+     -
+     -
+     -
+     -
+     - 0.9 mV
+   * - at the partition centre
+     -
+     -
+     - 20.4 mV, 2.91%
+     - 18.8 mV, 2.68%
+     - 10.5 mV, 1.5%
+
+The rows are worked out as follows.
+
+- M6 pin. The nearest M7 straps of VSS cross the pins 2.7 um west and 8.1 um
+  east of the centre line (VDD 1.9 and 8.9 um). Each side is 0.38 x d / 0.288
+  plus one V6, and the two sides share the pin's 3.48 mA by conductance, so
+  2.57 mA comes from the west (VDD 2.82 mA).
+- M7. At ``u_port0`` the VSS pins lie 2.13 um above one M8 strap of the net
+  and 3.27 um below the next, two M7 pieces of 1.57 and 2.41 ohm in parallel.
+  At ``u_port7`` the VDD pins lie 2.34 and 3.06 um from the M8 straps. The
+  partition pitch (88.56 um) is no multiple of the M8 pitch (5.4 um), so this
+  offset differs from one partition to the next (VDD at ``u_port0`` has
+  0.18 um).
+- M9 and M8. One net's M8 and M9 straps (1.5 um every 5.4 um) act as a sheet
+  of 0.401 x 5.4 / 1.5 = 1.44 ohm per square. A bump's three feed points act
+  as a source of 3 um radius at distance a from the M7 strap, which acts as a
+  line sink, so R = 1.44 / 2 pi x ln(2a / 3 um). For VSS the nearest bump
+  column is 16.2 um from that strap (VDD 8.9 um). The columns share the
+  partition's current in proportion to 1/a, which gives the nearest column
+  48% for VSS (VDD 65%), and a partition pitch holds 1.77 bump rows, so each
+  of its bumps carries 14.2 mA (VDD 19.0 mA).
+- The vias count the cuts that ``top_pdn.tcl`` gives a crossing at its cut
+  pitch: 28 for M6 to M7, 133 for M7 to M8 and 169 for M8 to M9. V8 carries a
+  third of a bump's current at each of the three crossings under its pad.
+
+As built, the estimate misses 1.5% on both nets, and two segments take most
+of it. The M6 pin stub comes from the sign-off convention of drawing a
+partition's current at its pin centres, and the mesh term from the distance
+between the bump columns and the centre line. The former grid gave 3.24% on
+VDD and 3.97% on VSS (top-route-3). The estimate does not separate the outer
+partitions, which have bumps on one side only and were the worst in that run.
+
+To meet the budget, the grid must give each net three things:
+
+- An M7 strap within 0.45 um of x = 125.28 um, so that the M6 stub stays under
+  0.6 ohm. A VDD and VSS pair centred on that line, each strap 0.4 um off it,
+  gives 1.73 mV on M6 and 0.96 mV on V6.
+- An M8 strap within about 0.4 um of every pin row of every partition at the
+  centre line. One M8 pitch over the whole die cannot give this, so the M8
+  straps over each partition must follow its own pin rows.
+- A bump column within about 3 um of the centre-line M7 strap, or M8 and M9
+  of lower sheet resistance along that line. At 3 um the mesh term is
+  3.98 mV. The present pattern places the nearest bump of each net 12.5 um
+  from the line, and the 25 um stagger between VDD and VSS cannot bring both
+  nets near it.
+
+With all three, the same arithmetic gives 8.1 mV (1.15%) at the partition
+centre. Check the budget against the routed top with ``make
+ir-breakdown-lnk_top``, which prints the measured drop of each of these
+segments on the way to the worst terminal, and replace the estimates above
+with its figures, naming the run.
+
 Clocking
 ~~~~~~~~
 

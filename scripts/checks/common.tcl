@@ -292,4 +292,21 @@ proc partition_crossings {copies} {
     }
   }
   say "  partition crossings from $sdc, [llength $lines] a copy"
+
+  # Release the partition's resets from hold as its own SDC does
+  # The partition takes its resets through synchronizers and holds them
+  # false for hold from its ports. Flat, those ports are pins, so the
+  # exception goes through each copy's pins.
+  set released {}
+  foreach line [split [read [open $sdc]] \n] {
+    if {[regexp {^set_false_path -hold -from \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+      lappend released {*}$names
+    }
+  }
+  foreach copy $copies {
+    foreach name $released {
+      attempt {set_false_path -hold -through [get_pins $copy/$name]}
+    }
+  }
+  say "  partition resets released from hold through [llength $released] pins a copy ([join $released { }])"
 }

@@ -1,0 +1,275 @@
+top-route-4: the top on the 52% outline with its own clock trunk
+================================================================
+
+The top was rebuilt from the sources on the outline of the RTL freeze
+(250.56 x 906.12 um) and the routed partition of ``runs/port-route-6.rst``,
+4 threads to the tree and 8 for routing. Against ``runs/top-route-3.rst`` it
+changes:
+
+- the partitions' clock pins on a trunk of their own from the middle of the
+  band, eight chains of four BUFx12f, with the band's tree delayed at its root
+  to meet the partitions' registers (``flow/scripts/clock_trunk.tcl``,
+  ``doc/floorplan.rst``);
+- the reset registers fed from the trunk's root through a counted chain of
+  delay buffers (``clock_trunk_resets.tcl``);
+- M8 and M9 straps of 1.5 um every 5.4 um for each net, and the bump pattern
+  centred on the die;
+- a routed ECO that repairs slew and hold and cuts back the M5 strap ends
+  under the partition pins (``flow/scripts/eco_hold.tcl``,
+  ``strap_trim.tcl``).
+
+Clock tree stage
+----------------
+
+The tree stage ran once in full with the trunk of ``clock_trunk.tcl``, the
+SRAM tap refinement and the chain order, and saved the tree as
+``4_0_cts_tree.odb``. The reset registers then sat at 393.6 to 394.0 ps at SS,
+about 110 ps ahead of the partitions' registers, because the band buffer that
+their shared leaf was hung on was early. Left on the band's tree they had
+spread from 567 to 667 ps. The stage was restarted from the saved tree
+(``make cts-resume-lnk_top``) with the reset feed of
+``clock_trunk_resets.tcl``, which feeds their leaf from the trunk's root
+through a counted chain of BUFx2::
+
+   Clock trunk: reset registers before the feed, 395.3 to 395.8 ps at SS and 250.8 to 251.3 ps at FF, on clock_trunk_37 from clock_leaf_net_19
+   Clock trunk: g_port_reset\[0\].u_stage/held_n$_DFF_P_/CLK at 170.9 ps, 220.4 ps after two stages and 244.2 ps after three, 14 stages for 506.7 ps
+   Clock trunk: g_port_reset\[0\].u_stage/held_n$_DFF_P_/CLK at 463.3 ps after 14 stages, 20.9 ps a stage
+   Clock trunk: g_port_reset\[0\].u_stage/held_n$_DFF_P_/CLK at 504.1 ps after 16 stages, 20.8 ps a stage
+   Clock trunk: reset registers after the feed, 504.6 to 505.0 ps at SS for 506.7 ps, 283.9 to 284.4 ps at FF for 323.9 ps
+
+The third stage had promised 23.8 ps a stage and the chain gave 20.9, so the
+count is now taken again from the mean stage until it lands. At FF the chain
+of BUFx2 is faster than the wire-heavy trunk, and the reset registers stand
+40 ps ahead of the partitions' registers there.
+
+Trunk arrivals after the SRAM taps, legalization and the reset feed, with
+wires estimated on M5 at placement:
+
+.. list-table:: Partition clock pins
+   :header-rows: 1
+
+   * - Pin
+     - SS (ps)
+     - FF (ps)
+   * - ``u_port0``
+     - 337.4
+     - 228.2
+   * - ``u_port1``
+     - 337.2
+     - 227.9
+   * - ``u_port2``
+     - 330.5
+     - 221.2
+   * - ``u_port3``
+     - 330.3
+     - 221.1
+   * - ``u_port4``
+     - 331.3
+     - 222.2
+   * - ``u_port5``
+     - 331.9
+     - 222.6
+   * - ``u_port6``
+     - 336.3
+     - 226.9
+   * - ``u_port7``
+     - 335.9
+     - 226.8
+   * - window, mean
+     - 7.0, 333.9
+     - 7.1, 224.6
+
+.. list-table:: Band registers by unit, min / mean / max
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - SS (ps)
+     - FF (ps)
+   * - ``u_apb``
+     - 132
+     - 501.7 / 526.1 / 553.1
+     - 307.6 / 325.9 / 357.6
+   * - ``u_band/u_bank0`` to ``u_bank7``
+     - 8 x 322
+     - 484.8 / 500.2 to 548.1 / 593.2
+     - 292.8 / 301.2 to 339.1 / 391.2
+   * - ``u_band/u_copy0`` to ``u_copy7``
+     - 8 x 91
+     - 496.4 / 499.0 to 569.0 / 605.0
+     - 302.4 / 305.1 to 348.6 / 366.3
+   * - ``u_band/u_xbar``
+     - 672
+     - 481.6 / 550.5 / 591.7
+     - 293.7 / 347.5 / 380.2
+   * - reset registers (10)
+     - 10
+     - 504.6 / 504.8 / 505.0
+     - 283.9 / 284.2 / 284.4
+   * - partition registers, from the views
+     - 8 x 6,692
+     - mean 506.7
+     - mean 323.9
+   * - band registers
+     - 4,118, the reset registers included
+     - mean 525.3
+     - mean 325.4
+
+The band's own tree spreads its registers over 124 ps at SS (481.6 to
+605.0 ps), so its leaves and not the trunk now set the level's skew.
+
+The tree stage's repair then met its margins (3,488 hold buffers, against
+5,991 in top-route-3)::
+
+   [INFO RSZ-0032] Inserted 3488 hold buffers.
+   worst slack max 30.17
+   worst slack min 15.00
+Routing
+-------
+
+Global routing ended with no overflow on any layer (12.6% of the resources
+used) in 8 minutes at 8 threads, and repaired no antenna::
+
+   Total         11975277       1508505           12.60%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing took 53 minutes for its first pass (9,321 violations) and 54
+for the first optimization (1,591), then came down to 15 violations in its
+sixth pass and stayed there::
+
+   [INFO DRT-0199]   Number of violations = 15.
+   Viol/Layer          M5
+   Metal Spacing        4
+   Short                8
+   eolKeepOut           3
+
+All 15 lie on M5 between a signal and VDD at y = 736.45 um, along the
+band-facing edge of ``u_port1``. The M5 straps of the channel below it end at
+736.464 um, 0.096 um short of the partition's edge at 736.56 um, and they
+stand on the tracks of the partition's M5 pins. A pin right above a strap's
+end can then only be reached through the strap. The other edges have the same
+straps, but no pin of theirs lands above a strap's end. The router ran its
+64 passes without a change.
+
+The fix cuts every M5 strap end at a partition edge back by 0.8 um, with the
+vias in the cut part (``flow/scripts/strap_trim.tcl``). The strap keeps its
+vias to the M6 strap at its other end. A new floorplan runs it after the grid
+(``POST_PDN_TCL``), and on this routed database it runs in the routed ECO,
+which routes the nets on the pins above a cut end again. On the placed
+database it cut 44 strap ends and found 27 nets on the pins above them, all
+13 of the violating nets among them.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/lnk_top.toml --only timing,power,ir`` ran on the routed
+database before its ECO (``--out build/signoff/lnk_top.route``)::
+
+   PASS  parasitics   3 of 3 items passed, 216 s
+   OPEN  electrical   7 of 13 items passed, 217 s
+         fail slew/func/SS: 115 pins over; worst g_port_reset[0].u_stage/_2_/A 0.6944 ns (at most 0.32)
+   OPEN  slack        32 of 39 items passed, 218 s
+         fail setup/func/SS: -0.11436 ns (at least 0), u_band/u_bank6/buffer_valid$_SDFFE_PN0P_/QN to u_band/u_bank6/buffer_data[145]$_DFFE_PP_/D; 189 of 14542 endpoints miss, by 7.192 ns in all
+         fail hold/func/SS: -0.027947 ns (at least 0), scan_in[12] to u_port3/scan_in[0]; 3 of 14526 endpoints miss, by 0.03329 ns in all
+         fail hold/func/TT: -0.00864 ns (at least 0), scan_in[12] to u_port3/scan_in[0]; 5 of 14526 endpoints miss, by 0.0181 ns in all
+         fail hold/func/FF: -0.019365 ns (at least 0), u_band/u_copy1/access_frame[5]$_DFF_P_/QN to u_band/u_copy1/u_ram/u_macro/wd_in[5]; 44 of 14526 endpoints miss, by 0.323 ns in all
+   PASS  corners      11 of 11 items passed, 218 s
+   PASS  power        12 of 12 items passed, 506 s
+
+The setup misses are inside the dictionary banks, from ``buffer_valid`` over
+its 262-register enable tree to ``buffer_data``. The launching register sits
+on the register tree at 543 ps, while the capturing registers sit behind the
+bank's clock gate, which the tree builder put on its macro tree with the other
+gates: the capture edge arrives at 422 ps, 121 ps earlier. The tree stage's
+estimate had this path within its 30 ps margin, and the routed enable tree
+added the rest. The clock gates' branch must be balanced against the register
+tree (or the gates moved onto it) before the banks can close; a routed ECO
+cannot recover 114 ps there.
+
+The slew misses are long routed nets at the reset stages' inputs and in the
+copies' access paths. The hold misses are a scan input into a partition's
+scan input at SS and TT, and copy access registers into their SRAMs' write
+data at FF.
+
+Routed ECO
+----------
+
+``eco_hold.tcl`` runs on the routed database with ``ECO_REPAIR_DESIGN``,
+``ECO_STRAP_TRIM`` and an 8 ps hold margin. Against the final report's SPEF it
+read setup at -114.36 ps and hold at -27.95 ps, cut 44 strap ends, repaired
+249 slew and 3 capacitance violations (49 cells resized, 281 buffers) and
+added 266 hold buffers, and sent 1,094 nets to be routed again::
+
+   Strap trim: 44 M5 strap ends cut back by 0.8 um at the partition edges, 44 vias removed, 27 nets on the pins above them
+   [INFO RSZ-0034] Found 249 slew violations.
+   [INFO RSZ-0032] Inserted 266 hold buffers.
+   Hold ECO: 596 cells added or resized
+   Hold ECO: 1094 nets to route again
+
+Its detailed routing, the final report and GDS after it, and a full
+``signoff run`` with DRC and LVS had not finished when this record was
+written.
+
+Own checks
+----------
+
+The scan shift simulation of the tree-stage netlist (``make scan-sim-lnk_top
+SCAN_STAGE=4_cts``, 1 ns clock-to-Q, every flop traced) passes both top
+chains::
+
+   chain 32 flush: expected delay 4116, non-inverting; measured delay 4116, non-inverting: pass
+   SCAN PASS chain 32: 4116 flops on clk_link
+   SCAN PASS lnk_top: 2 chains
+
+Flat timing on the tree-stage database with placement parasitics read
+-94.0 ps of setup (``u_port0`` register reads into ``u_apb``) and -62.4 ps of
+hold, the worst on the reset stages into the partitions' reset synchronizers.
+That estimate uses the platform's clock wire resistance, not the M5 figure
+that the tree was built on, so it is not a measure of the routed clock. The
+reset paths end on the asynchronous clears of a partition's reset
+synchronizer, which the partition's own constraints release from hold. The
+flat session now applies that exception through each copy's reset pins, as it
+applies the partition's crossings. Flat timing and the flat clock check on the
+routed database were running when this record was written.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-3
+     - top-route-4, before its ECO
+   * - outline
+     - 255.744 x 975.24 um (former)
+     - 250.56 x 906.12 um
+   * - partition clock pins, window at SS / FF
+     - not held (macro tree)
+     - 7.0 / 7.1 ps (tree stage)
+   * - reset registers against the partitions' registers, SS
+     - 84.2 ps from the port registers' mean
+     - 505 against 506.7 ps (tree stage)
+   * - hold buffers at the tree stage
+     - 5,991
+     - 3,488
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route violations
+     - 0
+     - 15 (M5 strap ends)
+   * - setup at SS (sign-off)
+     - +2.7 ps
+     - -114.4 ps
+   * - hold, worst corner (sign-off)
+     - -30.2 ps (SS)
+     - -27.9 ps (SS)
+   * - slew at SS (sign-off)
+     - 24 pins, 0.4886 ns
+     - 115 pins, 0.694 ns
+
+Not done in this pass: DRC, LVS and the other layout checks of ``signoff
+run``, the drop analysis (its ``ir`` group had not reported when this was
+written), the port-skew check, hold reports by corner, the hand-off views of
+the top and the unit table from its final netlist.

@@ -30,12 +30,17 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. Its rebuild on the new outline, with its own
-clock trunk to the partitions (`flow/scripts/clock_trunk.tcl`), a denser M8
-and M9 grid and a routed hold ECO, was still running when this was written.
-Its rows below are from `runs/top-route-3.rst` on the former outline (flow of
-commit `cbfb706`), and `signoff/pending` lists them. The RTL is frozen at
-commit `2017e87` (`runs/rtl-freeze.rst`).
+`lnk_top` is **not signed off**. It was rebuilt on the new outline with its
+own clock trunk to the partitions, the reset registers fed from the trunk's
+root, and a denser M8 and M9 grid (`runs/top-route-4.rst`, flow of commit
+`a4e162b` with the stage restarted from the saved tree). It is routed with no
+global-route overflow, and detailed routing left 15 M5 violations at one
+partition edge, where strap ends lie under partition pins. `signoff run --only
+timing,power,ir` on that database misses setup by 114.4 ps inside a dictionary
+bank, hold by 27.9 ps at SS and 19.4 ps at FF, and slew on 115 pins. The
+routed ECO that cuts the strap ends back and repairs slew and hold was running
+when this was written; setup inside the band needs the clock gates' branches
+balanced first. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,17 +55,17 @@ commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed | 0 ps or more | passes at SS, TT and FF (worst +2.7 ps) | `signoff run`, top-route-3 |
-| `lnk_top` hold slack, routed | 0 ps or more | -30.2 ps at SS, -15.3 ps at FF | `signoff run`, top-route-3 |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | -114.4 ps, 189 endpoints inside the banks | `signoff run --only timing`, top-route-4 before its ECO |
+| `lnk_top` hold slack, routed | 0 ps or more | -27.9 ps at SS, -8.6 ps at TT, -19.4 ps at FF (52 endpoints in all) | `signoff run --only timing`, top-route-4 before its ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 84.2 ps at SS (reset stages) | `signoff run`, top-route-3 |
-| `lnk_top` signal slew | at most 0.32 ns | 24 pins over at SS, worst 0.4886 ns | `signoff run`, top-route-3 |
+| `lnk_top` signal slew | at most 0.32 ns | 115 pins over at SS, worst 0.694 ns at a reset stage input | `signoff run --only timing`, top-route-4 before its ECO |
 | `lnk_top` static IR drop | 1.5% | 3.24% VDD, 3.97% VSS at the outer partitions | `signoff run --only power,ir`, top-route-3 |
 | flat timing across the hierarchy, setup / hold | 0 ps or more | -14.9 ps / down to -48.5 ps | `scripts/checks/timing.tcl`, top-route-3 |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 177.2 ps, 732.1 ps at SS | `scripts/checks/clock_tree.tcl`, top-route-3 |
-| top partition clock pins, window | 10 ps | 6.8 ps at SS and FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, closure run |
+| top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 with 1 ns clock-to-Q and every flop traced (port-route-6); top chain 32 failed on top-route-3 | `make scan-sim-lnk_port`, `scan/README.rst` |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 and 33 on the tree-stage netlist of top-route-4, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=4_cts` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
 
@@ -84,10 +89,17 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top on the new outline: routing, GDS, hold ECO, `signoff run`, flat
-  timing and the own checks. The figures above are from the former outline.
-- Top static drop at the outer partitions (3.24% and 3.97% against 1.5% on the
-  former grid); the M8 and M9 straps are now twice as dense, not yet measured.
+- The top on the new outline (`runs/top-route-4.rst`): the routed ECO (strap
+  ends, slew and hold), setup inside the dictionary banks, whose clock gates
+  sit on a branch about 120 ps earlier than their registers, the full
+  `signoff run` with DRC and LVS, and flat timing and clock checks on the
+  routed database. The port-skew, drop and flat rows above are still those of
+  the former outline (top-route-3).
+- Top static drop: the denser M8 and M9 grid is not yet measured. The drop
+  budget in `doc/floorplan.rst` is computed from the grid as built and misses
+  1.5% at the partition centres, mostly in the M6 pin stub where sign-off
+  draws each partition's current and in the M8 and M9 mesh between the bump
+  columns and the centre line.
 - The partition's SRAM clock taps drift about 10 ps between the tree stage and
   the routed wires, so its SRAM leads and clk_link spread with SRAM pins
   miss; its utilization is 0.3 points over 52%.
@@ -96,9 +108,6 @@ under keys without a colon):
 - In the project's own OpenSTA sessions in shift mode, registers behind a
   clock gate whose SE is held at 1 get no rising clock edge, so own shift
   hold reports free `scan_en` (`scan/README.rst`); `signoff` times them.
-- The specification does not list that a port holds `net_tx_ready` low while
-  a confirm is pending, which the two-die runs show (`doc/plan.rst`, test
-  plan).
 
 ## Tools
 
@@ -115,7 +124,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels (51 minutes from a clean clone beside the flow runs) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (54 minutes from a clean clone beside the flow runs, at commit `42fcd5e`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
@@ -124,6 +133,8 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make final-lnk_top` | the top to GDS on the routed partition's views |
 | `make signoff` | both levels from the sources to GDS, `signoff run` at each, the own checks and the scan simulations |
 | `make check-physical`, `make scan-checks` | the project's own physical checks and the gate-level scan and reset simulations |
+| `make cts-resume-lnk_top` | restarts the top's clock-tree stage from its saved tree when only the steps after it changed |
+| `make ir-breakdown-lnk_top`, `make test-ir-breakdown` | the static drop of each supply split by grid segment, from the last `signoff run`'s drop files, and its bad-input cases |
 | `make power-sources-lnk_top` | writes the top's bump feed points into `signoff/lnk_top.power.toml` |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
