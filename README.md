@@ -16,9 +16,8 @@ The picture shows `lnk_port` after routing in `runs/port-route-6`, drawn by
 receive cells in yellow along the southern half next to the band, the port
 registers in grey, and the two replay SRAMs at the east end. The same
 partition after placement on its former outline (`runs/port-place-3`) is in
-`doc/images/lnk_port_placed.png`, and the last routed top (`runs/top-route-3`,
-former outline) in `doc/images/lnk_top_routed.png`, drawn by
-`make image-lnk_top-routed`.
+`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-4` before its ECO in
+`doc/images/lnk_top_routed.png`, drawn by `make image-lnk_top-routed`.
 
 ## Status
 
