@@ -175,6 +175,9 @@ database before its ECO (``--out build/signoff/lnk_top.route``)::
          fail hold/func/FF: -0.019365 ns (at least 0), u_band/u_copy1/access_frame[5]$_DFF_P_/QN to u_band/u_copy1/u_ram/u_macro/wd_in[5]; 44 of 14526 endpoints miss, by 0.323 ns in all
    PASS  corners      11 of 11 items passed, 218 s
    PASS  power        12 of 12 items passed, 506 s
+   OPEN  ir           0 of 2 items passed, 1615 s
+         fail drop/VDD: 2.3879 % (at most 1.5), 16.7 mV at u_port1 (125.28, 776.337)
+         fail drop/VSS: 2.7233 % (at most 1.5), 19.1 mV at u_port2 (125.28, 687.393)
 
 The setup misses are inside the dictionary banks, from ``buffer_valid`` over
 its 262-register enable tree to ``buffer_data``. The launching register sits
@@ -190,6 +193,12 @@ The slew misses are long routed nets at the reset stages' inputs and in the
 copies' access paths. The hold misses are a scan input into a partition's
 scan input at SS and TT, and copy access registers into their SRAMs' write
 data at FF.
+
+The denser M8 and M9 straps took the drop from 3.24% to 2.39% on VDD and
+from 3.97% to 2.72% on VSS. The worst points are now inner partitions, and
+both lie on the partitions' centre line (x = 125.28 um), where the drop
+analysis draws each partition's current. The drop budget in
+``doc/floorplan.rst`` computed 2.68% and 2.91% for this grid.
 
 Routed ECO
 ----------
@@ -229,8 +238,20 @@ that the tree was built on, so it is not a measure of the routed clock. The
 reset paths end on the asynchronous clears of a partition's reset
 synchronizer, which the partition's own constraints release from hold. The
 flat session now applies that exception through each copy's reset pins, as it
-applies the partition's crossings. Flat timing and the flat clock check on the
-routed database were running when this record was written.
+applies the partition's crossings. Flat timing on the routed database (``make check-timing``, both netlists
+with their extracted parasitics) at SS::
+
+   setup WNS    -114.4 ps  TNS     -7649.0 ps  254 violating endpoints
+   hold  WNS      -3.9 ps  TNS        -5.3 ps  2 violating endpoints
+
+The worst setup paths are the same bank paths that sign-off reports through
+the views. Across the boundary, setup misses by up to 20.3 ps flat on the PHY
+receive inputs into the partitions' elastic buffers (``phy4_rx_data[64]`` to
+``u_port4/u_rx/u_ebuf/in_data[64]``), which sign-off through the views does not
+report, and the boundary's worst hold paths at SS pass by 2.7 ps and more
+(copy reads into ``u_port4``). Hold at SS flat is -3.9 ps, against -22.3 ps on
+top-route-3. The fast and typical corners and the flat clock check were
+running when this record was written.
 
 Figures
 -------
@@ -268,8 +289,10 @@ Figures
    * - slew at SS (sign-off)
      - 24 pins, 0.4886 ns
      - 115 pins, 0.694 ns
+   * - static drop, VDD / VSS (sign-off)
+     - 3.24% / 3.97%
+     - 2.39% / 2.72%
 
 Not done in this pass: DRC, LVS and the other layout checks of ``signoff
-run``, the drop analysis (its ``ir`` group had not reported when this was
-written), the port-skew check, hold reports by corner, the hand-off views of
+run``, the port-skew check, hold reports by corner, the hand-off views of
 the top and the unit table from its final netlist.

@@ -36,7 +36,8 @@ root, and a denser M8 and M9 grid (`runs/top-route-4.rst`, flow of commit
 global-route overflow, and detailed routing left 15 M5 violations at one
 partition edge, where strap ends lie under partition pins. `signoff run --only
 timing,power,ir` on that database misses setup by 114.4 ps inside a dictionary
-bank, hold by 27.9 ps at SS and 19.4 ps at FF, and slew on 115 pins. The
+bank, hold by 27.9 ps at SS and 19.4 ps at FF, slew on 115 pins, and the
+static drop (2.39% and 2.72% against 1.5%). The
 routed ECO that cuts the strap ends back and repairs slew and hold was running
 when this was written; setup inside the band needs the clock gates' branches
 balanced first. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
@@ -58,8 +59,8 @@ balanced first. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_top` hold slack, routed | 0 ps or more | -27.9 ps at SS, -8.6 ps at TT, -19.4 ps at FF (52 endpoints in all) | `signoff run --only timing`, top-route-4 before its ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 84.2 ps at SS (reset stages) | `signoff run`, top-route-3 |
 | `lnk_top` signal slew | at most 0.32 ns | 115 pins over at SS, worst 0.694 ns at a reset stage input | `signoff run --only timing`, top-route-4 before its ECO |
-| `lnk_top` static IR drop | 1.5% | 3.24% VDD, 3.97% VSS at the outer partitions | `signoff run --only power,ir`, top-route-3 |
-| flat timing across the hierarchy, setup / hold | 0 ps or more | -14.9 ps / down to -48.5 ps | `scripts/checks/timing.tcl`, top-route-3 |
+| `lnk_top` static IR drop | 1.5% | 2.39% VDD, 2.72% VSS at the centres of inner partitions | `signoff run --only timing,power,ir`, top-route-4 before its ECO |
+| flat timing across the hierarchy, setup / hold at SS | 0 ps or more | -114.4 ps / -3.9 ps | `scripts/checks/timing.tcl`, top-route-4 before its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 177.2 ps, 732.1 ps at SS | `scripts/checks/clock_tree.tcl`, top-route-3 |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
@@ -92,13 +93,13 @@ under keys without a colon):
   ends, slew and hold), setup inside the dictionary banks, whose clock gates
   sit on a branch about 120 ps earlier than their registers, the full
   `signoff run` with DRC and LVS, and flat timing and clock checks on the
-  routed database. The port-skew, drop and flat rows above are still those of
+  routed database. The port-skew and flat clock rows above are still those of
   the former outline (top-route-3).
-- Top static drop: the denser M8 and M9 grid is not yet measured. The drop
-  budget in `doc/floorplan.rst` is computed from the grid as built and misses
-  1.5% at the partition centres, mostly in the M6 pin stub where sign-off
-  draws each partition's current and in the M8 and M9 mesh between the bump
-  columns and the centre line.
+- Top static drop: 2.39% on VDD and 2.72% on VSS with the denser M8 and M9
+  grid, against 1.5%. The drop budget in `doc/floorplan.rst` puts most of it
+  in the M6 pin stub at the partition centre, where sign-off draws each
+  partition's current, and in the M8 and M9 mesh between the bump columns and
+  the centre line, and gives the grid changes that meet it.
 - The partition's SRAM clock taps drift about 10 ps between the tree stage and
   the routed wires, so its SRAM leads and clk_link spread with SRAM pins
   miss; its utilization is 0.3 points over 52%.
