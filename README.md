@@ -92,8 +92,8 @@ under keys without a colon):
 - The top on the new outline (`runs/top-route-4.rst`): the routed ECO (strap
   ends, slew and hold), setup inside the dictionary banks, whose clock gates
   sit on a branch about 120 ps earlier than their registers, the full
-  `signoff run` with DRC and LVS, and flat timing and clock checks on the
-  routed database. The port-skew and flat clock rows above are still those of
+  `signoff run` with DRC and LVS, and flat timing at FF and TT and the flat clock check on
+  the routed database. The port-skew and flat clock rows above are still those of
   the former outline (top-route-3).
 - Top static drop: 2.39% on VDD and 2.72% on VSS with the denser M8 and M9
   grid, against 1.5%. The drop budget in `doc/floorplan.rst` puts most of it
@@ -105,6 +105,8 @@ under keys without a colon):
   miss; its utilization is 0.3 points over 52%.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
+- The top's hand-off views, hold reports by corner and unit table wait for
+  its final database, and release 1.0 is not cut.
 - In the project's own OpenSTA sessions in shift mode, registers behind a
   clock gate whose SE is held at 1 get no rising clock edge, so own shift
   hold reports free `scan_en` (`scan/README.rst`); `signoff` times them.
