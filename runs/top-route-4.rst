@@ -200,6 +200,25 @@ both lie on the partitions' centre line (x = 125.28 um), where the drop
 analysis draws each partition's current. The drop budget in
 ``doc/floorplan.rst`` computed 2.68% and 2.91% for this grid.
 
+``scripts/ir_breakdown.py`` on the command's VDD files follows the path from
+``u_port1``'s terminal back to a bump (its node voltages agree with the
+command's within 8.9% of the worst drop)::
+
+   | M8 | 4.394 mV | 26.5% |
+   | M7 | 2.938 mV | 17.7% |
+   | V6 and below, via stack | 0.808 mV | 4.9% |
+   | M6 and M5 | 8.120 mV | 49.0% |
+   | total | 16.576 mV | 100.0% |
+   Worst of the band's own cells: 9.121 mV, 1.303% at delaybuf_38_clk_link/VDD (54.324, 389.61)
+
+Half of the drop lies in the partition's M6 pin between the nearest M7 strap
+and the pin's centre, where the analysis attaches the partition's 52 mA. The
+partition's own cells draw that current along the whole pin, so this segment
+follows from how the command attaches a hardened partition's current. It is
+not listed as a limit of the command, because the grid can still meet it, as
+the drop budget shows, with an M7 strap of each net on the centre line. The
+band's own cells see 1.30%, within the limit.
+
 Routed ECO
 ----------
 
