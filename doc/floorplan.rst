@@ -430,10 +430,8 @@ centre.
 Measured on the routed top of top-route-4, the drop reached 2.39% on VDD at
 ``u_port1`` and 2.72% on VSS at ``u_port2``. Along the path from ``u_port1``
 to its bump, the M6 pin took 8.12 mV, M8 4.39 mV, M7 2.94 mV and the vias
-1.12 mV, close to the table above. The band's own cells saw 1.30%. Check the budget against the routed top with ``make
-ir-breakdown-lnk_top``, which prints the measured drop of each of these
-segments on the way to the worst terminal, and replace the estimates above
-with its figures, naming the run.
+1.12 mV, close to the table above. The band's own cells saw 1.30%. ``make ir-breakdown-lnk_top`` prints the measured drop of each of these
+segments on the way to the worst terminal from the last sign-off run.
 
 Clocking
 ~~~~~~~~
