@@ -32,7 +32,7 @@ SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `lnk_top` is **not signed off**. It was rebuilt on the new outline with its
 own clock trunk to the partitions, the reset registers fed from the trunk's
 root, and a denser M8 and M9 grid (`runs/top-route-4.rst`, flow of commit
-`a4e162b` with the stage restarted from the saved tree). It is routed with no
+`3324d0c`, its clock-tree stage restarted from the saved tree). It is routed with no
 global-route overflow, and detailed routing left 15 M5 violations at one
 partition edge, where strap ends lie under partition pins. `signoff run --only
 timing,power,ir` on that database misses setup by 114.4 ps inside a dictionary
