@@ -3,7 +3,8 @@ top-route-4: the top on the 52% outline with its own clock trunk
 
 The top was rebuilt from the sources on the outline of the RTL freeze
 (250.56 x 906.12 um) and the routed partition of ``runs/port-route-6.rst``,
-4 threads to the tree and 8 for routing. Against ``runs/top-route-3.rst`` it
+4 threads to the tree and 8 for routing, by the flow of commit ``3324d0c``.
+The routed ECO is that of ``a4e162b``. Against ``runs/top-route-3.rst`` it
 changes:
 
 - the partitions' clock pins on a trunk of their own from the middle of the
