@@ -160,3 +160,14 @@ export ECO_SLEW_MARGIN    = 25
 # The strap ends are cut on the routed database too, where the grid was
 # built before the cut (top-route-4), and the nets on their pins routed again
 export ECO_STRAP_TRIM     = 1
+# The band's clock gates hang on the macro tree, so the registers behind some
+# of them stand early against their units' free registers; the ECO delays
+# those gates' clock inputs (flow/scripts/clock_gate_balance.tcl), then
+# repairs setup, which the routed bank enables missed (top-route-4)
+export ECO_GATE_BALANCE         = 1
+export CLOCK_GATE_TOLERANCE_PS  = 5
+# The tree stage does the same after the reset feed, so that a new tree is
+# balanced before its timing repair (top-route-4's tree predates it)
+export CLOCK_GATE_BALANCE       = 1
+export ECO_REPAIR_SETUP         = 1
+export ECO_SETUP_MARGIN_PS      = 10

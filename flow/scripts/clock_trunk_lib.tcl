@@ -45,8 +45,12 @@ proc trunk_refresh {} {
   sta::worst_slack_cmd max
 }
 
+# A routed ECO keeps the parasitics that it read from the routed wires
+# (::trunk_keep_parasitics), so its new short nets count their pin loads only.
 proc trunk_update {} {
-  estimate_parasitics -placement
+  if {![info exists ::trunk_keep_parasitics] || !$::trunk_keep_parasitics} {
+    estimate_parasitics -placement
+  }
   trunk_refresh
 }
 

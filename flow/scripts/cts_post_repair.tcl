@@ -4,6 +4,11 @@ if {[env_var_equals CLOCK_TRUNK 1]} {
   source $::env(FLOW_DIR)/scripts/clock_trunk_resets.tcl
 }
 
+# Clock gates on the macro tree, delayed to their units' free registers
+if {[env_var_equals CLOCK_GATE_BALANCE 1]} {
+  source $::env(FLOW_DIR)/scripts/clock_gate_balance.tcl
+}
+
 # Time against the built tree
 # The flow has unset SDC_FILE by now, so the constraints come by a name of
 # their own. The port budgets then count from the tree's mean arrival.

@@ -18,9 +18,9 @@ report_tns -min
 
 # Keep every cell that stands now where it is
 set block [ord::get_db_block]
-set before {}
+set eco_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set eco_before [$inst getName] [[$inst getMaster] getName]
 }
 set top [expr {$::env(DESIGN_NAME) eq "lnk_top"}]
 remove_fillers
@@ -34,6 +34,15 @@ if {[env_var_equals ECO_STRAP_TRIM 1]} {
 }
 global_route -start_incremental
 
+# Balance the clock gates against their units' free registers where the level
+# asks for it, on the parasitics of the routed wires
+if {[env_var_equals ECO_GATE_BALANCE 1]} {
+  set ::trunk_keep_parasitics 1
+  source $::env(FLOW_DIR)/scripts/clock_gate_balance.tcl
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair slew and load where the level asks for it
 # Routed nets at the band's edges came out longer than their placed estimate
 # and broke the slew limit (top-route-3), so the drivers are sized or
@@ -41,6 +50,14 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+
+# Repair setup where the level asks for it, with margin in ps
+# In top-route-4 a placement buffer tree on one bank's buffer_valid enable
+# (fanout 64, then 45) took 400 ps of a 865 ps path once routed.
+if {[env_var_equals ECO_REPAIR_SETUP 1]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
+  report_worst_slack -max
 }
 
 # Repair hold with margin, in ps, the libraries' time unit
@@ -51,7 +68,7 @@ set added {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
