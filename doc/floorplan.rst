@@ -261,8 +261,12 @@ The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
 50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
 directions. The pattern is centred on the die so that every pad lies on it,
 which gives 90 VDD and 90 VSS bumps. The M9 straps of each net are 5.4 um
-apart, so every pad lands on straps of its own net beneath it, and the drop
-analysis feeds the nearest strap at three points under the pad. The script
+apart, so every pad covers two or three straps of its own net, and the drop
+analysis feeds each strap that lies whole under the pad at three points
+(756 points a net). Fed at the nearest strap alone, the same routed top
+(top-route-4, before its ECO) read 2.39% on VDD and 2.72% on VSS; fed at
+every strap under the pad it read 2.02% and 2.38%, since the pad, not one
+1.5 um strap, is what carries a bump's current into M9. The script
 stops if a bump finds no strap of its net. ``make power-sources-lnk_top``
 writes these points from the top's grid
 into ``signoff/lnk_top.power.toml``. A partition is fed over its M6 pins, as

@@ -2,8 +2,9 @@
 
 # Each supply has a bump every 50 um in both directions, VSS staggered 25 um
 # from VDD, and the pattern is centred on the die with every pad on it. A
-# bump's 16 um pad lands on the M9 strap of its net beneath it, and the drop
-# analysis feeds that strap at three points under the pad.
+# bump's 16 um pad lands on every M9 strap of its net that lies whole beneath
+# it (two or three at a 5.4 um pitch), and the drop analysis feeds each of
+# those straps at three points under the pad.
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set pitch 50.0
@@ -15,7 +16,8 @@ proc straps {block name} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       lappend found [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-        [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}] \
+        [expr {([$box xMax] - [$box xMin]) / 2000.0}]]
     }
   }
   if {![llength $found]} {
@@ -37,21 +39,24 @@ foreach {name start} {VDD 0.0 VSS 25.0} {
   set bumps 0
   for {set y [expr {$y0 + $start}]} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$x0 + $start}]} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
-      set best ""
+      # Every strap of the net that lies whole under the pad joins it
+      set under {}
       foreach strap [straps $block $name] {
-        set distance [expr {abs([lindex $strap 0] - $x)}]
-        if {$distance <= $pad / 2 && ($best eq "" || $distance < [lindex $best 0])} {
-          set best [list $distance {*}$strap]
+        lassign $strap strap_x low high half
+        if {abs($strap_x - $x) + $half <= $pad / 2 && $low < $y && $high > $y} {
+          lappend under $strap
         }
       }
-      if {$best eq ""} {
+      if {![llength $under]} {
         error [format "Bump sources: the %s bump at (%.1f, %.1f) lands on no strap of its net" $name $x $y]
       }
       incr bumps
-      lassign $best - strap_x low high
-      foreach dy [list [expr {-$pad / 2 + 2}] 0.0 [expr {$pad / 2 - 2}]] {
-        set point_y [expr {min(max($y + $dy, $low + 1), $high - 1)}]
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      foreach strap $under {
+        lassign $strap strap_x low high
+        foreach dy [list [expr {-$pad / 2 + 2}] 0.0 [expr {$pad / 2 - 2}]] {
+          set point_y [expr {min(max($y + $dy, $low + 1), $high - 1)}]
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
       }
     }
   }
