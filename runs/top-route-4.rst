@@ -316,3 +316,72 @@ Figures
 Not done in this pass: DRC, LVS and the other layout checks of ``signoff
 run``, the port-skew check, hold reports by corner, the hand-off views of
 the top and the unit table from its final netlist.
+
+Routed ECO
+----------
+
+The first ECO attempt was stopped in its detailed routing; the second
+(``flow/scripts/eco_hold.tcl`` with ``ECO_GATE_BALANCE``, ``ECO_REPAIR_SETUP``,
+``ECO_REPAIR_DESIGN`` and ``ECO_STRAP_TRIM``, 8 threads) restarted from the
+routed database and ran to fill. Its log, against the routed parasitics:
+
+- read: setup -114.36 ps, hold -27.95 ps.
+- clock gate balance (``flow/scripts/clock_gate_balance.tcl``): 16 of the 40
+  band clock gates delayed by one to three BUFx2 stages towards their units'
+  free registers; setup -96.10 ps. The worst path is then a placement buffer
+  tree on ``u_band/u_bank6/buffer_valid`` (fanout 64, then 45), which took
+  about 400 ps of an 865 ps path once routed.
+- repair_design: 249 slew and 3 capacitance violations, 49 cells resized,
+  281 buffers. repair_timing -setup (margin 10 ps): 24 cells resized, 4 pin
+  swaps, setup +12.16 ps. The resizer times the nets it changes with wire
+  load models (EST-0027), so this figure is an estimate.
+- repair_timing -hold (margin 8 ps): 356 hold buffers; 753 cells added or
+  resized in all, 1,446 nets routed again.
+- detailed routing: 0 violations.
+
+A first try of this ECO moved 60,129 cells, because the gate-balance hook,
+which runs in the ECO's scope, overwrote the ECO's list of existing cells; it
+was stopped before routing, and every variable of the hook now starts with
+``gate_``.
+
+The final report, GDS and ``signoff run`` on the ECO database are not yet
+run; the figures above are the ECO's own.
+
+Static drop, bump model and grid experiment
+-------------------------------------------
+
+``signoff run --only power,ir`` on the routed top before its ECO, with each
+bump fed at every M9 strap of its net under its 16 um pad
+(``flow/scripts/bump_sources.tcl``, 756 points a net), instead of at the
+nearest strap alone::
+
+   drop/VDD 2.022 % (at most 1.5), 14.2 mV at u_port1 (125.28, 776.337)
+   drop/VSS 2.3816 % (at most 1.5), 16.7 mV at u_port2 (125.28, 687.393)
+
+The same database with its power grid rebuilt by ``pdngen`` with the M7
+offset at 5.0 um in place of 2.7 um, which puts an M7 VSS and VDD pair 0.4 um
+either side of the partitions' centre line (x = 125.28 um) and removes the M6
+pin stub of the drop budget, read (signal shorts with the moved straps not
+repaired; a drop analysis only)::
+
+   drop/VDD 1.4101 % (at most 1.5), 9.87 mV at u_port1 (125.28, 776.337)
+   drop/VSS 1.5599 % (at most 1.5), 10.9 mV at u_port2 (125.28, 687.393)
+
+That grid is not yet in ``flow/scripts/top_pdn.tcl``: it moves every M7
+strap, so it needs a new floorplan and routing. VSS still misses by 0.06
+points; bump columns shared by both supplies, one on the centre line, are the
+next candidate.
+
+Flat receive-input paths
+------------------------
+
+The flat setup misses on ``phy{p}_rx_data`` into ``u_rx/u_ebuf/in_data``
+(up to -20.3 ps) come from the constraints, not from the layout. In the flat
+session the top's ``at_mean_arrival`` finds the partitions' clk_rx registers
+and counts the input delay from their mean (215.2 ps at ``u_port4``), while
+the hierarchical session, which sees no clk_rx register at the top, counts it
+from the ``clk_rx{p}`` pin, as ``doc/constraints.rst`` specifies. The path
+itself runs through the nine hold buffers (about 360 ps) that the partition
+puts on each receive input for the same reason. Writing the top's receive
+budget against ``-clock clk_rx{p}`` alone makes the flat session count as
+the hierarchical one; that edit waits for a point where no top flow runs.

@@ -38,9 +38,12 @@ partition edge, where strap ends lie under partition pins. `signoff run --only
 timing,power,ir` on that database misses setup by 114.4 ps inside a dictionary
 bank, hold by 27.9 ps at SS and 19.4 ps at FF, slew on 115 pins, and the
 static drop (2.39% and 2.72% against 1.5%). The
-routed ECO that cuts the strap ends back and repairs slew and hold was running
-when this was written; setup inside the band needs the clock gates' branches
-balanced first. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+routed ECO (clock gates balanced against their units' registers, setup, slew
+and hold repaired, strap ends cut back) routed with no violation; its final
+report, GDS and `signoff run` are not yet run. With each bump fed over every
+strap under its pad, the drop reads 2.02% and 2.38%; a grid with an M7 pair
+on the partitions' centre line read 1.41% and 1.56% as an experiment on the
+same database (`runs/top-route-4.rst`). The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -59,7 +62,7 @@ balanced first. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_top` hold slack, routed | 0 ps or more | -27.9 ps at SS, -8.6 ps at TT, -19.4 ps at FF (52 endpoints in all) | `signoff run --only timing`, top-route-4 before its ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 84.2 ps at SS (reset stages) | `signoff run`, top-route-3 |
 | `lnk_top` signal slew | at most 0.32 ns | 115 pins over at SS, worst 0.694 ns at a reset stage input | `signoff run --only timing`, top-route-4 before its ECO |
-| `lnk_top` static IR drop | 1.5% | 2.39% VDD, 2.72% VSS at the centres of inner partitions | `signoff run --only timing,power,ir`, top-route-4 before its ECO |
+| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions, bumps fed over their whole pad | `signoff run --only power,ir`, top-route-4 before its ECO |
 | flat timing across the hierarchy, setup / hold at SS | 0 ps or more | -114.4 ps / -3.9 ps | `scripts/checks/timing.tcl`, top-route-4 before its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 177.2 ps, 732.1 ps at SS | `scripts/checks/clock_tree.tcl`, top-route-3 |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
@@ -95,11 +98,11 @@ under keys without a colon):
   `signoff run` with DRC and LVS, and flat timing at FF and TT and the flat clock check on
   the routed database. The port-skew and flat clock rows above are still those of
   the former outline (top-route-3).
-- Top static drop: 2.39% on VDD and 2.72% on VSS with the denser M8 and M9
-  grid, against 1.5%. The drop budget in `doc/floorplan.rst` puts most of it
-  in the M6 pin stub at the partition centre, where sign-off draws each
-  partition's current, and in the M8 and M9 mesh between the bump columns and
-  the centre line, and gives the grid changes that meet it.
+- Top static drop: 2.02% on VDD and 2.38% on VSS against 1.5%, with each
+  bump fed over every strap under its pad. An M7 pair on the partitions'
+  centre line, which removes the M6 pin stub of the drop budget in
+  `doc/floorplan.rst`, read 1.41% and 1.56% as a grid experiment on the
+  routed database; it needs a new floorplan and routing.
 - The partition's SRAM clock taps drift about 10 ps between the tree stage and
   the routed wires, so its SRAM leads and clk_link spread with SRAM pins
   miss; its utilization is 0.3 points over 52%.
