@@ -92,10 +92,10 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top on the new outline (`runs/top-route-4.rst`): the routed ECO (strap
-  ends, slew and hold), setup inside the dictionary banks, whose clock gates
-  sit on a branch about 120 ps earlier than their registers, the full
-  `signoff run` with DRC and LVS, and flat timing at FF and TT and the flat clock check on
+- The top on the new outline (`runs/top-route-4.rst`): the routed ECO
+  (clock gate balance, setup, slew and hold, strap ends) is routed with no
+  violation, but its final report, GDS and the full `signoff run` with DRC
+  and LVS are not run, and flat timing at FF and TT and the flat clock check on
   the routed database. The port-skew and flat clock rows above are still those of
   the former outline (top-route-3).
 - Top static drop: 2.02% on VDD and 2.38% on VSS against 1.5%, with each
