@@ -96,8 +96,12 @@ set_load 7.5 [all_outputs]
 # Port delays
 set link_arrival [at_mean_arrival $link_clock]
 set apb_arrival [at_mean_arrival $apb_clock]
+# clk_rx{p} reaches no register of the top's own, so each receive budget
+# counts from the clk_rx{p} pin, as the partition's own budget counts from its
+# clk_rx pin. Flat, at_mean_arrival would pick a register inside the partition
+# and move the budget by that tree's insertion delay.
 for {set port 0} {$port < $port_count} {incr port} {
-    set rx_arrival($port) [at_mean_arrival $rx_clock($port)]
+    set rx_arrival($port) [list -clock $rx_clock($port)]
 }
 
 proc budget {arrival way latest ports} {
