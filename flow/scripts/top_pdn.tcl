@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+# The M7 offset puts a VSS and VDD pair 0.4 um either side of the partitions'
+# centre line (x = 125.28 um), where the partitions' M6 pins draw their current,
+# so that the M6 pin stub of the drop budget in doc/floorplan.rst stays short.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 5.0
 # M8 and M9 carry no signals, so each net gets a strap every 5.4 um, as
 # dense as the deck's 1.0 um spacing of wide straps allows, and every 16 um
 # bump pad lands on straps of its own net.
