@@ -12,11 +12,15 @@ read_sdc $::env(SDC_FILE)
 
 # Take parasitics from the wires once routed, from global routing once the
 # tree stands, else from placement
+# Once routed, the final report's SPEF is read: extract_parasitics in this
+# session left the wires unannotated for the written corner (a routed net of
+# 6.7 fF timed at its 1.0 fF of pins), so the views' boundary arcs came out
+# too fast against flat timing.
 if {$::env(VIEW_STAGE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {$::env(VIEW_STAGE) eq "5_1_grt"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
