@@ -416,7 +416,9 @@ reference pin. The driving cell is an RVT cell, so the flow must load the RVT
 libraries.
 
 At the top, the clk_rx clocks reach no register of the top's own, so the
-``phy{p}_rx_*`` delays count from the ``clk_rx{p}`` pin, while the partition's
+``phy{p}_rx_*`` delays count from the ``clk_rx{p}`` pin (``-clock clk_rx{p}``
+alone, written so in ``constraints/lnk_top.sdc``: a flat session would
+otherwise let ``at_mean_arrival`` pick a register inside a partition), while the partition's
 timing view carries its clk_rx insertion delay in its hold arcs. The
 partition's own ``phy_rx_*`` budget therefore counts from its ``clk_rx`` pin
 too, so that the partition's hold repair delays the receive data by its tree's

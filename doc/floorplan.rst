@@ -258,9 +258,13 @@ M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because
 the default via arrays break the deck's cut spacing.
 
 The die is fed from micro-bumps with 16 um pads. Each supply has a bump every
-50 um in both directions, and the VSS bumps sit 25 um off the VDD bumps in both
-directions. The pattern is centred on the die so that every pad lies on it,
-which gives 90 VDD and 90 VSS bumps. The M9 straps of each net are 5.4 um
+50 um in both directions. Both supplies share the bump columns, one of which
+lies on the die's vertical centre line (x = 125.28 um), where every partition
+draws its current, and the VSS rows sit 25 um off the VDD rows. The pattern is
+centred on the die's height and every pad lies on the die, which gives 90 VDD
+and 90 VSS bumps. (Up to top-route-4 the VSS bumps also sat 25 um off the VDD
+bumps across the die, which left the nearest bump of each net 12.5 um from the
+centre line.) The M9 straps of each net are 5.4 um
 apart, so every pad covers two or three straps of its own net, and the drop
 analysis feeds each strap that lies whole under the pad at three points
 (756 points a net). Fed at the nearest strap alone, the same routed top
@@ -431,6 +435,15 @@ To meet the budget, the grid must give each net three things:
 With all three, the same arithmetic gives 8.1 mV (1.15%) at the partition
 centre.
 
+The grid of ``flow/scripts/top_pdn.tcl`` takes the first and the third: the
+M7 offset is 5.0 um, which puts a VSS and a VDD strap 0.4 um either side of
+the centre line, and the bump columns are shared by both supplies with one on
+that line. The M8 straps keep one pitch over the die. On the routed top of
+top-route-4 with its grid rebuilt this way by ``pdngen`` (a drop analysis
+only, the signal wires that the moved M7 straps cross not rerouted), the
+drop read 1.22% at worst, against 2.02% and 2.38% on the grid as routed
+(``runs/top-route-4.rst``). The first top run on this grid is top-route-5.
+
 Measured on the routed top of top-route-4, the drop reached 2.39% on VDD at
 ``u_port1`` and 2.72% on VSS at ``u_port2``. Along the path from ``u_port1``
 to its bump, the M6 pin took 8.12 mV, M8 4.39 mV, M7 2.94 mV and the vias
@@ -505,7 +518,8 @@ registers by unit, at SS and FF, before and after padding.
      - 333.1 / 224.0 ps, window 6.8 / 6.8 ps
    * - partition pin to the partition's registers
      - at most 200 ps
-     - 173.3 / 99.6 ps (routed partition, port-route-6)
+     - 232.5 / 140.9 ps (routed partition, port-route-6; read as 173.3 /
+       99.6 ps up to top-route-4, see below)
    * - port to the band's registers
      - the sum of the two above, within 10 ps at SS
      - 518.8 / 321.7 ps, against 506.3 / 323.6 ps
@@ -519,6 +533,18 @@ registers by unit, at SS and FF, before and after padding.
 The tree stage's figures come from wires estimated on M5 at placement. Each
 trunk stage drives about 90 um and takes about 55 ps at SS on that estimate,
 more than the 25 ps that the first budget assumed.
+
+Up to top-route-4 the partition's views were written from an extraction in
+the view writer's own session, which left the written corner's nets at their
+pin capacitance (a routed net of 6.7 fF timed at 1.0 fF). The recorded mean
+behind the pin came out 59 ps early at SS (173.3 against 232.5 ps), so the
+band's registers were matched to partition registers that stand later in
+fact, and the views' boundary arcs were fast (``scan_out[0]`` by 117 ps,
+``reg_rdata`` by 65 ps). The views now read the final report's SPEF
+(``flow/scripts/port_views.tcl``). With 232.5 ps the partition's share
+exceeds its 200 ps budget, and the flat insertion delay is the trunk's
+333 ps plus 232.5 ps, about 566 ps: under the 600 ps limit, over the 550 ps
+target.
 
 Each level's tree is built by the flow's tree builder with its wires estimated
 on M5 and a buffer list of BUFx12f, BUFx8 and BUFx4f. The SRAM clock pins are

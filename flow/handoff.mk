@@ -60,9 +60,13 @@ $(call handoff_dir,$(1))/$(1).v $(call handoff_dir,$(1))/$(1)_physical.v $(3) &:
 	HANDOFF_LEVEL=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$$(@D) HANDOFF_ABSTRACT=$(if $(3),1,0) $(call handoff_openroad,netlists)
 
 # Take the sign-off command's parasitics where they were extracted from this
-# database, else extract them here
+# database and divide the hierarchy with '/', else extract them here. The
+# top's sign-off SPEF divides with '|' and names the tree buffers of
+# hierarchical clock nets (clkbuf_0_u_band/u_bank0/buffer_clk) unescaped,
+# which OpenSTA reads as a path and leaves 854 cells unannotated.
 $(call handoff_dir,$(1))/$(1)_%.spef: $(call handoff_dir,$(1))/6_final.odb
-	if [ -f $(call signoff_spef,$(1),$$*) ] && [ $(call signoff_spef,$(1),$$*) -nt $(call handoff_results,$(1))/6_final.odb ]; then \
+	if [ -f $(call signoff_spef,$(1),$$*) ] && [ $(call signoff_spef,$(1),$$*) -nt $(call handoff_results,$(1))/6_final.odb ] && \
+	  head -c 4096 $(call signoff_spef,$(1),$$*) | grep -q '^\*DIVIDER /'; then \
 	  echo "handoff: $$* parasitics from $(call signoff_spef,$(1),$$*)"; \
 	  cp $(call signoff_spef,$(1),$$*) $$@; \
 	else \

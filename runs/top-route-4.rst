@@ -220,8 +220,8 @@ not listed as a limit of the command, because the grid can still meet it, as
 the drop budget shows, with an M7 strap of each net on the centre line. The
 band's own cells see 1.30%, within the limit.
 
-Routed ECO
-----------
+Routed ECO, first attempt
+-------------------------
 
 ``eco_hold.tcl`` runs on the routed database with ``ECO_REPAIR_DESIGN``,
 ``ECO_STRAP_TRIM`` and an 8 ps hold margin. Against the final report's SPEF it
@@ -235,9 +235,8 @@ added 266 hold buffers, and sent 1,094 nets to be routed again::
    Hold ECO: 596 cells added or resized
    Hold ECO: 1094 nets to route again
 
-Its detailed routing, the final report and GDS after it, and a full
-``signoff run`` with DRC and LVS had not finished when this record was
-written.
+This attempt was stopped in its detailed routing (see the routed ECO
+below).
 
 Own checks
 ----------
@@ -344,8 +343,8 @@ which runs in the ECO's scope, overwrote the ECO's list of existing cells; it
 was stopped before routing, and every variable of the hook now starts with
 ``gate_``.
 
-The final report, GDS and ``signoff run`` on the ECO database are not yet
-run; the figures above are the ECO's own.
+The final report and GDS were written from the ECO's database by the flow's
+``do-6_report do-gds``; the sign-off of that database follows below.
 
 Static drop, bump model and grid experiment
 -------------------------------------------
@@ -385,3 +384,134 @@ itself runs through the nine hold buffers (about 360 ps) that the partition
 puts on each receive input for the same reason. Writing the top's receive
 budget against ``-clock clk_rx{p}`` alone makes the flat session count as
 the hierarchical one; that edit waits for a point where no top flow runs.
+
+Partition views against flat timing
+-----------------------------------
+
+Flat timing of the ECO database (``make check-timing``) missed setup by
+87.4 ps at SS on ``scan_out[28]``, where sign-off through the views passed
+by 106 ps. The flat path::
+
+   214.3  u_port7/u_rx/u_ebuf/in_data[171]$_DFF_P_/CLK
+   314.1  .../QN (SDFHx1, 7.69 fF)
+   368.6  u_port7/wire5160/Y (13.2 fF)
+   419.6  u_port7/wire5159/Y (30.4 fF)
+   910.4  scan_out[28], required 823.0, slack -87.4
+
+The partition's SS view gives that arc (``clk_rx`` to ``scan_out[0]``) as
+257 to 281 ps over 5.8 to 46 fF. Timed in the view writer's session, the same
+path reads 272.5 ps, with the QN net at 0.98 fF, where the routed SPEF of the
+partition (the final report's and the sign-off command's alike) gives it
+6.71 fF: ``extract_parasitics`` in ``port_views.tcl`` left the written
+corner's nets at their pin capacitance. With the views read from the final
+report's SPEF (``flow/scripts/port_views.tcl``, commit ``fdc2cb6``), the arc
+reads 374 to 398 ps, ``reg_rdata`` 341 ps where it read 276 ps, and the
+partition's clk_link registers stand at a mean of 232.5 ps behind the pin at
+SS (140.9 ps at FF), not 173.3 ps (99.6 ps). The trunk of this run matched
+the band's registers to 173.3 ps, so they see the edge about 59 ps before the
+partitions' registers at SS; this is the skew behind the flat hold misses
+into the partitions below, and the clock-tree check's 202.5 ps.
+
+``signoff run --only timing`` of the ECO database with the corrected views
+(``build/signoff/lnk_top.timing_views2``)::
+
+   fail setup/func/SS: -0.01543 ns, u_band/u_xbar/g_port[6].port_maint$_DFF_P_/QN to u_band/u_bank6/u_ram/u_macro/addr_in[0]; 13 of 14542 endpoints miss
+   fail output_setup/func/SS: -0.035226 ns, u_port7/scan_out[0] to scan_out[28]; 1 of 3156 endpoints miss
+   fail hold/func/TT: -0.006901 ns, u_band/u_copy4/rd_frame[21]$_DFF_P_/QN to u_port4/cpy_rd_frame[21]; 14 of 14526 endpoints miss
+   fail hold/func/FF: -0.026229 ns, g_port_reset[7].u_stage/held_n$_DFF_P_/QN to u_band/u_bank3/stage_frame[0]$_DFF_P_/SI; 167 of 14526 endpoints miss
+
+Through the former views the same run read no output miss, hold at TT
+-1.8 ps on 1 endpoint and at FF -26.2 ps on 4. The views now agree with flat
+timing on the direction of every boundary class; ``scan_out[28]`` still reads
+-35.2 ps through the view against -87.4 ps flat, because flat timing adds
+the top's input slew on ``clk_rx7`` (61 ps from the SDC's driving cell) to
+the partition's tree, which the view, written from the pin, does not see.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/lnk_top.toml -j 6`` on the ECO database (final report
+and GDS written from it, former views), at commit ``f62d34c``:
+
+- pass: lock, placement, size, design, structure, equiv, grid, crossings,
+  rtl, bench, macros, coverage, parasitics, corners, power, gatesim, routing,
+  exceptions, constrained, sdc; clocks and electrical pass every item, and
+  fail only because their pending rows (port skew, slew) no longer match a
+  miss: the reset registers fed from the trunk's root close the port skew, and
+  the ECO's repair closes the 115 slew pins.
+- slack: setup -15.4 ps at SS (13 endpoints, the crossbar's ``port_maint``
+  into ``u_bank6``'s SRAM address), hold -1.8 ps at TT and -26.2 ps at FF.
+- ir: 2.02% on VDD and 2.38% on VSS, as before the ECO.
+- lvs: one short group, ``VDD to VSS to net1884 to net1925`` (the
+  ``phy_rx_data[17]`` and ``[43]`` inputs of ``u_port0`` at the east edge).
+  ``signoff run --only lvs`` on the database before the ECO gave ``VDD to VSS
+  to cpy_wr_frame[48] to cpy_wr_frame[61]``, nets at the strap ends that the
+  ECO cut back. Both join VDD to VSS, so that part of the short lies in the
+  routed top itself. Detailed routing reported no violation on the ECO
+  database; the short is not yet located.
+- drc and mutants: still running when this record was written.
+
+The same database fed by the shared bump columns of commit ``8864700``
+(grid as routed, M7 offset 2.7 um) read 1.84% on VDD and 2.12% on VSS; with
+the M7 pair on the centre line as well, 1.22% (``doc/floorplan.rst``).
+
+Own checks on the ECO database
+------------------------------
+
+Flat timing (``make check-timing``; both netlists with their extracted
+parasitics, ``constraints/lnk_top.sdc`` of ``f62d34c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - SS
+     - -87.4 ps, 14 endpoints (``scan_out[28]``, then the bank paths)
+     - +3.9 ps
+   * - FF
+     - +251.2 ps
+     - -26.2 ps, 84 endpoints
+   * - TT
+     - see the hold reports
+     - -15.2 ps, 28 endpoints
+
+The flat hold misses at FF and TT are the band's copy reads and the APB
+register writes into the partitions (``u_band/u_copy4/rd_frame`` to
+``u_port4/u_rx/u_decomp/copy_frame``, ``u_apb/reg_write[4]`` to
+``u_port4/u_regs``) and one reset stage into a bank's scan input: paths from
+band registers that see the edge early to partition registers that see it
+late. The receive inputs no longer miss flat: with ``-clock clk_rx{p}`` the
+flat budget counts from the pin as the hierarchical one does.
+
+Clock tree flat (``make check-clock-tree``): clk_link skew 202.5 ps and
+insertion 607.5 ps at SS, 161.4 ps and 406.4 ps at FF; SRAM leads 10.1 to
+90.8 ps at SS and down to -0.6 ps at FF; clk_rx skew 12.3 ps and insertion
+210.2 to 211.1 ps at SS.
+
+Hold reports (``make hold-reports``; the lnk_top rows through the corrected
+views)::
+
+   lnk_port/hold_SS.txt:  hold WNS 11.8 ps, TNS 0.0 ps, 0 failing endpoints
+   lnk_port/hold_TT.txt:  hold WNS 5.8 ps, TNS 0.0 ps, 0 failing endpoints
+   lnk_port/hold_FF.txt:  hold WNS 0.2 ps, TNS 0.0 ps, 0 failing endpoints
+   lnk_top/hold_SS.txt:  hold WNS -19.9 ps, TNS -2808.2 ps, 469 failing endpoints
+   lnk_top/hold_FF.txt:  hold WNS -26.2 ps, TNS -9940.7 ps, 1114 failing endpoints
+   flat/hold_SS.txt:  hold WNS 3.9 ps, TNS 0.0 ps, 0 failing endpoints
+   flat/hold_TT.txt:  hold WNS -15.2 ps, TNS -177.7 ps, 28 failing endpoints
+   flat/hold_FF.txt:  hold WNS -26.2 ps, TNS -1126.2 ps, 84 failing endpoints
+
+The lnk_top rows at SS are the network inputs into ``u_port2``
+(``net2_tx_data[127]``, -19.9 ps): the top's port budgets take a top
+register near the clk_link mean as reference, and the band's registers stand
+59 ps before the partitions' registers behind the corrected views. Hold
+cells are 5.55% of the top's standard-cell area (3,844 BUFx2, 280.2 um2) and
+2.85% of the partition's, under 10% at both levels.
+
+Scan shift on the final netlist (``make scan-sim-lnk_top SCAN_STAGE=6_final``,
+1 ns clock-to-Q)::
+
+   SCAN PASS chain 32: 4116 flops on clk_link
+   SCAN PASS chain 33: 82 flops on pclk
+   SCAN PASS lnk_top: 2 chains
