@@ -120,7 +120,13 @@ First review
        46.5 and 63.5 ps at SS; at the top's tree stage the partition pins lie
        within 7.0 ps, the reset registers within 2 ps of the partitions'
        registers at SS, and the band's registers spread over 124 ps, with its
-       clock gates on an earlier branch than their registers; still open.
+       clock gates on an earlier branch than their registers. Routed, after
+       the top's ECO (``runs/top-route-4.rst``): flat clk_link 202.5 ps and
+       insertion 607.5 ps at SS, SRAM leads 10.1 to 90.8 ps at SS and
+       -0.6 ps at FF, hold cells 5.55% of the top's cell area. The partition's
+       views, written without their wires' parasitics, had put its registers
+       59 ps early behind the pin, so the trunk matched the band to the wrong
+       mean; still open, top-route-5 is built on the corrected views.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
@@ -196,7 +202,13 @@ Second review
        46.5 and 63.5 ps at SS; at the top's tree stage the partition pins lie
        within 7.0 ps, the reset registers within 2 ps of the partitions'
        registers at SS, and the band's registers spread over 124 ps, with its
-       clock gates on an earlier branch than their registers; still open.
+       clock gates on an earlier branch than their registers. Routed, after
+       the top's ECO (``runs/top-route-4.rst``): flat clk_link 202.5 ps and
+       insertion 607.5 ps at SS, SRAM leads 10.1 to 90.8 ps at SS and
+       -0.6 ps at FF, hold cells 5.55% of the top's cell area. The partition's
+       views, written without their wires' parasitics, had put its registers
+       59 ps early behind the pin, so the trunk matched the band to the wrong
+       mean; still open, top-route-5 is built on the corrected views.
 
 Clock trunk review
 ------------------

@@ -183,16 +183,16 @@ Clocks
    * - ``clk_link``
      - east edge, middle
      - 903 ps
-     - 600 ps, 732.1 ps to the latest sink
-     - 100 ps, 177.2 ps (137.1 ps at FF)
-     - ``top-route-3``, flat from the top's pin, SRAM clock pins counted
+     - 600 ps, 607.5 ps to the latest sink (406.4 ps at FF)
+     - 100 ps, 202.5 ps (161.4 ps at FF)
+     - ``top-route-4`` after its ECO, flat from the top's pin, SRAM clock
+       pins counted
    * - ``clk_rx{p}``
      - east edge, first pin of port p's receive group
      - 903 ps within 100 ppm, asynchronous
-     - 350 ps, 205.9 ps
-     - 80 ps, 13.2 ps
-     - ``port-route-4`` (insertion) and ``port-route-5`` (skew), inside the
-       partition from its own pin
+     - 350 ps, 210.2 to 211.1 ps
+     - 80 ps, 12.3 ps
+     - ``top-route-4`` after its ECO, flat from the top's ``clk_rx{p}`` pin
    * - ``pclk``
      - band west edge
      - 10 ns, asynchronous
@@ -200,9 +200,13 @@ Clocks
      - none
      - not measured
 
-Routed figures in this guide come from the last recorded runs, which were
-built on the previous outline (255.744 x 975.24 um), and will be updated from
-the closure run.
+Routed figures in this guide come from the partition of ``port-route-6`` and
+the top of ``top-route-4`` after its routed ECO, both on this outline. The
+partition's registers stand 232.5 ps behind its ``clk_link`` pin at SS
+(140.9 ps at FF) on average, from 156.9 to 290.0 ps. The top's trunk of
+``top-route-4`` was built for a mean of 173.3 ps, so its own registers see
+the edge about 59 ps before the partitions' registers; ``top-route-5`` is
+built for the corrected mean.
 
 The clk_link and pclk port budgets count from the mean clock arrival at the
 top's own registers of that clock (``at_mean_arrival``). Balance the chip's
@@ -314,18 +318,18 @@ Power
 -----
 
 The block is fed from micro-bumps with 16 um pads. Each supply has a bump every
-50 um in both directions, VDD at (25 + 50i, 25 + 50j) um from the origin and
-VSS 25 um further in both directions. On this outline that gives 90 bumps of
-each net. The M9 straps of each net are 5.4 um apart, so every pad lands on
+50 um in both directions. The supplies share the bump columns, one of which
+lies on the vertical centre line (x = 125.28 um), and the VSS rows sit 25 um
+off the VDD rows, the pattern centred on the outline's height. On this
+outline that gives 90 bumps of each net
+(``flow/scripts/bump_sources.tcl``; up to ``top-route-4`` VSS also sat 25 um
+east of VDD). The M9 straps of each net are 5.4 um apart, so every pad lands on
 straps of its own net. ``make power-sources-lnk_top`` writes the feed points of
 the drop analysis from that rule into ``signoff/lnk_top.power.toml``, so the
 drop figures below hold for that pattern. If your bump map differs, the drop
 analysis must be run again with feed points under your bumps.
 
-Note that the VSS column at x = 250 um lies 0.56 um inside the east edge, and
-its pads overhang the outline by 7.44 um. The VSS row at y = 900 um overhangs
-the north edge by 1.88 um. Your bump map must either take these pads or leave
-them out.
+Every pad of the pattern lies on the outline.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -343,15 +347,16 @@ them out.
      - 0.288 um, 5.4 um pitch, the partition's supply pins
      - both levels
    * - M7
-     - 0.544 um, 10.8 um pitch
+     - 0.544 um, 10.8 um pitch, a VSS and VDD pair 0.4 um either side of the
+       partitions' centre line (from ``top-route-5``)
      - top, over the partitions onto their M6 pins
    * - M8, M9
      - 1.5 um, 5.4 um pitch for each net, the top's supply pins on M9
      - top
 
-The block draws 418.3 mW at TT (0.7 V) on the testbench's sustained
-workload, about 0.60 A on each rail, of which 36.4 mW is in each partition
-(``top-route-3``, power and drop run again on their own). The SRAMs are counted
+The block draws 419.4 mW at TT (0.7 V) on the testbench's sustained
+workload, about 0.60 A on each rail, of which 36.5 mW is in each partition
+(``port-route-6`` and ``top-route-4``). The SRAMs are counted
 at 5 mW for each 64x256 and 3 mW for each 256x64.
 
 The specification allows 2.5% of static drop on each rail from the bumps to
@@ -367,13 +372,14 @@ bumps comes on top of it.
      - Run
    * - ``lnk_port``, from its M6 pins
      - 1.0% (7 mV)
-     - 0.66%
-     - ``port-route-5``
+     - 0.52%
+     - ``port-route-6``
    * - ``lnk_top``, from the bumps to the partition pins and the band's cells
      - 1.5% (10.5 mV)
-     - 3.24% VDD, 3.97% VSS at the outer partitions, 1.62% and 1.89% at the
-       band's cells (over)
-     - ``top-route-3``
+     - 2.02% VDD, 2.38% VSS at the centres of inner partitions (over);
+       1.22% with the grid and bumps of ``top-route-5``, measured on the
+       same database with its grid rebuilt
+     - ``top-route-4`` after its ECO
 
 Scan
 ----
@@ -418,7 +424,8 @@ stage inverts, and a chain inverts when it holds an odd number of flops.
 
 The partition's lengths are those of the scan simulation on the placed
 partition (Scan and reset simulations, Results), and the top's those of
-``top-route-3``. Shift with ``test_mode`` and ``scan_en`` at 1 and every reset
+``top-route-4``, whose final netlist shifts both top chains in the gate-level
+simulation. Shift with ``test_mode`` and ``scan_en`` at 1 and every reset
 held at 1, and drive one 100 MHz test clock on ``clk_link``, every
 ``clk_rx{p}`` and ``pclk`` with the same waveform. The longest chain takes
 4,116 test clock cycles to load. Only shift is timed. Capture with
@@ -463,8 +470,8 @@ is the assumed 5 and 3 mW above, so the power and drop figures are estimates
 too. The GDS holds the SRAMs as empty cells, so DRC and LVS do not see their
 inside.
 
-``lnk_port`` was signed off on the previous outline (``port-route-5``) and is
-rebuilt on this one by the closure run. ``lnk_top`` is not signed off. These
+``lnk_port`` is signed off on this outline (``port-route-6``, and ``signoff
+run --release`` passes on it). ``lnk_top`` is not signed off. These
 items stand open in ``signoff/pending`` or in the project's own checks, each
 with the run that recorded it.
 
@@ -474,34 +481,33 @@ with the run that recorded it.
    * - Item
      - Latest figure
      - Run
-   * - hold at the top
-     - -30.2 ps at SS (46 endpoints, lookup request pins into the crossbar),
-       -15.3 ps at FF (scan shift paths)
-     - ``top-route-3``
-   * - port-register skew at the top
-     - 84.2 ps from the mean at SS, against 45.2 ps (reset stages)
-     - ``top-route-3``
-   * - signal slew at the top
-     - 24 pins over 0.32 ns at SS, worst 0.4886 ns
-     - ``top-route-3``
+   * - setup at the top
+     - -15.4 ps at SS (13 endpoints, crossbar into one bank's SRAM address),
+       -35.2 ps at ``scan_out[28]``
+     - ``top-route-4`` after its ECO
+   * - hold at the top, through the partition's views
+     - -6.9 ps at TT (14 endpoints), -26.2 ps at FF (167 endpoints), copy
+       reads into the partitions and a reset stage into a bank's scan input
+     - ``top-route-4`` after its ECO
+   * - LVS of the top
+     - one short group joining VDD, VSS and two signals, not yet located
+     - ``top-route-4`` after its ECO
    * - static drop at the top
-     - 3.24% VDD and 3.97% VSS against 1.5%
-     - ``top-route-3``
+     - 2.02% VDD and 2.38% VSS against 1.5%
+     - ``top-route-4`` after its ECO
    * - flat timing across the hierarchy
-     - setup -14.9 ps at SS, hold -22.3 ps (SS), -40.4 ps (TT), -48.5 ps (FF)
-     - ``top-route-3``
+     - setup -87.4 ps at SS (``scan_out[28]``), hold +3.9 ps (SS),
+       -15.2 ps (TT), -26.2 ps (FF)
+     - ``top-route-4`` after its ECO
    * - clk_link tree across the hierarchy
-     - 177.2 ps of skew and 732.1 ps of insertion delay at SS
-     - ``top-route-3``
+     - 202.5 ps of skew and 607.5 ps of insertion delay at SS
+     - ``top-route-4`` after its ECO
    * - SRAM clock lead, flat from the top
-     - 31.4 to 68.7 ps at SS and -0.05 ps at FF, against 50 to 58 ps and 27 ps
-     - ``top-route-3``
+     - 10.1 to 90.8 ps at SS and -0.6 ps at FF, against 50 to 58 ps and 27 ps
+     - ``top-route-4`` after its ECO
    * - clk_link tree and SRAM clock lead, partition alone
-     - 101.5 ps of skew at SS, leads 51.8 to 67.8 ps at SS and 21.4 ps at FF
-     - ``port-route-5``
-   * - scan shift simulation of chain 32
-     - flush delay six cycles short of the traced length, cause not traced
-     - ``top-route-3``
+     - 133.2 ps of skew at SS with the SRAM pins, leads 46.5 and 63.5 ps at SS
+     - ``port-route-6``
    * - sign-off record of the top
      - waits for the level to pass
-     - ``top-route-3``
+     - ``top-route-4``

@@ -29,21 +29,21 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. It was rebuilt on the new outline with its
-own clock trunk to the partitions, the reset registers fed from the trunk's
-root, and a denser M8 and M9 grid (`runs/top-route-4.rst`, flow of commit
-`3324d0c`, its clock-tree stage restarted from the saved tree). It is routed with no
-global-route overflow, and detailed routing left 15 M5 violations at one
-partition edge, where strap ends lie under partition pins. `signoff run --only
-timing,power,ir` on that database misses setup by 114.4 ps inside a dictionary
-bank, hold by 27.9 ps at SS and 19.4 ps at FF, slew on 115 pins, and the
-static drop (2.39% and 2.72% against 1.5%). The
-routed ECO (clock gates balanced against their units' registers, setup, slew
-and hold repaired, strap ends cut back) routed with no violation; its final
-report, GDS and `signoff run` are not yet run. With each bump fed over every
-strap under its pad, the drop reads 2.02% and 2.38%; a grid with an M7 pair
-on the partitions' centre line read 1.41% and 1.56% as an experiment on the
-same database (`runs/top-route-4.rst`). The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+`lnk_top` is **not signed off**. Its best database is top-route-4 after its
+routed ECO (`runs/top-route-4.rst`; flow of commit `3324d0c`, ECO hooks of
+`722681b`, final report and GDS written from the ECO): routed with no
+detailed-route violation, slew and port skew closed. `signoff run` on it
+misses setup by 15.4 ps at SS inside a dictionary bank, hold at TT and FF
+(26.2 ps), the static drop (2.02% and 2.38% against 1.5%) and LVS (one short
+group joining VDD, VSS and two signals, not yet located); its DRC had not
+finished when these figures were recorded. The partition's timing views had
+been written without their wires' parasitics; written again from the routed
+SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
+the top's trunk was built for, which explains the flat hold misses into the
+partitions and part of the flat clk_link skew. A new top run, top-route-5, is
+under way on the corrected views and on a grid with an M7 pair on the
+partitions' centre line and bump columns shared on that line, which read
+1.22% as an experiment on the routed database (`doc/floorplan.rst`). The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,17 +58,19 @@ same database (`runs/top-route-4.rst`). The RTL is frozen at commit `2017e87` (`
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | -114.4 ps, 189 endpoints inside the banks | `signoff run --only timing`, top-route-4 before its ECO |
-| `lnk_top` hold slack, routed | 0 ps or more | -27.9 ps at SS, -8.6 ps at TT, -19.4 ps at FF (52 endpoints in all) | `signoff run --only timing`, top-route-4 before its ECO |
-| `lnk_top` port-register skew | 45.2 ps from the mean | 84.2 ps at SS (reset stages) | `signoff run`, top-route-3 |
-| `lnk_top` signal slew | at most 0.32 ns | 115 pins over at SS, worst 0.694 ns at a reset stage input | `signoff run --only timing`, top-route-4 before its ECO |
-| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions, bumps fed over their whole pad | `signoff run --only power,ir`, top-route-4 before its ECO |
-| flat timing across the hierarchy, setup / hold at SS | 0 ps or more | -114.4 ps / -3.9 ps | `scripts/checks/timing.tcl`, top-route-4 before its ECO |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 177.2 ps, 732.1 ps at SS | `scripts/checks/clock_tree.tcl`, top-route-3 |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | -15.4 ps, 13 endpoints (crossbar into `u_bank6`'s SRAM address); -35.2 ps at `scan_out[28]` through the corrected views | `signoff run`, top-route-4 after its ECO (commit `f62d34c`; views of `fdc2cb6`) |
+| `lnk_top` hold slack, routed | 0 ps or more | passes at SS; -6.9 ps at TT (14 endpoints) and -26.2 ps at FF (167) through the corrected views | `signoff run --only timing`, top-route-4 after its ECO, views of `fdc2cb6` |
+| `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions; 1.22% with the grid and bumps of top-route-5, as an experiment on the same database | `signoff run`, top-route-4 after its ECO; `signoff run --only power,ir` on the rebuilt grid |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
+| flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
+| `lnk_top` LVS | no short, no open | one short group: VDD, VSS and two signals | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 and 33 on the tree-stage netlist of top-route-4, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=4_cts` |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 and 33 on the final netlist of top-route-4 after its ECO, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
 
@@ -92,24 +94,28 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top on the new outline (`runs/top-route-4.rst`): the routed ECO
-  (clock gate balance, setup, slew and hold, strap ends) is routed with no
-  violation, but its final report, GDS and the full `signoff run` with DRC
-  and LVS are not run, and flat timing at FF and TT and the flat clock check on
-  the routed database. The port-skew and flat clock rows above are still those of
-  the former outline (top-route-3).
-- Top static drop: 2.02% on VDD and 2.38% on VSS against 1.5%, with each
-  bump fed over every strap under its pad. An M7 pair on the partitions'
-  centre line, which removes the M6 pin stub of the drop budget in
-  `doc/floorplan.rst`, read 1.41% and 1.56% as a grid experiment on the
-  routed database; it needs a new floorplan and routing.
-- The partition's SRAM clock taps drift about 10 ps between the tree stage and
-  the routed wires, so its SRAM leads and clk_link spread with SRAM pins
-  miss; its utilization is 0.3 points over 52%.
+- The top (`runs/top-route-4.rst`): setup inside a dictionary bank and at
+  `scan_out[28]`, hold at TT and FF across the boundary, the static drop, and
+  one LVS short group; its DRC had not finished when these figures were
+  recorded. The second routed pass (`make eco2-lnk_top`, part of `make
+  signoff`) is written but has not yet run.
+- The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
+  SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
+  top-route-4 matched the band to a partition mean that the corrected views
+  put 59 ps later; top-route-5 is built on the corrected views and, with the
+  grid change, is the run meant to close drop, skew and the boundary's hold.
+  It had reached the clock-tree stage when this was written.
+- The partition's own clk_link spread (133 ps with its SRAM pins, its
+  registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
+  utilization is 0.3 points over 52%.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
-- The top's hand-off views, hold reports by corner and unit table wait for
-  its final database, and release 1.0 is not cut.
+- Release 1.0 is not cut: `make signoff` from a clean checkout (both levels
+  from the sources; the top alone took more than ten hours in top-route-4:
+  synthesis 1.0 h, clock tree 3.7 h, routing 4.4 h, before its ECO) has not
+  been run, and the top is not signed off. `signoff run --release` on the
+  partition gives SIGNOFF PASS (29 checks, port-route-6's database, commit
+  `fe5d310`).
 - In the project's own OpenSTA sessions in shift mode, registers behind a
   clock gate whose SE is held at 1 get no rising clock edge, so own shift
   hold reports free `scan_en` (`scan/README.rst`); `signoff` times them.
