@@ -449,7 +449,19 @@ and GDS written from it, former views), at commit ``f62d34c``:
   ECO cut back. Both join VDD to VSS, so that part of the short lies in the
   routed top itself. Detailed routing reported no violation on the ECO
   database; the short is not yet located.
-- drc and mutants: still running when this record was written.
+- drc (474 of the die's 2,366 windows, 9,933 s): 354 markers in two rules
+  that stock blocks do not break, 86 of ``M6.AUX.3`` ('M6 may not bend', at
+  x = 241 to 243 um, y = 579.54 um, the east end of ``u_port3``) and 268 of
+  ``M6.S.1`` (M6 spacing, for example at (24.01, 239.05) and (31.04, 142.23),
+  over ``u_port5`` and ``u_port6``). The top draws M6 over the partitions only
+  in the V6 arrays onto their M6 supply pins, so those arrays are the first
+  suspect; not yet traced. top-route-3, on the former outline and grid, had
+  none.
+- mutants: pass. levels: pass.
+
+Verdict: ``SIGNOFF FAIL lnk_top (not signed off): 23 passed; failed: drc, lvs,
+clocks, electrical; open: ir, slack, record``, where clocks and electrical
+fail only on their stale pending rows (removed since).
 
 The same database fed by the shared bump columns of commit ``8864700``
 (grid as routed, M7 offset 2.7 um) read 1.84% on VDD and 2.12% on VSS; with
@@ -515,3 +527,26 @@ Scan shift on the final netlist (``make scan-sim-lnk_top SCAN_STAGE=6_final``,
    SCAN PASS chain 32: 4116 flops on clk_link
    SCAN PASS chain 33: 82 flops on pclk
    SCAN PASS lnk_top: 2 chains
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` on the ECO database and the
+partition of port-route-6, with the partition's views written again from its
+routed SPEF. Both read-backs pass::
+
+   read-back of lnk_port: PASS
+   read-back of lnk_top: PASS
+   lnk_port: placed 8 times in lnk_top, 586411 instances and 445229 shapes of its own
+
+The first read-back of the partition failed, with 36,136 drivers left
+unannotated: the hand-off had copied the sign-off command's SPEF, which divides
+the hierarchy with '|' and names the tree buffers of hierarchical clock nets
+(``clkbuf_0_u_rx/u_decomp/g_slot[0].body_clk``) unescaped, so OpenSTA reads
+them as paths. The hand-off now extracts its own SPEF unless the sign-off
+SPEF divides with '/' (``flow/handoff.mk``). Read back at each corner: the LEF
+and Liberty into a fresh OpenROAD session, the netlist with the SPEF and each
+mode's SDC (``check_setup`` and the unconstrained endpoints: none in func and
+6,416 in shift at the top, none unconstrained in every mode),
+and the GDS's cells. The databases and the netlists with physical cells are
+copied and not read back.

@@ -34,9 +34,9 @@ routed ECO (`runs/top-route-4.rst`; flow of commit `3324d0c`, ECO hooks of
 `722681b`, final report and GDS written from the ECO): routed with no
 detailed-route violation, slew and port skew closed. `signoff run` on it
 misses setup by 15.4 ps at SS inside a dictionary bank, hold at TT and FF
-(26.2 ps), the static drop (2.02% and 2.38% against 1.5%) and LVS (one short
-group joining VDD, VSS and two signals, not yet located); its DRC had not
-finished when these figures were recorded. The partition's timing views had
+(26.2 ps), the static drop (2.02% and 2.38% against 1.5%), LVS (one short
+group joining VDD, VSS and two signals, not yet located) and DRC (354 M6
+markers in two rules). The partition's timing views had
 been written without their wires' parasitics; written again from the routed
 SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
 the top's trunk was built for, which explains the flat hold misses into the
@@ -66,6 +66,7 @@ partitions' centre line and bump columns shared on that line, which read
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
 | `lnk_top` LVS | no short, no open | one short group: VDD, VSS and two signals | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | 354 (86 M6.AUX.3, 268 M6.S.1), 474 of 2,366 windows | `signoff run`, top-route-4 after its ECO |
 | `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
@@ -87,7 +88,9 @@ What is closed:
   threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
   signed off with SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
-  run on the partition; per-corner hold reports (`make hold-reports`).
+  run on both levels, the top from top-route-4 after its ECO, and both
+  read-backs pass; per-corner hold reports at both levels and flat (`make
+  hold-reports`); the unit table from both final netlists (`doc/plan.rst`).
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
@@ -96,8 +99,7 @@ under keys without a colon):
 
 - The top (`runs/top-route-4.rst`): setup inside a dictionary bank and at
   `scan_out[28]`, hold at TT and FF across the boundary, the static drop, and
-  one LVS short group; its DRC had not finished when these figures were
-  recorded. The second routed pass (`make eco2-lnk_top`, part of `make
+  one LVS short group and 354 M6 DRC markers. The second routed pass (`make eco2-lnk_top`, part of `make
   signoff`) is written but has not yet run.
 - The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
   SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
@@ -135,7 +137,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (54 minutes from a clean clone beside the flow runs, at commit `42fcd5e`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (73 minutes from a clean clone beside the flow runs, at commit `95a2d44`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
