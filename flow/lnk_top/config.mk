@@ -77,8 +77,10 @@ export CHANNEL_LIMIT_UM     = 12.0
 export CHANNEL_TAP_PITCH_UM = 20.0
 export PDN_TCL              = $(FLOW_DIR)/scripts/top_pdn.tcl
 # M5 strap ends at the partition edges are cut back so that the partition
-# pins above them can be reached (top-route-4)
-export POST_PDN_TCL         = $(FLOW_DIR)/scripts/strap_trim.tcl
+# pins above them can be reached, and the M6 straps, which pdngen draws over
+# the partitions because the top's abstract has no M6 obstruction, are cut at
+# the partition edges (top-route-4: 354 M6 DRC markers and an LVS short)
+export POST_PDN_TCL         = $(FLOW_DIR)/scripts/top_post_pdn.tcl
 export STRAP_TRIM_UM        = 0.8
 
 # Placement

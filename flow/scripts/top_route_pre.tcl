@@ -1,5 +1,10 @@
 # Top global route set-up
 
+# Keep the grid's M6 straps off the partitions, for a database whose grid was
+# built before partition_m6_trim.tcl ran after pdngen; it cuts nothing
+# where it already ran
+source $::env(FLOW_DIR)/scripts/partition_m6_trim.tcl
+
 # Close M6 over the partitions
 # The top reads an abstract without the partitions' M6 obstruction, so that
 # M7 stays reachable over them (top_port_lef.py). Global routing must still
