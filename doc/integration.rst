@@ -490,7 +490,9 @@ with the run that recorded it.
        reads into the partitions and a reset stage into a bank's scan input
      - ``top-route-4`` after its ECO
    * - LVS of the top
-     - one short group joining VDD, VSS and two signals, not yet located
+     - one short group joining VDD, VSS and partition signals, on M6 supply
+       straps across the partitions; passes with them cut, as the flow now
+       does
      - ``top-route-4`` after its ECO
    * - static drop at the top
      - 2.02% VDD and 2.38% VSS against 1.5%

@@ -447,16 +447,14 @@ and GDS written from it, former views), at commit ``f62d34c``:
   ``signoff run --only lvs`` on the database before the ECO gave ``VDD to VSS
   to cpy_wr_frame[48] to cpy_wr_frame[61]``, nets at the strap ends that the
   ECO cut back. Both join VDD to VSS, so that part of the short lies in the
-  routed top itself. Detailed routing reported no violation on the ECO
-  database; the short is not yet located.
+  routed top itself: the grid's M6 straps across the partitions (see below).
 - drc (474 of the die's 2,366 windows, 9,933 s): 354 markers in two rules
   that stock blocks do not break, 86 of ``M6.AUX.3`` ('M6 may not bend', at
   x = 241 to 243 um, y = 579.54 um, the east end of ``u_port3``) and 268 of
   ``M6.S.1`` (M6 spacing, for example at (24.01, 239.05) and (31.04, 142.23),
-  over ``u_port5`` and ``u_port6``). The top draws M6 over the partitions only
-  in the V6 arrays onto their M6 supply pins, so those arrays are the first
-  suspect; not yet traced. top-route-3, on the former outline and grid, had
-  none.
+  over ``u_port5`` and ``u_port6``), on the grid's M6 straps across the
+  partitions (see M6 straps over the partitions below). top-route-3, on the
+  former outline and grid, had none.
 - mutants: pass. levels: pass.
 
 Verdict: ``SIGNOFF FAIL lnk_top (not signed off): 23 passed; failed: drc, lvs,
@@ -550,3 +548,31 @@ mode's SDC (``check_setup`` and the unconstrained endpoints: none in func and
 6,416 in shift at the top, none unconstrained in every mode),
 and the GDS's cells. The databases and the netlists with physical cells are
 copied and not read back.
+
+M6 straps over the partitions
+-----------------------------
+
+The top reads the partition's abstract without its M6 obstruction
+(``top_port_lef.py``, so that the global router keeps M7 over the
+partitions), and pdngen therefore drew the core grid's M6 straps straight
+across every partition: 187 M6 strap boxes of the ECO database cross a
+partition, with 8,228 vias onto M7 on their crossing parts. They overlap no
+M6 supply pin of the partitions, so they lie over the partitions' own M6
+wiring, which the top's router cannot see. The sign-off DRC's two new M6
+rules fall on such straps (for example the M6.S.1 edge pair from
+(7.669, 142.232) to (54.412, 142.233) um in its window 205, 1 nm apart over
+47 um), and a supply strap lying on partition wires of both supplies' sides
+would join VDD, VSS and partition inputs in one short group, as LVS reports.
+``flow/scripts/partition_m6_trim.tcl`` (commit ``7f7b6a8``) cuts every such
+strap at the partition's west and east edges and removes the vias on the cut
+part; on the ECO database it cuts 187 straps and 8,228 vias, and on the
+floorplan of top-route-5 232 straps and 8,318 vias, with both supplies still
+connected (``check_power_grid``).
+
+``signoff run --only lvs`` on the ECO database with the straps cut (its GDS
+written again from the cut database by the flow's ``do-gds``) passes::
+
+   PASS  lvs          7 of 7 items passed, 1019 s
+
+so the straps over the partitions were the whole short group. The DRC on
+the cut database was not run (the window run takes 2.8 hours).

@@ -35,8 +35,10 @@ routed ECO (`runs/top-route-4.rst`; flow of commit `3324d0c`, ECO hooks of
 detailed-route violation, slew and port skew closed. `signoff run` on it
 misses setup by 15.4 ps at SS inside a dictionary bank, hold at TT and FF
 (26.2 ps), the static drop (2.02% and 2.38% against 1.5%), LVS (one short
-group joining VDD, VSS and two signals, not yet located) and DRC (354 M6
-markers in two rules). The partition's timing views had
+group joining VDD, VSS and partition signals) and DRC (354 M6 markers in two
+rules). Both fall on M6 supply straps that the grid drew across the
+partitions; cut at the partition edges (commit `7f7b6a8`), the same database
+passes LVS. The partition's timing views had
 been written without their wires' parasitics; written again from the routed
 SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
 the top's trunk was built for, which explains the flat hold misses into the
@@ -65,7 +67,7 @@ partitions' centre line and bump columns shared on that line, which read
 | `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions; 1.22% with the grid and bumps of top-route-5, as an experiment on the same database | `signoff run`, top-route-4 after its ECO; `signoff run --only power,ir` on the rebuilt grid |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
-| `lnk_top` LVS | no short, no open | one short group: VDD, VSS and two signals | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` LVS | no short, no open | one short group: VDD, VSS and partition signals; passes with the grid's M6 straps cut at the partition edges | `signoff run`, top-route-4 after its ECO; `signoff run --only lvs` on the same database with the straps cut |
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | 354 (86 M6.AUX.3, 268 M6.S.1), 474 of 2,366 windows | `signoff run`, top-route-4 after its ECO |
 | `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
@@ -99,7 +101,9 @@ under keys without a colon):
 
 - The top (`runs/top-route-4.rst`): setup inside a dictionary bank and at
   `scan_out[28]`, hold at TT and FF across the boundary, the static drop, and
-  one LVS short group and 354 M6 DRC markers. The second routed pass (`make eco2-lnk_top`, part of `make
+  one LVS short group and 354 M6 DRC markers, both on M6 supply straps
+  across the partitions, which the flow now cuts (the DRC of a cut database
+  is not yet run). The second routed pass (`make eco2-lnk_top`, part of `make
   signoff`) is written but has not yet run.
 - The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
   SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
