@@ -482,18 +482,15 @@ with the run that recorded it.
      - Latest figure
      - Run
    * - setup at the top
-     - -15.4 ps at SS (13 endpoints, crossbar into one bank's SRAM address),
-       -35.2 ps at ``scan_out[28]``
-     - ``top-route-4`` after its ECO
+     - -24.8 ps at SS (2 endpoints, crossbar into one bank's SRAM address)
+     - ``top-route-4`` after its second routed pass
    * - hold at the top, through the partition's views
-     - -6.9 ps at TT (14 endpoints), -26.2 ps at FF (167 endpoints), copy
-       reads into the partitions and a reset stage into a bank's scan input
-     - ``top-route-4`` after its ECO
-   * - LVS of the top
-     - one short group joining VDD, VSS and partition signals, on M6 supply
-       straps across the partitions; passes with them cut, as the flow now
-       does
-     - ``top-route-4`` after its ECO
+     - -10.8 ps at FF (2 endpoints, copy reads into ``u_port3``)
+     - ``top-route-4`` after its second routed pass
+   * - DRC of the top
+     - 354 M6 markers on M6 supply straps across the partitions, which the
+       flow now cuts (LVS passes once they are cut); not run after the cut
+     - ``top-route-4`` after its first ECO pass
    * - static drop at the top
      - 2.02% VDD and 2.38% VSS against 1.5%
      - ``top-route-4`` after its ECO

@@ -576,3 +576,44 @@ written again from the cut database by the flow's ``do-gds``) passes::
 
 so the straps over the partitions were the whole short group. The DRC on
 the cut database was not run (the window run takes 2.8 hours).
+
+Second routed pass
+------------------
+
+The second pass of ``eco2-lnk_top`` (``eco_hold.tcl`` with
+``ECO_GATE_BALANCE=0`` and ``ECO_STRAP_TRIM=0``, 8 threads) ran on the first
+ECO's routed database, in a copy of the build so that the first ECO's
+sign-off could finish, with the partition's corrected views. Its log:
+
+- read: setup -35.23 ps (``scan_out[28]``), hold -26.23 ps.
+- repair_design: 61 slew violations, 2 cells resized, 24 buffers.
+  repair_timing -setup (margin 10 ps): 28 endpoints, 16 cells resized, 3 pin
+  swaps, setup +12.06 ps (estimated on the changed nets).
+- repair_timing -hold (margin 8 ps): 278 endpoints, 411 hold buffers; 447
+  cells added or resized, 840 nets routed again.
+- detailed routing: 0 violations after 5 iterations, 2 h 15 min while the
+  first ECO's DRC and other runs shared the machine.
+
+The pass ran before ``top_route_pre.tcl`` cut the M6 straps, so the cut
+(``partition_m6_trim.tcl``: 187 straps, 8,228 vias) was run on its filled
+database before the final report and GDS, as the committed flow now does
+inside the pass.
+
+``signoff run --only timing,lvs,power,ir`` on it (views of ``fdc2cb6``, bump
+feed of ``8864700``)::
+
+   fail setup/func/SS: -0.024833 ns, u_band/u_xbar/g_port[6].port_maint$_DFF_P_/QN to u_band/u_bank6/u_ram/u_macro/addr_in[0]; 2 of 14542 endpoints miss, by 0.03313 ns in all
+   fail hold/func/FF: -0.010802 ns, u_band/u_copy3/rd_frame[32]$_DFF_P_/QN to u_port3/cpy_rd_frame[32]; 2 of 14526 endpoints miss, by 0.01552 ns in all
+   PASS  electrical   13 of 13 items passed
+
+Against the first ECO through the same views (13 setup endpoints, 1
+output, 14 hold endpoints at TT and 167 at FF), two setup and two hold
+endpoints remain; ``scan_out[28]`` and hold at SS and TT pass. The last setup
+miss is the crossbar's ``port_maint`` register into one bank's SRAM address,
+the same family that placement of top-route-5 reads at -88 ps: one register
+of each port fans out to all eight banks.
+
+The hand-off views, hold reports, flat checks and scan simulations above are
+of the first pass's database; the second pass's database replaces it in
+``build/flow/lnk_top`` (the first is kept aside), and those views and checks
+have not been made again from it.

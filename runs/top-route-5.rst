@@ -59,5 +59,30 @@ partition mean taken from the former views as 506.3 ps, which the corrected
 views put near 565 ps. The flat insertion delay to the partitions' mean register is
 about 571 ps at SS.
 
-The rest of the tree stage, global and detailed routing, the ECO and
-sign-off had not run when this record was written.
+After the SRAM taps and legalization the band stands at 577.5 ps against the
+partitions' 570.7 ps at SS (362.6 and 367.8 ps at FF). The clock gate balance
+delayed 16 of the 40 band gates. Repair at the tree stage (setup margin 30 ps,
+hold margin 15 ps, estimated parasitics) ended at +13.92 ps setup and
++15.00 ps hold, with 2,150 hold buffers (top-route-4: 3,488). The stage took
+7,959 s at 4 threads.
+
+Global routing
+--------------
+
+The route stage first cut the grid's M6 straps across the partitions
+(``partition_m6_trim.tcl`` from ``top_route_pre.tcl``, commit ``7f7b6a8``,
+to which the run's checkout was moved after its tree stage; the tree stage
+does not read that script)::
+
+   Partition M6 trim: 232 M6 straps cut at the partition edges, 419 pieces kept outside them, 8318 vias removed
+   Top route: M6 closed over 8 partitions
+
+Global routing ended after its 30 extra iterations with an overflow of 2 on
+M6, in one gcell column at x = 242.82 to 243.39 um inside the east end of
+``u_port3`` (nets ``net2499`` and ``net2452``, y = 564.3 and 568.3 um), where
+M6 is closed over the partition, and stopped with ``GRT-0116``, writing
+``5_1_grt-failed.odb``. Wire length 1,087,937 um, 48,644 nets. Its timing was
+not read: the failed database keeps no routing guides for
+``estimate_parasitics -global_routing``. Detailed routing, the ECO and
+sign-off have not run; the overflow at that pin column is the first thing
+to look at before they do.

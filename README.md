@@ -16,8 +16,8 @@ The picture shows `lnk_port` after routing in `runs/port-route-6`, drawn by
 receive cells in yellow along the southern half next to the band, the port
 registers in grey, and the two replay SRAMs at the east end. The same
 partition after placement on its former outline (`runs/port-place-3`) is in
-`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-4` before its ECO in
-`doc/images/lnk_top_routed.png`, drawn by `make image-lnk_top-routed`.
+`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-4` in
+`doc/images/lnk_top_routed.png` (after its second routed pass), drawn by `make image-lnk_top-routed`.
 
 ## Status
 
@@ -30,15 +30,15 @@ SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
 `lnk_top` is **not signed off**. Its best database is top-route-4 after its
-routed ECO (`runs/top-route-4.rst`; flow of commit `3324d0c`, ECO hooks of
-`722681b`, final report and GDS written from the ECO): routed with no
-detailed-route violation, slew and port skew closed. `signoff run` on it
-misses setup by 15.4 ps at SS inside a dictionary bank, hold at TT and FF
-(26.2 ps), the static drop (2.02% and 2.38% against 1.5%), LVS (one short
-group joining VDD, VSS and partition signals) and DRC (354 M6 markers in two
-rules). Both fall on M6 supply straps that the grid drew across the
-partitions; cut at the partition edges (commit `7f7b6a8`), the same database
-passes LVS. The partition's timing views had
+two routed ECO passes (`runs/top-route-4.rst`; flow of commit `3324d0c`,
+first pass with the hooks of `722681b`, second pass as `make eco2-lnk_top`
+of `7f7b6a8`, with the M6 straps across the partitions cut): routed with no
+detailed-route violation, slew, port skew and LVS passing. `signoff run
+--only timing,lvs,power,ir` on it misses setup by 24.8 ps at SS on 2
+endpoints inside a dictionary bank and hold by 10.8 ps at FF on 2 endpoints,
+and the static drop. The full `signoff run` of the first pass also found 354
+M6 DRC markers, on the same M6 straps across the partitions that made its
+LVS short; the DRC of the cut database is not yet run. The partition's timing views had
 been written without their wires' parasitics; written again from the routed
 SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
 the top's trunk was built for, which explains the flat hold misses into the
@@ -60,15 +60,15 @@ partitions' centre line and bump columns shared on that line, which read
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | -15.4 ps, 13 endpoints (crossbar into `u_bank6`'s SRAM address); -35.2 ps at `scan_out[28]` through the corrected views | `signoff run`, top-route-4 after its ECO (commit `f62d34c`; views of `fdc2cb6`) |
-| `lnk_top` hold slack, routed | 0 ps or more | passes at SS; -6.9 ps at TT (14 endpoints) and -26.2 ps at FF (167) through the corrected views | `signoff run --only timing`, top-route-4 after its ECO, views of `fdc2cb6` |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | -24.8 ps, 2 endpoints (crossbar `port_maint` into `u_bank6`'s SRAM address) | `signoff run --only timing`, top-route-4 after its second routed pass (views of `fdc2cb6`) |
+| `lnk_top` hold slack, routed | 0 ps or more | passes at SS and TT; -10.8 ps at FF (2 endpoints) | `signoff run --only timing`, top-route-4 after its second routed pass |
 | `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
-| `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after each ECO pass |
 | `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions; 1.22% with the grid and bumps of top-route-5, as an experiment on the same database | `signoff run`, top-route-4 after its ECO; `signoff run --only power,ir` on the rebuilt grid |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
-| `lnk_top` LVS | no short, no open | one short group: VDD, VSS and partition signals; passes with the grid's M6 straps cut at the partition edges | `signoff run`, top-route-4 after its ECO; `signoff run --only lvs` on the same database with the straps cut |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | 354 (86 M6.AUX.3, 268 M6.S.1), 474 of 2,366 windows | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` LVS | no short, no open | passes (after the first ECO pass, before the M6 straps across the partitions were cut: one short group) | `signoff run --only lvs`, top-route-4 after its second routed pass |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | 354 (86 M6.AUX.3, 268 M6.S.1) on the M6 straps since cut, 474 of 2,366 windows; not run after the cut | `signoff run`, top-route-4 after its first ECO pass |
 | `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
@@ -90,7 +90,7 @@ What is closed:
   threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
   signed off with SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
-  run on both levels, the top from top-route-4 after its ECO, and both
+  run on both levels, the top from top-route-4 after its first ECO pass, and both
   read-backs pass; per-corner hold reports at both levels and flat (`make
   hold-reports`); the unit table from both final netlists (`doc/plan.rst`).
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
@@ -99,12 +99,10 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top (`runs/top-route-4.rst`): setup inside a dictionary bank and at
-  `scan_out[28]`, hold at TT and FF across the boundary, the static drop, and
-  one LVS short group and 354 M6 DRC markers, both on M6 supply straps
-  across the partitions, which the flow now cuts (the DRC of a cut database
-  is not yet run). The second routed pass (`make eco2-lnk_top`, part of `make
-  signoff`) is written but has not yet run.
+- The top (`runs/top-route-4.rst`): setup on 2 endpoints inside a
+  dictionary bank, hold on 2 endpoints at FF, and the static drop; DRC after
+  the M6 straps across the partitions were cut is not yet run. The second routed pass (`make eco2-lnk_top`) ran once, in a copy of the
+  build, with the M6 cut run by hand before its final report.
 - The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
   SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
   top-route-4 matched the band to a partition mean that the corrected views
@@ -145,6 +143,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
+| `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires |
 | `make handoff`, `make handoff-check`, `make hold-reports` | the hand-off views of each level under `build/handoff/`, their read-back, and hold reports at SS, TT and FF |
 | `make test-pair`, `make test-pair-faults` | the two-die link runs and their fault cases |
 | `make final-lnk_top` | the top to GDS on the routed partition's views |
