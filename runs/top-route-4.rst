@@ -606,6 +606,18 @@ feed of ``8864700``)::
    fail hold/func/FF: -0.010802 ns, u_band/u_copy3/rd_frame[32]$_DFF_P_/QN to u_port3/cpy_rd_frame[32]; 2 of 14526 endpoints miss, by 0.01552 ns in all
    PASS  electrical   13 of 13 items passed
 
+   fail drop/VDD: 3.8383 % (at most 1.5), 26.9 mV at output5055 (249.237, 898.83)
+   fail drop/VSS: 4.217 % (at most 1.5), 29.5 mV at output5053 (249.129, 898.56)
+   PASS  lvs          (the short group is gone; only its pending row failed)
+
+The drop moved from the partitions' centre line to the output buffers of the
+east side strip near the north-east corner. There the M6 straps, once cut
+at ``u_port0``'s east edge, keep a piece of 3.7 um in the strip that reaches
+no M7 strap of its net, so the strip's cells draw their current over M5 and
+the rails. The cut needs an M7 path of both supplies over each side strip
+before it can stand; top-route-5 carries the same cut on its new M7 offset,
+and its side strips are not yet checked.
+
 Against the first ECO through the same views (13 setup endpoints, 1
 output, 14 hold endpoints at TT and 167 at FF), two setup and two hold
 endpoints remain; ``scan_out[28]`` and hold at SS and TT pass. The last setup

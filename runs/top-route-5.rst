@@ -86,3 +86,8 @@ not read: the failed database keeps no routing guides for
 ``estimate_parasitics -global_routing``. Detailed routing, the ECO and
 sign-off have not run; the overflow at that pin column is the first thing
 to look at before they do.
+
+On top-route-4, cutting these straps moved the worst static drop to the east
+side strip's output buffers (3.84% and 4.22%), whose M6 pieces no longer
+reach M7; this run's side strips must be checked for an M7 path of both
+supplies before it is routed.

@@ -64,7 +64,7 @@ partitions' centre line and bump columns shared on that line, which read
 | `lnk_top` hold slack, routed | 0 ps or more | passes at SS and TT; -10.8 ps at FF (2 endpoints) | `signoff run --only timing`, top-route-4 after its second routed pass |
 | `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
 | `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after each ECO pass |
-| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions; 1.22% with the grid and bumps of top-route-5, as an experiment on the same database | `signoff run`, top-route-4 after its ECO; `signoff run --only power,ir` on the rebuilt grid |
+| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions after the first ECO pass; 3.84% and 4.22% at the east side strip after the second, with the M6 straps across the partitions cut; 1.22% with the grid and bumps of top-route-5, as an experiment before the cut | `signoff run`, top-route-4 after each ECO pass; `signoff run --only power,ir` on the rebuilt grid |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
 | `lnk_top` LVS | no short, no open | passes (after the first ECO pass, before the M6 straps across the partitions were cut: one short group) | `signoff run --only lvs`, top-route-4 after its second routed pass |
@@ -100,8 +100,9 @@ What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
 - The top (`runs/top-route-4.rst`): setup on 2 endpoints inside a
-  dictionary bank, hold on 2 endpoints at FF, and the static drop; DRC after
-  the M6 straps across the partitions were cut is not yet run. The second routed pass (`make eco2-lnk_top`) ran once, in a copy of the
+  dictionary bank, hold on 2 endpoints at FF, and the static drop, which the
+  M6 cut moved to the east side strip (3.84% and 4.22%) because the strip's
+  M6 pieces no longer reach M7; DRC after the cut is not yet run. The second routed pass (`make eco2-lnk_top`) ran once, in a copy of the
   build, with the M6 cut run by hand before its final report.
 - The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
   SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
