@@ -89,5 +89,10 @@ to look at before they do.
 
 On top-route-4, cutting these straps moved the worst static drop to the east
 side strip's output buffers (3.84% and 4.22%), whose M6 pieces no longer
-reach M7; this run's side strips must be checked for an M7 path of both
-supplies before it is routed.
+reach M7: with the M7 offset of 2.7 um, the straps nearest the east strip
+(x = 244.08 to 250.56 um) stand at 241.4 um (VSS) and 242.2 um (VDD), over
+the partitions. With this run's offset of 5.0 um they stand at 243.7 um
+(VSS, over the partitions) and 244.5 um (VDD, in the east strip), and in the
+west strip (x = 0 to 6.48 um) at 6.1 um (VSS) only, so each side strip has an
+M7 strap of one supply alone. The grid must give both strips both supplies
+on M7, or keep the strips' M6 joined to M7, before this run is routed.
