@@ -16,7 +16,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M7 offset puts a VSS and VDD pair 0.4 um either side of the partitions'
 # centre line (x = 125.28 um), where the partitions' M6 pins draw their current,
 # so that the M6 pin stub of the drop budget in doc/floorplan.rst stays short.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 5.0
+# The partitions are 237.6 um wide, 22 pitches of 10.8 um, so at that pitch
+# the centre-line pair would repeat astride both partition edges: over the
+# partitions' edge pins, which it closed to M7 (top-route-5's global route),
+# and with one supply in each side strip. At 11.2 um (175 M7 tracks) the pair
+# repeats at the outer edge of each side strip (0.33 um inside the core), so
+# each side strip holds a strap of both supplies and no strap lies within
+# 3.7 um of a partition edge.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 11.2 -offset 0.6
 # M8 and M9 carry no signals, so each net gets a strap every 5.4 um, as
 # dense as the deck's 1.0 um spacing of wide straps allows, and every 16 um
 # bump pad lands on straps of its own net.
