@@ -98,6 +98,10 @@ export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/top_resize_pre.tcl
 # (top-route-2), and 24 pins at the copies with 15% to spare (top-route-3)
 export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10
+# Port buffers into the side strips beside their partition pins, before
+# legalizing: the placer spread those of u_port3 and u_port4 into the band
+# (top-route-5)
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/port_buffer_align.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SCAN_CHAINS           = clk_link 32 pclk 33
 export SCAN_STRIP_UM         = 5.4

@@ -34,9 +34,17 @@ proc regrid_count {block} {
 }
 
 puts "Top regrid: before, [regrid_count $regrid_block]"
+# The supply pins go too: pdngen draws the M9 straps as those pins, and
+# leaves them out where the nets already have pins
 foreach regrid_name {VDD VSS} {
-  foreach regrid_swire [[$regrid_block findNet $regrid_name] getSWires] {
+  set regrid_net [$regrid_block findNet $regrid_name]
+  foreach regrid_swire [$regrid_net getSWires] {
     odb::dbSWire_destroy $regrid_swire
+  }
+  foreach regrid_bterm [$regrid_net getBTerms] {
+    foreach regrid_bpin [$regrid_bterm getBPins] {
+      odb::dbBPin_destroy $regrid_bpin
+    }
   }
 }
 puts "Top regrid: ripped up, [regrid_count $regrid_block]"
@@ -46,12 +54,25 @@ pdngen
 source $::env(FLOW_DIR)/scripts/top_post_pdn.tcl
 puts "Top regrid: after, [regrid_count $regrid_block]"
 
-# The supply pins that pdngen adds on M9 must not pile up
+# Every layer of the grid must be back, M9 with it
 foreach regrid_name {VDD VSS} {
+  set regrid_layers {}
+  foreach regrid_swire [[$regrid_block findNet $regrid_name] getSWires] {
+    foreach regrid_sbox [$regrid_swire getWires] {
+      if {![$regrid_sbox isVia]} {
+        dict incr regrid_layers [[$regrid_sbox getTechLayer] getName]
+      }
+    }
+  }
+  foreach regrid_layer {M1 M2 M5 M6 M7 M8 M9} {
+    if {![dict exists $regrid_layers $regrid_layer]} {
+      error "Top regrid: $regrid_name has no $regrid_layer straps"
+    }
+  }
   set regrid_pins 0
   foreach regrid_bterm [[$regrid_block findNet $regrid_name] getBTerms] {
     incr regrid_pins [llength [$regrid_bterm getBPins]]
   }
-  puts "Top regrid: $regrid_name has $regrid_pins pin shapes"
+  puts "Top regrid: $regrid_name boxes by layer: $regrid_layers, $regrid_pins pin shapes"
 }
 write_db $::env(REGRID_OUT)
