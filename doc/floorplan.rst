@@ -213,7 +213,12 @@ from north to south. Each of these ports has its port buffer in the 3.24 um
 strip of rows between the die edge and the partition, on the same level, so
 the connection runs straight across the strip. Without the strip a port buffer
 could only stand in a channel, up to 40 um along the edge from both of its
-pins, and those detours filled the edge strips in global routing. In
+pins, and those detours filled the edge strips in global routing. The global
+placer spreads cells by density, and beside the two partitions next to the
+band it pushed the east port buffers along the strip into the band's free
+rows (up to 84 um from their pins on top-route-5), so
+``flow/scripts/port_buffer_align.tcl`` sets every port buffer into the strip
+row level with its partition pin before legalizing. In
 ports 4 to 7 the bits within an interface run south to north, because those
 partitions are mirrored. The reset, test and APB pins (``rst_link_n``,
 ``scan_en``, ``test_mode``, ``scan_in[33:0]``, ``scan_out[33:0]``, ``pclk``,
@@ -248,7 +253,7 @@ Power grid
      - same, band, channels and side strips
    * - M7
      -
-     - 0.544 um straps, 10.8 um pitch, over the partitions onto their M6 pins
+     - 0.544 um straps in VSS and VDD pairs, 11.2 um pitch, over the partitions onto their M6 pins and in both side strips
    * - M8, M9
      -
      - 1.5 um straps, 5.4 um pitch for each net, pins on M9
@@ -435,14 +440,25 @@ To meet the budget, the grid must give each net three things:
 With all three, the same arithmetic gives 8.1 mV (1.15%) at the partition
 centre.
 
-The grid of ``flow/scripts/top_pdn.tcl`` takes the first and the third: the
-M7 offset is 5.0 um, which puts a VSS and a VDD strap 0.4 um either side of
-the centre line, and the bump columns are shared by both supplies with one on
-that line. The M8 straps keep one pitch over the die. On the routed top of
-top-route-4 with its grid rebuilt this way by ``pdngen`` (a drop analysis
-only, the signal wires that the moved M7 straps cross not rerouted), the
-drop read 1.22% at worst, against 2.02% and 2.38% on the grid as routed
-(``runs/top-route-4.rst``). The first top run on this grid is top-route-5.
+The grid of ``flow/scripts/top_pdn.tcl`` takes the first and the third: a
+VSS and a VDD strap stand 0.4 um either side of the centre line, and the bump
+columns are shared by both supplies with one on that line. The partitions are
+237.6 um wide, 22 pitches of the former 10.8 um M7 pitch, so at that pitch the
+centre-line pair repeated astride both partition edges, over the partitions'
+edge pins, and left each 5.4 um side strip with an M7 strap of one supply
+only (top-route-5's first global route and top-route-4's drop after the M6
+cut). The M7 pitch is therefore 11.2 um (175 tracks) with the pair on the
+centre line: it then repeats at the outer edge of each side strip, so both
+strips hold both supplies, and no M7 strap lies within 3.7 um of a partition
+edge. The M8 straps keep one pitch over the die. The centre-line pair with
+shared bump columns read 1.22% at worst at the 10.8 um pitch, before the M6
+cut, against 2.02% and 2.38% on the grid as top-route-4 was routed
+(``runs/top-route-4.rst``); at the 11.2 um pitch, with the M6 cut, it read
+1.16% on VDD and 1.22% on VSS, again at the inner partitions' centre line
+(``runs/top-route-5.rst``). Both figures come from a grid rebuilt by
+``pdngen`` on top-route-4's routed database, a drop analysis only, with the
+signal wires that the moved M7 straps cross not rerouted. The first top run
+routed on this grid is top-route-5.
 
 Measured on the routed top of top-route-4, the drop reached 2.39% on VDD at
 ``u_port1`` and 2.72% on VSS at ``u_port2``. Along the path from ``u_port1``

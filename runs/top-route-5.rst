@@ -96,3 +96,109 @@ the partitions. With this run's offset of 5.0 um they stand at 243.7 um
 west strip (x = 0 to 6.48 um) at 6.1 um (VSS) only, so each side strip has an
 M7 strap of one supply alone. The grid must give both strips both supplies
 on M7, or keep the strips' M6 joined to M7, before this run is routed.
+
+Cause of the overflow, and the changes applied to the tree-stage database
+--------------------------------------------------------------------------
+
+Both overflowing nets drive ``u_port3``'s east pins ``phy_rx_data[39]`` and
+``phy_rx_data[16]`` (M4, x = 243.89 to 244.08 um) from input buffers at
+(234.3, 534.6) and (232.6, 515.2) um, in the band, 34 and 49 um south of
+their pins, while the die pins they buffer stand on the east edge at the pins'
+own heights. Counted over every port buffer whose one net joins a die pin and
+whose other joins a single partition pin (``4_cts.odb``)::
+
+   u_port3 east: 386 port buffers, mean 27.2 um, max 83.7 um, 380 over 10 um from their partition pin
+   u_port4 east: 386 port buffers, mean 22.0 um, max 83.5 um, 375 over 10 um from their partition pin
+   (every other partition edge: mean 3.5 to 5.0 um, max 6.9 um, none over 10 um)
+
+The side strip beside a partition holds rows 3.24 um wide (x = 246.24 to
+249.48 um on the east), and the global placer spreads by density, so the two
+partitions next to the band lost their east buffers along the strip into the
+band's free rows. The wires back to the pins cross the partition's edge
+gcells, where M5 is blocked and M6 closed, and meet the VSS M7 strap that the
+10.8 um pitch set over the east pin column (243.41 to 243.95 um). The same
+spot gave top-route-4 its 86 'M6 may not bend' markers (x = 241 to 243 um,
+y = 579.54 um).
+
+Two changes, both in the flow from the floorplan for later runs, were applied
+to this run's tree-stage database, since neither the grid nor these buffers
+enter the clock tree:
+
+- Grid (``flow/scripts/top_pdn.tcl``, commit ``7bb51fc``): M7 pitch 11.2 um
+  with the pair still 0.4 um either side of the centre line. The pair now
+  repeats at the outer edge of each side strip (VSS 1.68 and 248.08 um, VDD
+  2.48 and 248.88 um), so both strips hold both supplies and no M7 strap lies
+  within 3.7 um of a partition edge. ``flow/scripts/top_regrid.tcl`` ripped up
+  the grid and built it again, with the M5 and M6 cuts at the partition edges
+  (187 M6 straps cut, 7,854 vias removed); both supplies pass
+  ``check_power_grid``. Its first version kept the supply pins, and pdngen
+  then left out the M9 straps; the script now removes the pins first and
+  stops if any layer of the grid is missing.
+- Port buffers (``flow/scripts/port_buffer_align.tcl``, ``PRE_DETAIL_PLACE_TCL``
+  from commit ``ac0bd80``; on this database ``port_buffer_align_run.tcl``)::
+
+     Port buffer align: 6192 port buffers moved beside their partition pins, mean distance to the pin 7.0 um before the move and 2.5 um after it, before legalizing
+     Port buffer align: after legalizing, the farthest buffer stands 222.5 um from its partition pin, 23 over 10 um (pins on the band-facing edges, which stay, included)
+
+  Legalizing moved no cell more than 1.5 um; every east and west port buffer
+  now stands within 4.1 um of its pin (u_port3 east: mean 2.7 um, max 3.0 um).
+
+A global route on the new grid alone, before the buffers moved, still showed
+50 overflowing gcells at its tenth extra iteration, all at ``u_port3``'s east
+end (x = 240.0 to 243.4 um, y = 565 to 583 um); it was stopped there.
+
+Global routing on the aligned database
+--------------------------------------
+
+``make do-5_1_grt`` at 8 threads on the regridded and aligned tree-stage
+database routed with no overflow: 1,051,131 um of wire (1,087,937 um on the
+first attempt), 48,644 nets, 768 s. Timing of that route, read by
+``flow/scripts/stage_timing.tcl`` (clocks propagated, parasitics from the
+global route, the partition's views of port-route-6)::
+
+   slow  setup WNS    -75.1  TNS    -2735.4  hold WNS     -3.0  TNS      -19.2
+   fast  setup WNS    240.8  TNS        0.0  hold WNS    -16.6  TNS      -44.5
+   setup violations 128, hold violations 19
+
+The setup misses are the bank row match into its buffer data registers
+(``u_band/u_bank6/row_match`` to ``buffer_data[*]``, 10 of the 10 worst) and
+``scan_en`` into the copies' access registers; hold, a bank's scan input from
+its neighbour (-16.6 ps at FF).
+
+The repair after global routing had been left out of the top since
+top-route-2, because its incremental route stopped on congestion
+(GRT-0232) at the edge strips. With the port buffers beside their pins it was
+run again (``SKIP_INCREMENTAL_REPAIR = 0``, now in ``flow/lnk_top/config.mk``,
+same margins as the tree stage: setup 30 ps, hold 15 ps), 2,093 s:
+
+- repair_design: 370 buffers in 199 nets, 15 cells resized; its incremental
+  route passed;
+- repair_timing, setup: 44 buffers, 195 cells resized (122 by Vt), 34 pin
+  swaps, 9 clones, worst slack +20.75 ps with 2 endpoints inside the margin;
+- repair_timing, hold: 529 endpoints under the margin, 564 hold buffers;
+- every incremental route passed, no antenna violation.
+
+Timing of the repaired global route, by the same script::
+
+   slow  setup WNS     20.6  TNS        0.0  hold WNS     19.4  TNS        0.0
+   fast  setup WNS    266.0  TNS        0.0  hold WNS     14.6  TNS        0.0
+   setup violations 0, hold violations 0
+
+Detailed routing then started from this database (8 threads).
+
+Drop on the new grid, before routing
+------------------------------------
+
+The 11.2 um grid was built by ``top_regrid.tcl`` on the routed database of
+top-route-4 after its second pass (``6_final.odb``; the signal wires that the
+moved M7 straps cross were not rerouted, so this is a drop analysis only), and
+``signoff run --only ir`` read it with the bump points of
+``signoff/lnk_top.power.toml``, which ``bump_sources.tcl`` wrote unchanged from
+that grid::
+
+   drop/VDD: 1.1601 % (at most 1.5), 8.12 mV at u_port1 (125.28, 776.337)
+   drop/VSS: 1.22 % (at most 1.5), 8.54 mV at u_port2 (125.28, 687.393)
+
+The side strips' output buffers, at 3.84% and 4.22% on the 10.8 um grid with
+the M6 cut, are no longer the worst points; the worst lie again at the inner
+partitions' centre line, as in the drop budget of ``doc/floorplan.rst``.

@@ -93,9 +93,9 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/top_resize_pre.tcl
-# Repair slew and capacitance with margin, since the top has no repair after
-# global routing and routed wires left 95 pins over the slew limit
-# (top-route-2), and 24 pins at the copies with 15% to spare (top-route-3)
+# Repair slew and capacitance with margin: routed wires left 95 pins over the
+# slew limit (top-route-2), and 24 pins at the copies with 15% to spare
+# (top-route-3), when the top had no repair after global routing
 export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10
 # Port buffers into the side strips beside their partition pins, before
@@ -137,17 +137,18 @@ export PORT_CLOCK_VIEWS         = $(PORT_VIEWS)
 # the routed ones reached 285 ps of clock slew (top-route-2)
 export CLOCK_LEAF_SPLIT       = 1
 export CLOCK_LEAF_SPAN_UM     = 60
-# The top has no repair after global routing, and routed wires moved setup
-# by up to 40 ps and hold by up to 30 ps from the tree stage's estimate
-# (top-route-2), so the tree stage repairs with that much to spare.
+# Routed wires moved setup by up to 40 ps and hold by up to 30 ps from the
+# tree stage's estimate (top-route-2), so the tree stage and the repair after
+# global routing keep that much to spare.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 30
 
 # Routing
-# The repairs after global routing end in an incremental route that stops on
-# congestion (GRT-0232) at the edge strips, so the top keeps the tree stage's
-# repair, and what is left is reported by sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, against the global route's parasitics. Up to
+# top-route-4 its incremental route stopped on congestion (GRT-0232) at the
+# edge strips, where the placer had spread port buffers away from their pins;
+# with them beside their pins (port_buffer_align.tcl) it passes (top-route-5).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/top_drt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_drt_post.tcl
