@@ -347,8 +347,9 @@ Every pad of the pattern lies on the outline.
      - 0.288 um, 5.4 um pitch, the partition's supply pins
      - both levels
    * - M7
-     - 0.544 um, 10.8 um pitch, a VSS and VDD pair 0.4 um either side of the
-       partitions' centre line (from ``top-route-5``)
+     - 0.544 um, 11.2 um pitch, a VSS and VDD pair 0.4 um either side of the
+       partitions' centre line, repeated at the outer edge of each side strip
+       (from ``top-route-5``; the hand-off of top-route-4 has a 10.8 um pitch)
      - top, over the partitions onto their M6 pins
    * - M8, M9
      - 1.5 um, 5.4 um pitch for each net, the top's supply pins on M9
@@ -377,7 +378,8 @@ bumps comes on top of it.
    * - ``lnk_top``, from the bumps to the partition pins and the band's cells
      - 1.5% (10.5 mV)
      - 2.02% VDD, 2.38% VSS at the centres of inner partitions (over);
-       1.22% with the grid and bumps of ``top-route-5``, measured on the
+       1.16% VDD and 1.22% VSS with the grid and bumps of ``top-route-5``
+       (11.2 um M7 pitch, M6 cut at the partition edges), measured on the
        same database with its grid rebuilt
      - ``top-route-4`` after its ECO
 
@@ -492,7 +494,8 @@ with the run that recorded it.
        flow now cuts (LVS passes once they are cut); not run after the cut
      - ``top-route-4`` after its first ECO pass
    * - static drop at the top
-     - 2.02% VDD and 2.38% VSS against 1.5%
+     - 2.02% VDD and 2.38% VSS against 1.5%; 1.16% and 1.22% with the grid
+       of ``top-route-5`` rebuilt on the same database (drop analysis only)
      - ``top-route-4`` after its ECO
    * - flat timing across the hierarchy
      - setup -87.4 ps at SS (``scan_out[28]``), hold +3.9 ps (SS),

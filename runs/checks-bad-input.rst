@@ -37,5 +37,18 @@ The unconstrained case needed no broken input: the committed constraints give
 ``rst_link_n`` and ``rst_rx_n`` no input delay, and ``check_setup`` fails on
 them at both levels.
 
+``flow/scripts/top_regrid.tcl`` was run on top-route-5's regridded tree-stage
+database with a copy of ``top_pdn.tcl`` whose grid ends on M8 (no M9 straps,
+pins on M8). It exits with 1::
+
+   Top regrid: after, VDD 24406 boxes 63913 vias, VSS 24746 boxes 64918 vias
+   Error: top_regrid.tcl, 77 Top regrid: VDD has no M9 straps
+
+``flow/scripts/port_buffer_align_run.tcl`` was run on the placed partition
+(``lnk_port``'s ``3_place.odb``), which holds no partition instance and so no
+port buffer beside a partition pin. It exits with 1::
+
+   Error: port_buffer_align_run.tcl, 14 Port buffer align: found no port buffer beside a partition pin
+
 Only the settings case is kept, because the broken databases are built from
 the flow's own output.
