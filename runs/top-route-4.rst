@@ -615,8 +615,19 @@ east side strip near the north-east corner. There the M6 straps, once cut
 at ``u_port0``'s east edge, keep a piece of 3.7 um in the strip that reaches
 no M7 strap of its net, so the strip's cells draw their current over M5 and
 the rails. The cut needs an M7 path of both supplies over each side strip
-before it can stand; top-route-5 carries the same cut on its new M7 offset,
-and its side strips are not yet checked.
+before it can stand; top-route-5 carries the same cut on an 11.2 um M7
+pitch that gives both side strips both supplies (``runs/top-route-5.rst``).
+
+``signoff run --only drc`` on this database (cut, with its GDS), 5 cores,
+7,773 s::
+
+   gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+   deck: ran 258 rules (0 markers outside the 18 rules that stock blocks break, 474 of 2366 windows)
+   fail pending/*: nothing fails under the pending row lnk_top:drc:*: remove the row
+
+so the 354 M6 markers of the first pass were all on the straps across the
+partitions, and the DRC row was taken out of ``signoff/pending``.
 
 Against the first ECO through the same views (13 setup endpoints, 1
 output, 14 hold endpoints at TT and 167 at FF), two setup and two hold

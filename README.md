@@ -68,7 +68,7 @@ partitions' centre line and bump columns shared on that line, which read
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
 | `lnk_top` LVS | no short, no open | passes (after the first ECO pass, before the M6 straps across the partitions were cut: one short group) | `signoff run --only lvs`, top-route-4 after its second routed pass |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | 354 (86 M6.AUX.3, 268 M6.S.1) on the M6 straps since cut, 474 of 2,366 windows; not run after the cut | `signoff run`, top-route-4 after its first ECO pass |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (0 on 474 of 2,366 windows, 258 rules), after the M6 straps across the partitions were cut; 354 before the cut | `signoff run --only drc`, top-route-4 after its second routed pass |
 | `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
