@@ -29,23 +29,30 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. Its best database is top-route-4 after its
-two routed ECO passes (`runs/top-route-4.rst`; flow of commit `3324d0c`,
-first pass with the hooks of `722681b`, second pass as `make eco2-lnk_top`
-of `7f7b6a8`, with the M6 straps across the partitions cut): routed with no
-detailed-route violation, slew, port skew and LVS passing. `signoff run
---only timing,lvs,power,ir` on it misses setup by 24.8 ps at SS on 2
-endpoints inside a dictionary bank and hold by 10.8 ps at FF on 2 endpoints,
-and the static drop. The full `signoff run` of the first pass also found 354
-M6 DRC markers, on the same M6 straps across the partitions that made its
-LVS short; the DRC of the cut database is not yet run. The partition's timing views had
+`lnk_top` is **not signed off**. Its best routed database is top-route-4
+after its two routed ECO passes (`runs/top-route-4.rst`; flow of commit
+`3324d0c`, first pass with the hooks of `722681b`, second pass as `make
+eco2-lnk_top` of `7f7b6a8`, with the M6 straps across the partitions cut):
+routed with no detailed-route violation; slew, port skew, LVS and DRC pass.
+`signoff run --only timing,lvs,power,ir` on it misses setup by 24.8 ps at SS
+on 2 endpoints inside a dictionary bank, hold by 10.8 ps at FF on 2
+endpoints, and the static drop (3.84% and 4.22% at the east side strip,
+whose cut M6 pieces reached no M7 strap). The partition's timing views had
 been written without their wires' parasitics; written again from the routed
 SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
 the top's trunk was built for, which explains the flat hold misses into the
-partitions and part of the flat clk_link skew. A new top run, top-route-5, is
-under way on the corrected views and on a grid with an M7 pair on the
-partitions' centre line and bump columns shared on that line, which read
-1.22% as an experiment on the routed database (`doc/floorplan.rst`). The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+partitions and part of the flat clk_link skew.
+
+top-route-5 (`runs/top-route-5.rst`) is built on the corrected views. Its
+first global route overflowed at `u_port3`'s east pins; the cause was port
+buffers that the placer had spread into the band, and an M7 strap over the
+partitions' east pin column. The flow now sets the port buffers beside their
+pins (commit `ac0bd80`) and uses an 11.2 um M7 pitch that gives both side
+strips both supplies (`7bb51fc`); the grid alone read 1.16% and 1.22% of
+drop on top-route-4's database. With both, and the repair after global
+routing back in the flow (`dc5aba0`), top-route-5 routes globally with no
+overflow at +20.6 ps setup (SS) and +14.6 ps hold (FF). Its detailed routing
+had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,7 +71,7 @@ partitions' centre line and bump columns shared on that line, which read
 | `lnk_top` hold slack, routed | 0 ps or more | passes at SS and TT; -10.8 ps at FF (2 endpoints) | `signoff run --only timing`, top-route-4 after its second routed pass |
 | `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
 | `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after each ECO pass |
-| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions after the first ECO pass; 3.84% and 4.22% at the east side strip after the second, with the M6 straps across the partitions cut; 1.22% with the grid and bumps of top-route-5, as an experiment before the cut | `signoff run`, top-route-4 after each ECO pass; `signoff run --only power,ir` on the rebuilt grid |
+| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions after the first ECO pass; 3.84% and 4.22% at the east side strip after the second, with the M6 straps across the partitions cut; 1.16% VDD and 1.22% VSS with the 11.2 um M7 grid of top-route-5 and the cut, as an experiment on the same database | `signoff run`, top-route-4 after each ECO pass; `signoff run --only ir` on its grid rebuilt by `flow/scripts/top_regrid.tcl` (commit `ac0bd80`) |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
 | `lnk_top` LVS | no short, no open | passes (after the first ECO pass, before the M6 straps across the partitions were cut: one short group) | `signoff run --only lvs`, top-route-4 after its second routed pass |
@@ -100,16 +107,19 @@ What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
 - The top (`runs/top-route-4.rst`): setup on 2 endpoints inside a
-  dictionary bank, hold on 2 endpoints at FF, and the static drop, which the
-  M6 cut moved to the east side strip (3.84% and 4.22%) because the strip's
-  M6 pieces no longer reach M7; DRC after the cut is not yet run. The second routed pass (`make eco2-lnk_top`) ran once, in a copy of the
-  build, with the M6 cut run by hand before its final report.
+  dictionary bank, hold on 2 endpoints at FF, and the static drop of the
+  routed database. The second routed pass (`make eco2-lnk_top`) ran once,
+  in a copy of the build, with the M6 cut run by hand before its final
+  report.
 - The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
-  SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF. The trunk of
-  top-route-4 matched the band to a partition mean that the corrected views
-  put 59 ps later; top-route-5 is built on the corrected views and, with the
-  grid change, is the run meant to close drop, skew and the boundary's hold.
-  It had reached the clock-tree stage when this was written.
+  SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF, on top-route-4. Its
+  trunk matched the band to a partition mean that the corrected views put
+  59 ps later; top-route-5 is built on the corrected views and the new grid,
+  and is the run meant to close drop, skew and the boundary's hold. Its
+  grid and port buffers were changed on its tree-stage database
+  (`flow/scripts/top_regrid.tcl`, `port_buffer_align_run.tcl`), not by a run
+  from the floorplan, and its detailed routing, ECO and sign-off are still
+  to run.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
