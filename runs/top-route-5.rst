@@ -202,3 +202,62 @@ that grid::
 The side strips' output buffers, at 3.84% and 4.22% on the 10.8 um grid with
 the M6 cut, are no longer the worst points; the worst lie again at the inner
 partitions' centre line, as in the drop budget of ``doc/floorplan.rst``.
+
+Detailed routing
+----------------
+
+``make do-5_2_route`` at 8 threads on the repaired global route, with M6
+blocked over the partitions (``top_drt_pre.tcl``), 8,969 s in the router
+(2 h 31 min for the step; top-route-4 took 4 h 16 min)::
+
+   iteration   0      1      2     3    4    5    6
+   violations  9217   1378   866   42   1    1    0
+
+960,624 um of wire and 452,047 vias; no violation left, so the run goes to
+its fill, final report and GDS (``do-6_1_fill`` to ``do-gds``) without the
+routed ECO of ``make eco-lnk_top``, which is the next step of the flow.
+
+Sign-off checks on the routed database, before the ECO
+------------------------------------------------------
+
+``signoff run --only slack,electrical`` (4 cores, 361 s), through the
+partition's views of ``fdc2cb6``, on the routed database before any routed
+ECO::
+
+   setup/func/SS: pass 0.017001 ns, u_band/u_xbar/g_port[3].port_maint$_DFF_P_/QN to u_band/u_bank5/stage_frame[2]$_DFF_P_/D
+   output_setup/func/SS: pass 0.073658 ns, u_port7/scan_out[0] to scan_out[28]
+   hold/func/SS: fail -0.005406 ns, u_band/u_bank3/buffer_valid$_SDFFE_PN0P_/QN to u_band/u_bank0/buffer_data[165]$_DFFE_PP_/SI; 1 of 14526 endpoints miss
+   hold/func/TT: fail -0.00303 ns, same path; 1 of 14526 endpoints miss
+   hold/func/FF: fail -0.007014 ns, u_band/u_copy1/access_frame[6]$_DFF_P_/QN to u_band/u_copy2/access_frame[14]$_DFF_P_/SI; 4 of 14526 endpoints miss, by 0.0145 ns in all
+   slew/func/SS: fail 16 pins over; worst u_band/u_copy6/_146_/A 0.3829 ns (at most 0.32), u_band/u_xbar/g_port[6].port_frame[33]$_DFF_P_/D 0.3811 ns
+   slew/func/TT: fail 3 pins over; slew/func/FF: fail 2 pins over (the same port_frame inputs)
+   capacitance: pass at every corner; port_buffers: pass
+
+Shift mode gives the same hold and slew figures. Setup now passes at every
+corner and mode, ``scan_out[28]`` too. The hold misses are scan inputs
+between neighbouring banks and copies (shift paths, timed in func mode
+because ``scan_en`` is free there), and the slew pins sit on the crossbar's
+port frame registers of port 6 and one copy's access input.
+
+.. list-table:: Routed top before its ECO, sign-off through the views
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4
+     - top-route-5
+   * - setup at SS
+     - -114.4 ps
+     - +17.0 ps
+   * - hold, worst corner
+     - -27.9 ps (SS)
+     - -7.0 ps (FF, 4 endpoints); -5.4 ps at SS and -3.0 ps at TT (1 each)
+   * - slew at SS
+     - 115 pins, 0.694 ns
+     - 16 pins, 0.383 ns
+   * - detailed route
+     - 15 violations (M5 strap ends), 4 h 16 min
+     - 0 violations, 2 h 31 min
+
+The flow's next step, the routed ECO (``eco_hold.tcl``: hold with an 8 ps
+margin, slew with the placed margin, the clock gate balance, strap ends),
+was started on this database.

@@ -16,8 +16,10 @@ The picture shows `lnk_port` after routing in `runs/port-route-6`, drawn by
 receive cells in yellow along the southern half next to the band, the port
 registers in grey, and the two replay SRAMs at the east end. The same
 partition after placement on its former outline (`runs/port-place-3`) is in
-`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-4` in
-`doc/images/lnk_top_routed.png` (after its second routed pass), drawn by `make image-lnk_top-routed`.
+`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-5` in
+`doc/images/lnk_top_routed.png` (after detailed routing, before its routed
+ECO), drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_top-routed`
+does.
 
 ## Status
 
