@@ -8,6 +8,11 @@
 # vias at its other end. The nets on the partition pins above a cut end are
 # listed in ::strap_trim_nets, so that an ECO can route them again.
 set block [ord::get_db_block]
+# The list exists, if empty, where nothing is left to cut (a grid cut at the
+# floorplan, as from top-route-5 on)
+if {![info exists ::strap_trim_nets]} {
+  set ::strap_trim_nets [dict create]
+}
 set dbu [$block getDbUnitsPerMicron]
 set cut [expr {round($::env(STRAP_TRIM_UM) * $dbu)}]
 set reach [expr {round(0.25 * $dbu)}]
