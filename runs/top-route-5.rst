@@ -261,3 +261,50 @@ port frame registers of port 6 and one copy's access input.
 The flow's next step, the routed ECO (``eco_hold.tcl``: hold with an 8 ps
 margin, slew with the placed margin, the clock gate balance, strap ends),
 was started on this database.
+
+On the same database (own ``--out`` each, ``signoff run --only``)::
+
+   ir:  drop/VDD: pass 1.0084 % (at most 1.5), 7.06 mV at u_band/delaybuf_15_clk_link (54.324, 555.93)
+        drop/VSS: pass 1.1031 % (at most 1.5), 7.72 mV at max_length20557 (54.216, 363.96)
+   lvs: PASS 7 of 7 items passed, 827 s
+
+The static drop passes on a routed top for the first time (top-route-4: 2.02%
+and 2.38%, then 3.84% and 4.22% after the M6 cut), and its worst points are
+band cells, no longer the partitions' centre line or the side strips; the
+``lnk_top:ir:*`` row was taken out of ``signoff/pending``. The first runs of
+ir, lvs and clocks were stopped with the DRC run, which had been started in
+the same process group; ir and lvs were run again to the end. The clocks
+check and the DRC had not finished when this was written.
+
+The project's own flat checks on it (``make -k check-timing check-clock-tree
+check-hold-cells``, views extracted by ``scripts/checks/write_views.tcl``)::
+
+   setup WNS at slow                                  2.48 ps  at least 0  ok
+   hold WNS at slow                                  -5.93 ps  at least 0  FAIL
+     -5.9  port       u_port3    scan_in[12] -> u_port3/u_rx/u_ebuf/entries[2].data[2]$_DFF_P_/SI
+     -4.0  u_port3    lnk_top    u_port3/u_tx/u_ingress/lkup_req_set[4]$_SDFF_PN0_/QN -> u_band/u_xbar/g_port[3].port_row[1]$_DFF_P_/D
+   clk_link skew at slow                            214.97 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 612.28 ps  at most 600  FAIL
+     lnk_top    4134 sinks,  397.3 to  612.3 ps
+     u_port0 .. u_port7: 6692 sinks each, from 445.1 to 476.2 ps up to 578.2 to 609.4 ps
+   least SRAM clock offset at slow                   43.09 ps  at least 50  FAIL
+   greatest SRAM clock offset at slow               106.33 ps  at most 58  FAIL
+   clk_rx0..7: skew 12.25 ps, insertion 210.3 to 210.5 ps at slow: ok
+
+Flat setup at SS passes (top-route-4 after its ECO: -87.4 ps on
+``scan_out[28]``). The check stops a level's recipe at its first failing
+corner, so flat timing at FF and TT was not run on this database. The flat
+clk_link skew is set by each partition's own 133 ps spread on top of the
+trunk and the band's earliest SRAM (``u_copy0``, 397.3 ps): the trunk holds
+the partitions' register ranges within 31 ps of each other.
+
+Routed ECO
+----------
+
+``eco_hold.tcl`` (the flow's ``make eco-lnk_top`` recipe, 8 threads) first
+stopped at its strap trim: the grid cut at the floorplan left no strap end to
+cut, and ``::strap_trim_nets`` was never set. ``strap_trim.tcl`` now starts
+the list empty (commit ``b61794f``). The second start crashed in OpenSTA's
+arrival search (signal 11 in ``ArrivalVisitor::enqueueRefPinInputDelays``,
+8 threads) right after loading; the first start had passed that point on
+the same inputs. A third start was running when this was written.
