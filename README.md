@@ -50,11 +50,14 @@ first global route overflowed at `u_port3`'s east pins; the cause was port
 buffers that the placer had spread into the band, and an M7 strap over the
 partitions' east pin column. The flow now sets the port buffers beside their
 pins (commit `ac0bd80`) and uses an 11.2 um M7 pitch that gives both side
-strips both supplies (`7bb51fc`); the grid alone read 1.16% and 1.22% of
-drop on top-route-4's database. With both, and the repair after global
-routing back in the flow (`dc5aba0`), top-route-5 routes globally with no
-overflow at +20.6 ps setup (SS) and +14.6 ps hold (FF). Its detailed routing
-had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+strips both supplies (`7bb51fc`), and repairs again after global routing
+(`dc5aba0`); these were applied to top-route-5's tree-stage database. It then
+routed with no global overflow and no detailed-route violation. Before any
+routed ECO, `signoff run --only` on it gives: setup passing at every corner
+(+17.0 ps at SS), static drop passing (1.01% VDD, 1.10% VSS) and LVS passing;
+hold missing by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS on 1 (scan
+inputs between banks and copies), and 16 pins over the slew limit at SS. Its
+routed ECO, clocks check and DRC had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -69,16 +72,16 @@ had not finished when this was written. The RTL is frozen at commit `2017e87` (`
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | -24.8 ps, 2 endpoints (crossbar `port_maint` into `u_bank6`'s SRAM address) | `signoff run --only timing`, top-route-4 after its second routed pass (views of `fdc2cb6`) |
-| `lnk_top` hold slack, routed | 0 ps or more | passes at SS and TT; -10.8 ps at FF (2 endpoints) | `signoff run --only timing`, top-route-4 after its second routed pass |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps (passes at every corner) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO (views of `fdc2cb6`) |
+| `lnk_top` hold slack, routed | 0 ps or more | -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4 endpoints) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
-| `lnk_top` signal slew | at most 0.32 ns | passes | `signoff run`, top-route-4 after each ECO pass |
-| `lnk_top` static IR drop | 1.5% | 2.02% VDD, 2.38% VSS at the centres of inner partitions after the first ECO pass; 3.84% and 4.22% at the east side strip after the second, with the M6 straps across the partitions cut; 1.16% VDD and 1.22% VSS with the 11.2 um M7 grid of top-route-5 and the cut, as an experiment on the same database | `signoff run`, top-route-4 after each ECO pass; `signoff run --only ir` on its grid rebuilt by `flow/scripts/top_regrid.tcl` (commit `ac0bd80`) |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | -87.4 ps (`scan_out[28]`) / +3.9, -15.2, -26.2 ps | `make check-timing`, `make hold-reports`, top-route-4 after its ECO |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 202.5 ps, 607.5 ps at SS; 161.4 ps, 406.4 ps at FF | `scripts/checks/clock_tree.tcl`, top-route-4 after its ECO |
-| `lnk_top` LVS | no short, no open | passes (after the first ECO pass, before the M6 straps across the partitions were cut: one short group) | `signoff run --only lvs`, top-route-4 after its second routed pass |
+| `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS, worst 0.383 ns (passed on top-route-4 after each ECO pass) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
+| `lnk_top` static IR drop | 1.5% | 1.01% VDD, 1.10% VSS (passes) | `signoff run --only ir`, top-route-5 after detailed routing, before its ECO |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps at SS (`scan_in[12]` into `u_port3`); TT and FF not run on it | `make -k check-timing`, top-route-5 after detailed routing, before its ECO |
+| flat clk_link skew and insertion | 100 ps, 600 ps | 215.0 ps, 612.3 ps at SS; SRAM leads 43.1 to 106.3 ps (50 to 58) | `scripts/checks/clock_tree.tcl`, top-route-5 after detailed routing |
+| `lnk_top` LVS | no short, no open | passes | `signoff run --only lvs`, top-route-5 after detailed routing, and top-route-4 after its second routed pass |
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (0 on 474 of 2,366 windows, 258 rules), after the M6 straps across the partitions were cut; 354 before the cut | `signoff run --only drc`, top-route-4 after its second routed pass |
-| `lnk_top` hold cells | under 10% of standard-cell area | 5.55% | `make hold-reports`, top-route-4 after its ECO |
+| `lnk_top` hold cells | under 10% of standard-cell area | 3.83% (2,710 BUFx2) | `make check-hold-cells`, top-route-5 after detailed routing (top-route-4 after its ECO: 5.55%) |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
@@ -108,20 +111,19 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top (`runs/top-route-4.rst`): setup on 2 endpoints inside a
-  dictionary bank, hold on 2 endpoints at FF, and the static drop of the
-  routed database. The second routed pass (`make eco2-lnk_top`) ran once,
-  in a copy of the build, with the M6 cut run by hand before its final
-  report.
-- The top's clock: flat clk_link skew 202.5 ps and insertion 607.5 ps at SS,
-  SRAM leads 10.1 to 90.8 ps at SS and -0.6 ps at FF, on top-route-4. Its
-  trunk matched the band to a partition mean that the corrected views put
-  59 ps later; top-route-5 is built on the corrected views and the new grid,
-  and is the run meant to close drop, skew and the boundary's hold. Its
-  grid and port buffers were changed on its tree-stage database
+- The top (`runs/top-route-5.rst`): hold on 4 endpoints at FF and 1 at SS
+  and TT, and 16 slew pins, on the routed database before its routed ECO,
+  which was still running; the clocks check and the DRC of that database
+  are not yet through. The second routed pass of top-route-4 (`make
+  eco2-lnk_top`) ran once, in a copy of the build, with the M6 cut run by
+  hand before its final report.
+- The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
+  SRAM leads 43.1 to 106.3 ps at SS, on top-route-5 after detailed routing;
+  the partitions' own 133 ps spread sets most of the skew. top-route-5's grid
+  and port buffers were changed on its tree-stage database
   (`flow/scripts/top_regrid.tcl`, `port_buffer_align_run.tcl`), not by a run
-  from the floorplan, and its detailed routing, ECO and sign-off are still
-  to run.
+  from the floorplan. Flat hold misses by 5.93 ps at SS; flat timing at TT
+  and FF was not run on it.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
