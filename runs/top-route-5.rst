@@ -273,8 +273,17 @@ and 2.38%, then 3.84% and 4.22% after the M6 cut), and its worst points are
 band cells, no longer the partitions' centre line or the side strips; the
 ``lnk_top:ir:*`` row was taken out of ``signoff/pending``. The first runs of
 ir, lvs and clocks were stopped with the DRC run, which had been started in
-the same process group; ir and lvs were run again to the end. The clocks
-check and the DRC had not finished when this was written.
+the same process group; ir and lvs were run again to the end. The DRC had
+not finished when this was written. The clocks check, run again (5 cores,
+2,143 s)::
+
+   FAIL  clocks       14 of 16 items passed
+   fail port_skew/func/SS/clk_link: 0.048997 ns (at most 0.04515), u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK at 0.5807, mean 0.5317; 1 of 9 port registers over
+   fail port_skew/func/FF/clk_link: 0.051349 ns (at most 0.04515), g_port_reset[0].u_stage/held_n$_DFF_P_/CLK at 0.284, mean 0.3354; 8 of 9 port registers over
+
+At FF the reset stages stand 51 ps early against the port registers' mean;
+the reset feed of ``clock_trunk_resets.tcl`` is counted at SS, where they
+pass.
 
 The project's own flat checks on it (``make -k check-timing check-clock-tree
 check-hold-cells``, views extracted by ``scripts/checks/write_views.tcl``)::

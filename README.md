@@ -56,8 +56,8 @@ routed with no global overflow and no detailed-route violation. Before any
 routed ECO, `signoff run --only` on it gives: setup passing at every corner
 (+17.0 ps at SS), static drop passing (1.01% VDD, 1.10% VSS) and LVS passing;
 hold missing by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS on 1 (scan
-inputs between banks and copies), and 16 pins over the slew limit at SS. Its
-routed ECO, clocks check and DRC had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+inputs between banks and copies), and 16 pins over the slew limit at SS. The port-register skew misses (49.0 ps at SS, 51.3 ps at FF).
+Its routed ECO and DRC had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -74,7 +74,7 @@ routed ECO, clocks check and DRC had not finished when this was written. The RTL
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps (passes at every corner) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO (views of `fdc2cb6`) |
 | `lnk_top` hold slack, routed | 0 ps or more | -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4 endpoints) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
-| `lnk_top` port-register skew | 45.2 ps from the mean | passes | `signoff run`, top-route-4 after its ECO |
+| `lnk_top` port-register skew | 45.2 ps from the mean | 49.0 ps at SS (one copy register), 51.3 ps at FF (the reset stages); passed on top-route-4 after its ECO | `signoff run --only clocks`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS, worst 0.383 ns (passed on top-route-4 after each ECO pass) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` static IR drop | 1.5% | 1.01% VDD, 1.10% VSS (passes) | `signoff run --only ir`, top-route-5 after detailed routing, before its ECO |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps at SS (`scan_in[12]` into `u_port3`); TT and FF not run on it | `make -k check-timing`, top-route-5 after detailed routing, before its ECO |
@@ -112,9 +112,9 @@ What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
 - The top (`runs/top-route-5.rst`): hold on 4 endpoints at FF and 1 at SS
-  and TT, and 16 slew pins, on the routed database before its routed ECO,
-  which was still running; the clocks check and the DRC of that database
-  are not yet through. The second routed pass of top-route-4 (`make
+  and TT, 16 slew pins and the port-register skew (49.0 ps at SS, 51.3 ps at FF),
+  on the routed database before its routed ECO, which was still running;
+  the DRC of that database is not yet through. The second routed pass of top-route-4 (`make
   eco2-lnk_top`) ran once, in a copy of the build, with the M6 cut run by
   hand before its final report.
 - The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
