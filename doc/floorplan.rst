@@ -519,6 +519,25 @@ registers to the tree builder.
   had come about 110 ps early.
 - The trunk's nets are marked dont_touch, and no SRAM tap is taken from them.
 
+The reset feed is counted at SS, and a chain of BUFx2 stages speeds up more
+from SS to FF than the wire-heavy trunk into the partitions: on top-route-5
+after routing, the reset stages stood 50.9 ps ahead of the mean arrival of
+the level's ``clk_link`` registers at FF (15.6 ps at SS), and the scan-out
+register of ``u_band/u_copy5`` 49.7 ps behind it at SS, against the 45.15 ps
+limit. The routed ECO therefore balances the port registers at both corners
+(``flow/scripts/port_register_balance.tcl``, ``ECO_PORT_BALANCE``): it finds
+them by query (a data or scan input fed from an input port, or an output
+reaching an output port; not the partitions), adds BUFx2 stages ahead of a
+leaf whose port registers all stand early, one at a time while the farthest of
+them comes nearer the mean over SS and FF, and moves a late register onto the
+net of its own gating domain (a nearby register's, or one of the three nets
+above its leaf) that brings it nearest. Arrivals are the midpoint of the
+early and late clock arrival, as the port-skew check reads them. On
+top-route-5's routed database a trial session put three stages ahead of the
+reset leaf and moved the copy's register one level up its tree: all nine
+port registers within 27.2 ps at SS and 23.7 ps at FF (the ECO's own figures
+are in ``runs/top-route-5.rst``).
+
 The script finds the partitions, their pins, the band and the channels by
 query and prints the arrival at each partition pin and at the band's
 registers by unit, at SS and FF, before and after padding.

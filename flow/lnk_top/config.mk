@@ -178,3 +178,13 @@ export CLOCK_GATE_TOLERANCE_PS  = 5
 export CLOCK_GATE_BALANCE       = 1
 export ECO_REPAIR_SETUP         = 1
 export ECO_SETUP_MARGIN_PS      = 10
+# The port registers on clk_link are brought within this window of the mean
+# of the level's registers at SS and FF, against the 45.15 ps limit: on
+# top-route-5 the reset stages stood 51.3 ps early at FF and one scan-out
+# register 49.0 ps late at SS (flow/scripts/port_register_balance.tcl)
+export ECO_PORT_BALANCE         = 1
+export PORT_BALANCE_CLOCK       = clk_link
+export PORT_BALANCE_WINDOW_PS   = 30
+export PORT_BALANCE_RADIUS_UM   = 30
+# One thread for the ECO's timing (see eco_hold.tcl); routing keeps NUM_CORES
+export ECO_STA_THREADS          = 1

@@ -1,6 +1,13 @@
 # Hold ECO on a routed level
 
+# Static timing runs at ECO_STA_THREADS threads where the level sets it: the
+# top's arrival search crashed at eight (signal 11 in
+# ArrivalVisitor::enqueueRefPinInputDelays) in two of four starts on the same
+# inputs, and the routing below runs at NUM_CORES again.
 source $::env(SCRIPTS_DIR)/load.tcl
+if {[env_var_exists_and_non_empty ECO_STA_THREADS]} {
+  set_thread_count $::env(ECO_STA_THREADS)
+}
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # Time against the routed wires
@@ -39,6 +46,14 @@ global_route -start_incremental
 if {[env_var_equals ECO_GATE_BALANCE 1]} {
   set ::trunk_keep_parasitics 1
   source $::env(FLOW_DIR)/scripts/clock_gate_balance.tcl
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Balance the port registers' clock against the mean of the level's registers
+# where the level asks for it (flow/scripts/port_register_balance.tcl)
+if {[env_var_equals ECO_PORT_BALANCE 1]} {
+  source $::env(FLOW_DIR)/scripts/port_register_balance.tcl
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -97,9 +112,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-if {[info exists ::strap_trim_nets]} {
-  dict for {name net} $::strap_trim_nets {
-    dict set touched $name $net
+foreach extra {::strap_trim_nets ::port_balance_nets} {
+  if {[info exists $extra]} {
+    dict for {name net} [set $extra] {
+      dict set touched $name $net
+    }
   }
 }
 puts "Hold ECO: [dict size $touched] nets to route again"
