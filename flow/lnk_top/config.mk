@@ -188,3 +188,5 @@ export PORT_BALANCE_WINDOW_PS   = 30
 export PORT_BALANCE_RADIUS_UM   = 30
 # One thread for the ECO's timing (see eco_hold.tcl); routing keeps NUM_CORES
 export ECO_STA_THREADS          = 1
+# The ECO routes every signal net again from its guide (see eco_hold.tcl)
+export ECO_REROUTE_ALL          = 1

@@ -126,6 +126,24 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 if {$top} {
   source $::env(FLOW_DIR)/scripts/top_drt_pre.tcl
 }
+# Where the level asks for it, every signal net is routed again from its
+# guide. On top-route-5 the ECO's detailed route, with only the touched nets
+# unrouted, stopped in its third pass (DRT-1231, no access point on
+# u_band/u_bank4/buffer_data[149]'s scan input, a net that was not touched)
+# after two hours: the router had ripped up an untouched net whose pins it
+# had not given access points.
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "Hold ECO: wires of all $rerouted routed signal nets taken up, to route again from their guides"
+}
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
 if {$top} {
