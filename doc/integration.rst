@@ -183,16 +183,17 @@ Clocks
    * - ``clk_link``
      - east edge, middle
      - 903 ps
-     - 600 ps, 607.5 ps to the latest sink (406.4 ps at FF)
-     - 100 ps, 202.5 ps (161.4 ps at FF)
-     - ``top-route-4`` after its ECO, flat from the top's pin, SRAM clock
-       pins counted
+     - 600 ps, 612.3 ps to the latest sink
+     - 100 ps, 215.0 ps
+     - ``top-route-5`` after detailed routing, flat from the top's pin, SRAM
+       clock pins counted
    * - ``clk_rx{p}``
      - east edge, first pin of port p's receive group
      - 903 ps within 100 ppm, asynchronous
-     - 350 ps, 210.2 to 211.1 ps
+     - 350 ps, 210.3 to 210.5 ps
      - 80 ps, 12.3 ps
-     - ``top-route-4`` after its ECO, flat from the top's ``clk_rx{p}`` pin
+     - ``top-route-5`` after detailed routing, flat from the top's
+       ``clk_rx{p}`` pin
    * - ``pclk``
      - band west edge
      - 10 ns, asynchronous
@@ -201,12 +202,12 @@ Clocks
      - not measured
 
 Routed figures in this guide come from the partition of ``port-route-6`` and
-the top of ``top-route-4`` after its routed ECO, both on this outline. The
-partition's registers stand 232.5 ps behind its ``clk_link`` pin at SS
-(140.9 ps at FF) on average, from 156.9 to 290.0 ps. The top's trunk of
-``top-route-4`` was built for a mean of 173.3 ps, so its own registers see
-the edge about 59 ps before the partitions' registers; ``top-route-5`` is
-built for the corrected mean.
+the top of ``top-route-5`` after detailed routing, before its routed ECO,
+both on this outline, unless a row names another run. The partition's
+registers stand 232.5 ps behind its ``clk_link`` pin at SS (140.9 ps at FF)
+on average, from 156.9 to 290.0 ps, and the top's trunk of ``top-route-5``
+is built for that mean: flat, the partitions' registers see the edge from
+445 to 609 ps at SS and the band's sinks from 397 to 612 ps.
 
 The clk_link and pclk port budgets count from the mean clock arrival at the
 top's own registers of that clock (``at_mean_arrival``). Balance the chip's
@@ -349,7 +350,6 @@ Every pad of the pattern lies on the outline.
    * - M7
      - 0.544 um, 11.2 um pitch, a VSS and VDD pair 0.4 um either side of the
        partitions' centre line, repeated at the outer edge of each side strip
-       (from ``top-route-5``; the hand-off of top-route-4 has a 10.8 um pitch)
      - top, over the partitions onto their M6 pins
    * - M8, M9
      - 1.5 um, 5.4 um pitch for each net, the top's supply pins on M9
@@ -357,7 +357,8 @@ Every pad of the pattern lies on the outline.
 
 The block draws 419.4 mW at TT (0.7 V) on the testbench's sustained
 workload, about 0.60 A on each rail, of which 36.5 mW is in each partition
-(``port-route-6`` and ``top-route-4``). The SRAMs are counted
+(``port-route-6`` and ``top-route-4``; the power check was not run again on
+``top-route-5``). The SRAMs are counted
 at 5 mW for each 64x256 and 3 mW for each 256x64.
 
 The specification allows 2.5% of static drop on each rail from the bumps to
@@ -377,11 +378,8 @@ bumps comes on top of it.
      - ``port-route-6``
    * - ``lnk_top``, from the bumps to the partition pins and the band's cells
      - 1.5% (10.5 mV)
-     - 2.02% VDD, 2.38% VSS at the centres of inner partitions (over);
-       1.16% VDD and 1.22% VSS with the grid and bumps of ``top-route-5``
-       (11.2 um M7 pitch, M6 cut at the partition edges), measured on the
-       same database with its grid rebuilt
-     - ``top-route-4`` after its ECO
+     - 1.01% VDD, 1.10% VSS, at band cells
+     - ``top-route-5`` after detailed routing
 
 Scan
 ----
@@ -426,7 +424,7 @@ stage inverts, and a chain inverts when it holds an odd number of flops.
 
 The partition's lengths are those of the scan simulation on the placed
 partition (Scan and reset simulations, Results), and the top's those of
-``top-route-4``, whose final netlist shifts both top chains in the gate-level
+``top-route-5``, whose final netlist shifts both top chains in the gate-level
 simulation. Shift with ``test_mode`` and ``scan_en`` at 1 and every reset
 held at 1, and drive one 100 MHz test clock on ``clk_link``, every
 ``clk_rx{p}`` and ``pclk`` with the same waveform. The longest chain takes
@@ -473,9 +471,10 @@ too. The GDS holds the SRAMs as empty cells, so DRC and LVS do not see their
 inside.
 
 ``lnk_port`` is signed off on this outline (``port-route-6``, and ``signoff
-run --release`` passes on it). ``lnk_top`` is not signed off. These
-items stand open in ``signoff/pending`` or in the project's own checks, each
-with the run that recorded it.
+run --release`` passes on it). ``lnk_top`` is not signed off. The table
+gives the latest figure of each item that decides the top's sign-off, with
+the run that recorded it; those that miss stand in ``signoff/pending`` or in
+the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -484,33 +483,35 @@ with the run that recorded it.
      - Latest figure
      - Run
    * - setup at the top
-     - -24.8 ps at SS (2 endpoints, crossbar into one bank's SRAM address)
-     - ``top-route-4`` after its second routed pass
+     - passes at every corner (+17.0 ps at SS)
+     - ``top-route-5`` after detailed routing
    * - hold at the top, through the partition's views
-     - -10.8 ps at FF (2 endpoints, copy reads into ``u_port3``)
-     - ``top-route-4`` after its second routed pass
-   * - DRC of the top
-     - passes on 474 of 2,366 windows once the M6 supply straps across the
-       partitions are cut (354 M6 markers on them before the cut); LVS
-       passes too
-     - ``top-route-4`` after its second routed pass
-   * - static drop at the top
-     - 2.02% VDD and 2.38% VSS against 1.5%; 1.16% and 1.22% with the grid
-       of ``top-route-5`` rebuilt on the same database (drop analysis only)
-     - ``top-route-4`` after its ECO
+     - -7.0 ps at FF (4 endpoints, scan inputs from ``u_copy1`` into
+       ``u_copy2``), -5.4 ps at SS and -3.0 ps at TT (1 endpoint each)
+     - ``top-route-5`` after detailed routing
+   * - slew at the top
+     - 16 pins over 0.32 ns at SS, worst 0.383 ns
+     - ``top-route-5`` after detailed routing
+   * - port-register skew at the top
+     - 49.0 ps at SS and 51.3 ps at FF from the mean, against 45.15 ps; the
+       routed ECO's port register balance is not yet through
+     - ``top-route-5`` after detailed routing
+   * - DRC, LVS and static drop of the top
+     - pass (258 rules on 474 of 2,366 windows; 1.01% VDD and 1.10% VSS)
+     - ``top-route-5`` after detailed routing
    * - flat timing across the hierarchy
-     - setup -87.4 ps at SS (``scan_out[28]``), hold +3.9 ps (SS),
-       -15.2 ps (TT), -26.2 ps (FF)
-     - ``top-route-4`` after its ECO
+     - setup +2.48 ps at SS; hold -5.93 ps (SS), -3.03 ps (TT), -7.01 ps
+       (FF)
+     - ``top-route-5`` after detailed routing
    * - clk_link tree across the hierarchy
-     - 202.5 ps of skew and 607.5 ps of insertion delay at SS
-     - ``top-route-4`` after its ECO
+     - 215.0 ps of skew and 612.3 ps of insertion delay at SS
+     - ``top-route-5`` after detailed routing
    * - SRAM clock lead, flat from the top
-     - 10.1 to 90.8 ps at SS and -0.6 ps at FF, against 50 to 58 ps and 27 ps
-     - ``top-route-4`` after its ECO
+     - 43.1 to 106.3 ps at SS, against 50 to 58 ps
+     - ``top-route-5`` after detailed routing
    * - clk_link tree and SRAM clock lead, partition alone
      - 133.2 ps of skew at SS with the SRAM pins, leads 46.5 and 63.5 ps at SS
      - ``port-route-6``
    * - sign-off record of the top
      - waits for the level to pass
-     - ``top-route-4``
+     - no full ``signoff run`` on ``top-route-5``

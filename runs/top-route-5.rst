@@ -273,8 +273,18 @@ and 2.38%, then 3.84% and 4.22% after the M6 cut), and its worst points are
 band cells, no longer the partitions' centre line or the side strips; the
 ``lnk_top:ir:*`` row was taken out of ``signoff/pending``. The first runs of
 ir, lvs and clocks were stopped with the DRC run, which had been started in
-the same process group; ir and lvs were run again to the end. The DRC had
-not finished when this was written. The clocks check, run again (5 cores,
+the same process group; ir and lvs were run again to the end. The DRC, run
+again in a session of its own (5 cores)::
+
+   PASS  drc          3 of 3 items passed, 5566 s
+         note: the deck ran on 474 of the die's 2366 windows; --seed draws others
+         note: 369329 markers lie in 18 rules that stock blocks break too, and are not judged
+   pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   pass gds/cells: 0 cells differ between the GDS and the database
+   pass deck: ran 258 rules
+
+So the new M7 pitch, the M6 cut at the floorplan and the routing pass DRC on
+the windows drawn. The clocks check, run again (5 cores,
 2,143 s)::
 
    FAIL  clocks       14 of 16 items passed
@@ -307,6 +317,34 @@ clk_link skew is set by each partition's own 133 ps spread on top of the
 trunk and the band's earliest SRAM (``u_copy0``, 397.3 ps): the trunk holds
 the partitions' register ranges within 31 ps of each other.
 
+Flat timing at TT and FF, and the hold reports
+----------------------------------------------
+
+On the same database, the flat check at each corner (``make -i
+check-timing``, so that a failing corner does not stop the next) and the
+per-corner hold reports (``make hold-reports``)::
+
+   flat   setup WNS at fast      251.05 ps  ok      hold WNS at fast     -7.01 ps  FAIL  (8 endpoints, TNS -19.0 ps)
+   flat   setup WNS at typical   182.1 ps (printed; typical checks hold only)   hold WNS at typical  -3.03 ps  FAIL  (1 endpoint)
+   flat   hold WNS at SS  -5.93 ps (3 endpoints)   TT  -3.03 ps (1)   FF  -7.01 ps (8)
+   lnk_top, through the views   SS -5.41 ps (1)    TT  -3.03 ps (1)   FF  -7.01 ps (4)
+   lnk_port                     SS +11.83 ps       TT  +5.82 ps       FF  +0.21 ps
+   hold cells  lnk_top 3.83% (2,714 hold buffers), lnk_port 2.85%, under 10%
+
+   lnk_top hold_FF, worst paths
+       -7.0  u_band/u_copy1 -> u_band/u_copy2   u_band/u_copy1/access_frame[6]$_DFF_P_/QN -> u_band/u_copy2/access_frame[14]$_DFF_P_/SI
+       -3.9  u_band/u_bank3 -> u_band/u_bank0   u_band/u_bank3/buffer_valid$_SDFFE_PN0P_/QN -> u_band/u_bank0/buffer_data[165]$_DFFE_PP_/SI
+       -3.3  u_band/u_copy7                     u_band/u_copy7/access_valid$_SDFF_PN0_/QN -> u_band/u_copy7/u_ram/u_macro/ce_in
+       -0.3  u_band/u_bank7 -> u_band/u_bank6   u_band/u_bank7/rsp_way[1]$_DFF_P_/QN -> u_band/u_bank6/_4030_/SI
+
+The hold reports through the partition's views give the same worst figures
+as the sign-off command's slack check on this database (-7.0, -5.4 and
+-3.0 ps). Flat, the worst FF path is the same copy-to-copy scan input; the
+worst across the partition boundary at FF is -2.5 ps (``u_apb/reg_write[4]``
+into ``u_port4/u_regs/request_write``), and at SS the scan input
+``scan_in[12]`` into ``u_port3`` (-5.93 ps) and ``u_port3``'s lookup request
+into the crossbar (-4.0 ps). All are within the routed ECO's 8 ps margin.
+
 Routed ECO
 ----------
 
@@ -316,4 +354,48 @@ cut, and ``::strap_trim_nets`` was never set. ``strap_trim.tcl`` now starts
 the list empty (commit ``b61794f``). The second start crashed in OpenSTA's
 arrival search (signal 11 in ``ArrivalVisitor::enqueueRefPinInputDelays``,
 8 threads) right after loading; the first start had passed that point on
-the same inputs. A third start was running when this was written.
+the same inputs. The third start reached detailed routing and was stopped
+with the session; the fourth crashed as the second had. The ECO's timing now
+runs at one thread (``ECO_STA_THREADS``, commit ``8070e75``), and the
+routing at eight.
+
+The fifth start added the port register balance
+(``flow/scripts/port_register_balance.tcl``, ``ECO_PORT_BALANCE``). Its log
+(``eco_hold.log``), on the routed parasitics, after the gate balance::
+
+   Clock gate balance: 11 of 40 gates delayed
+   worst slack max 7.81
+   worst slack min -9.26
+   Port balance: 9 port registers on clk_link: held_n of the eight reset stages, u_band/u_copy5/rd_frame[1]
+   Port balance: as routed, slow corner, mean 537.5 ps, farthest 43.2 ps at u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK
+   Port balance: as routed, fast corner, mean 338.5 ps, farthest -54.5 ps at g_port_reset[0].u_stage/held_n$_DFF_P_/CLK
+   Port balance: clock_trunk_37 after 3 delay stages, farthest -27.3 ps (was -36.9 ps)
+   Port balance: u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK, 43.1 ps late, from clock_leaf_net_48 to clknet_1_0_0_u_band\/u_copy5\/frame_clk (its register 15.2 ps)
+   Port balance: balanced, slow corner, mean 537.6 ps, farthest 20.6 ps at g_port_reset[4].u_stage/held_n$_DFF_P_/CLK
+   Port balance: balanced, fast corner, mean 338.6 ps, farthest -27.3 ps at g_port_reset[0].u_stage/held_n$_DFF_P_/CLK
+   [INFO RSZ-0034] Found 144 slew violations.
+   [INFO RSZ-0038] Inserted 135 buffers in 131 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   worst slack max 12.83
+   [INFO RSZ-0046] Found 35 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 35 hold buffers.
+   Hold ECO: 211 cells added or resized
+   Hold ECO: 381 nets to route again
+
+The port registers' arrivals are the midpoint of early and late, as the
+port-skew check reads them (its figures on this database before the ECO:
+mean 531.7 ps at SS, held_n 51.3 ps early at FF); the balance puts all nine
+within 27.3 ps of the mean at both corners, against 45.15 ps. Detailed
+routing with only the 381 touched nets unrouted took 55 min for its first
+pass (2,103 violations) and 55 min for its second (233), then stopped in its
+third::
+
+   [ERROR DRT-1231] Pin u_band/u_bank4/buffer_data\[149\]$_DFFE_PP_/SI does not have access point
+
+That net was not among the touched ones: the router ripped it up to clear a
+violation and had not given its pins access points. Since the incremental
+route took about as long as a full one, the ECO now takes up every signal
+wire after its incremental global route and routes all nets again from their
+guides (``ECO_REROUTE_ALL``, commit ``5bcef31``). The sixth start, with
+that, was in its detailed routing when this was written; its results are not
+in this record.

@@ -31,33 +31,24 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. Its best routed database is top-route-4
-after its two routed ECO passes (`runs/top-route-4.rst`; flow of commit
-`3324d0c`, first pass with the hooks of `722681b`, second pass as `make
-eco2-lnk_top` of `7f7b6a8`, with the M6 straps across the partitions cut):
-routed with no detailed-route violation; slew, port skew, LVS and DRC pass.
-`signoff run --only timing,lvs,power,ir` on it misses setup by 24.8 ps at SS
-on 2 endpoints inside a dictionary bank, hold by 10.8 ps at FF on 2
-endpoints, and the static drop (3.84% and 4.22% at the east side strip,
-whose cut M6 pieces reached no M7 strap). The partition's timing views had
-been written without their wires' parasitics; written again from the routed
-SPEF (commit `fdc2cb6`), they put the partition's registers 59 ps later than
-the top's trunk was built for, which explains the flat hold misses into the
-partitions and part of the flat clk_link skew.
-
-top-route-5 (`runs/top-route-5.rst`) is built on the corrected views. Its
-first global route overflowed at `u_port3`'s east pins; the cause was port
-buffers that the placer had spread into the band, and an M7 strap over the
-partitions' east pin column. The flow now sets the port buffers beside their
-pins (commit `ac0bd80`) and uses an 11.2 um M7 pitch that gives both side
-strips both supplies (`7bb51fc`), and repairs again after global routing
-(`dc5aba0`); these were applied to top-route-5's tree-stage database. It then
-routed with no global overflow and no detailed-route violation. Before any
-routed ECO, `signoff run --only` on it gives: setup passing at every corner
-(+17.0 ps at SS), static drop passing (1.01% VDD, 1.10% VSS) and LVS passing;
-hold missing by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS on 1 (scan
-inputs between banks and copies), and 16 pins over the slew limit at SS. The port-register skew misses (49.0 ps at SS, 51.3 ps at FF).
-Its routed ECO and DRC had not finished when this was written. The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
+`lnk_top` is **not signed off**. Its best routed database is top-route-5
+after detailed routing, before its routed ECO (`runs/top-route-5.rst`), built
+on the partition's views read from its routed SPEF (commit `fdc2cb6`), with
+the 11.2 um M7 pitch (`7bb51fc`), the port buffers set beside their pins
+(`ac0bd80`) and the repair after global routing (`dc5aba0`), which were
+applied to its tree-stage database. It routed with no global overflow and no
+detailed-route violation. `signoff run --only`, group by group, on it: setup
+passes at every corner (+17.0 ps at SS), the static drop passes (1.01% VDD,
+1.10% VSS), LVS passes and DRC passes (258 rules on 474 windows); hold misses
+by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS and 3.0 ps at TT on 1
+(scan inputs between banks and copies), 16 pins are over the slew limit at
+SS, and the port registers stand 49.0 ps (SS) and 51.3 ps (FF) from their
+mean against 45.15 ps. The routed ECO (flow of commit `5bcef31`: port
+register balance, slew, setup and hold repair, then every net routed again
+from its guide) was in its detailed routing when these figures were written;
+its first run with only the touched nets rerouted stopped after two hours
+with DRT-1231. No full `signoff run` has been made on top-route-5.
+The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -73,19 +64,19 @@ Its routed ECO and DRC had not finished when this was written. The RTL is frozen
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps (passes at every corner) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO (views of `fdc2cb6`) |
-| `lnk_top` hold slack, routed | 0 ps or more | -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4 endpoints) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
+| `lnk_top` hold slack, routed | 0 ps or more | -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4 endpoints) | `signoff run --only slack,electrical` and `make hold-reports`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 49.0 ps at SS (one copy register), 51.3 ps at FF (the reset stages); passed on top-route-4 after its ECO | `signoff run --only clocks`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS, worst 0.383 ns (passed on top-route-4 after each ECO pass) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
 | `lnk_top` static IR drop | 1.5% | 1.01% VDD, 1.10% VSS (passes) | `signoff run --only ir`, top-route-5 after detailed routing, before its ECO |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps at SS (`scan_in[12]` into `u_port3`); TT and FF not run on it | `make -k check-timing`, top-route-5 after detailed routing, before its ECO |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps (`scan_in[12]` into `u_port3`), -3.03 ps, -7.01 ps (`u_copy1` into `u_copy2`'s scan input) | `make -i check-timing`, `make hold-reports`, top-route-5 after detailed routing, before its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.0 ps, 612.3 ps at SS; SRAM leads 43.1 to 106.3 ps (50 to 58) | `scripts/checks/clock_tree.tcl`, top-route-5 after detailed routing |
 | `lnk_top` LVS | no short, no open | passes | `signoff run --only lvs`, top-route-5 after detailed routing, and top-route-4 after its second routed pass |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (0 on 474 of 2,366 windows, 258 rules), after the M6 straps across the partitions were cut; 354 before the cut | `signoff run --only drc`, top-route-4 after its second routed pass |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run --only drc`, top-route-5 after detailed routing, before its ECO (and top-route-4 after its second routed pass) |
 | `lnk_top` hold cells | under 10% of standard-cell area | 3.83% (2,710 BUFx2) | `make check-hold-cells`, top-route-5 after detailed routing (top-route-4 after its ECO: 5.55%) |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 and 33 on the final netlist of top-route-4 after its ECO, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final` |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist of top-route-5 before its ECO, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
 
@@ -102,9 +93,9 @@ What is closed:
   threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
   signed off with SIGNOFF PASS.
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
-  run on both levels, the top from top-route-4 after its first ECO pass, and both
-  read-backs pass; per-corner hold reports at both levels and flat (`make
-  hold-reports`); the unit table from both final netlists (`doc/plan.rst`).
+  run on both levels, the top from top-route-5 before its routed ECO;
+  per-corner hold reports at both levels and flat (`make hold-reports`); the
+  unit table from both final databases (`doc/unit_area.rst`).
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
@@ -112,18 +103,21 @@ What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
 - The top (`runs/top-route-5.rst`): hold on 4 endpoints at FF and 1 at SS
-  and TT, 16 slew pins and the port-register skew (49.0 ps at SS, 51.3 ps at FF),
-  on the routed database before its routed ECO, which was still running;
-  the DRC of that database is not yet through. The second routed pass of top-route-4 (`make
-  eco2-lnk_top`) ran once, in a copy of the build, with the M6 cut run by
-  hand before its final report.
+  and TT, 16 slew pins and the port-register skew (49.0 ps at SS, 51.3 ps at
+  FF) on the routed database before its routed ECO. The ECO's port register
+  balance puts the nine port registers within 27.3 ps of the mean at SS and
+  FF before its routing; its first run stopped in detailed routing
+  (DRT-1231), and a second, routing every net again from its guide, was
+  running when this was written. No full `signoff run` has been made on the
+  top since top-route-3. The second routed pass (`make eco2-lnk_top`) ran
+  once, on top-route-4, in a copy of the build.
 - The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
   SRAM leads 43.1 to 106.3 ps at SS, on top-route-5 after detailed routing;
   the partitions' own 133 ps spread sets most of the skew. top-route-5's grid
   and port buffers were changed on its tree-stage database
   (`flow/scripts/top_regrid.tcl`, `port_buffer_align_run.tcl`), not by a run
-  from the floorplan. Flat hold misses by 5.93 ps at SS; flat timing at TT
-  and FF was not run on it.
+  from the floorplan. Flat hold misses by 5.93 ps at SS, 3.03 ps at TT and
+  7.01 ps at FF.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
