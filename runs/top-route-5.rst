@@ -345,6 +345,28 @@ into ``u_port4/u_regs/request_write``), and at SS the scan input
 ``scan_in[12]`` into ``u_port3`` (-5.93 ps) and ``u_port3``'s lookup request
 into the crossbar (-4.0 ps). All are within the routed ECO's 8 ps margin.
 
+Hand-off and scan
+-----------------
+
+``make handoff`` and ``make handoff-check`` on this database (before the
+routed ECO) and the partition of port-route-6. Both read-backs pass::
+
+   read-back of lnk_port: PASS
+   read-back of lnk_top: PASS
+     abstract_SS/TT/FF PASS, timing_func_SS/TT/FF PASS, timing_shift_SS/TT/FF PASS, gds_cells PASS
+     endpoints: unconstrained 0 in func, 6416 in shift, none in every mode
+
+Read back as for top-route-4: the LEF and Liberty of each corner into a
+fresh OpenROAD session, the netlist with the SPEF and each mode's SDC
+(``check_setup`` and the unconstrained endpoints), and the GDS's cells. The
+databases and the netlists with physical cells are copied and not read
+back. The gate-level shift of the top's final netlist (``make
+scan-sim-lnk_top SCAN_STAGE=6_final``, 1 ns clock-to-Q)::
+
+   SCAN PASS chain 32: 4116 flops on clk_link
+   SCAN PASS chain 33: 82 flops on pclk
+   SCAN PASS lnk_top: 2 chains
+
 Routed ECO
 ----------
 
@@ -397,5 +419,55 @@ violation and had not given its pins access points. Since the incremental
 route took about as long as a full one, the ECO now takes up every signal
 wire after its incremental global route and routes all nets again from their
 guides (``ECO_REROUTE_ALL``, commit ``5bcef31``). The sixth start, with
-that, was in its detailed routing when this was written; its results are not
-in this record.
+that and the same balance and repairs as the fifth (the same log lines up to
+the routing), took up 49,436 signal wires and routed them again at 8
+threads in 1 h 49 min::
+
+   [INFO DRT-0199]   Number of violations = 9602.    (pass 1)
+   [INFO DRT-0199]   Number of violations = 1405.
+   [INFO DRT-0199]   Number of violations = 661.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.    (pass 8)
+
+followed by fill, the final report and the GDS (``6_eco.stamp`` at 2 h 8 min
+from the start).
+
+After the routed ECO
+--------------------
+
+``signoff run --only`` on the ECO's database (each group with its own
+``--out``)::
+
+   PASS  electrical   13 of 13 items passed, 356 s
+   OPEN  slack        34 of 39 items passed, 356 s
+   fail setup/func/SS: -0.005329 ns, u_link_reset/stage2$_DFF_PN0_/QN to u_band/u_xbar/in_bank[24]$_SDFF_PN0_/D; 2 of 14542 endpoints miss
+   fail hold/func/TT: -0.004663 ns, u_band/u_copy6/rd_frame[5]$_DFF_P_/QN to u_band/u_copy7/rd_frame[3]$_DFF_P_/SI; 1 of 14526 endpoints miss
+   fail hold/func/FF: -0.010843 ns, the same path; 1 of 14526 endpoints miss
+   (shift mode: the same hold path at TT and FF)
+   PASS  lvs          7 of 7 items passed, 916 s
+
+The slew limit passes at every corner (16 pins before the ECO), and hold is
+down to one scan path at TT and FF. Both misses come from the ECO's own
+clock changes:
+
+- Setup: the link reset synchronizer (``u_link_reset/stage1``, ``stage2``)
+  shares the reset stages' leaf ``clock_trunk_37``, so the three
+  ``port_balance`` stages ahead of that leaf (68.5 ps of cell delay at SS on the routed
+  wires) delay its launch into the band's synchronous resets too. The ECO's
+  setup repair had estimated +12.83 ps on the unrouted new nets. A leaf of
+  their own for the port registers would leave the synchronizer where it
+  was; the balance does not split a leaf yet.
+- Hold: ``u_copy6``'s last chain flop drives ``u_copy7``'s scan input with no
+  cell between them, and ``u_copy7``'s clock gate stands 58 ps later at FF
+  (two BUFx2 of the gate balance, ``clock_trunk_103`` and ``134``, against
+  one on ``u_copy6``'s). The gate balance and the hold repair timed the
+  balance's new clock nets by their pin loads only, so the routed clock came
+  later than they assumed.
+
+The flow's second routed pass (``make eco2-lnk_top``: no gate balance and no
+strap trim, setup and hold repair on the routed parasitics, every net routed
+again from its guide) was started on this database; it had not finished when
+this was written.

@@ -43,11 +43,15 @@ passes at every corner (+17.0 ps at SS), the static drop passes (1.01% VDD,
 by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS and 3.0 ps at TT on 1
 (scan inputs between banks and copies), 16 pins are over the slew limit at
 SS, and the port registers stand 49.0 ps (SS) and 51.3 ps (FF) from their
-mean against 45.15 ps. The routed ECO (flow of commit `5bcef31`: port
+mean against 45.15 ps. Its routed ECO (flow of commit `5bcef31`: port
 register balance, slew, setup and hold repair, then every net routed again
-from its guide) was in its detailed routing when these figures were written;
-its first run with only the touched nets rerouted stopped after two hours
-with DRT-1231. No full `signoff run` has been made on top-route-5.
+from its guide, 0 detailed-route violations; its first run with only the
+touched nets rerouted had stopped with DRT-1231) brings slew to a pass and
+hold to one scan path (-10.8 ps at FF, -4.7 ps at TT), and LVS passes on it,
+but setup misses by 5.3 ps at SS on 2 endpoints, because the balance's delay
+stages also delay the link reset synchronizer on the same leaf. The second
+routed pass (`make eco2-lnk_top`) was running on it when this was written.
+No full `signoff run` has been made on top-route-5.
 The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
