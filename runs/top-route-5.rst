@@ -448,6 +448,12 @@ After the routed ECO
    fail hold/func/FF: -0.010843 ns, the same path; 1 of 14526 endpoints miss
    (shift mode: the same hold path at TT and FF)
    PASS  lvs          7 of 7 items passed, 916 s
+   ir:  drop/VDD: pass 1.0123 % (at most 1.5), 7.09 mV at u_band/delaybuf_15_clk_link
+        drop/VSS: pass 1.1024 % (at most 1.5), 7.72 mV at max_length20557
+
+(The ir group itself reads FAIL there, on the worktree's older pending list,
+which still held the ``lnk_top:ir:*`` row that this record's first part
+removed: ``nothing fails under the pending row``.)
 
 The slew limit passes at every corner (16 pins before the ECO), and hold is
 down to one scan path at TT and FF. Both misses come from the ECO's own
@@ -471,3 +477,20 @@ The flow's second routed pass (``make eco2-lnk_top``: no gate balance and no
 strap trim, setup and hold repair on the routed parasitics, every net routed
 again from its guide) was started on this database; it had not finished when
 this was written.
+
+The project's clock-tree check on the ECO's database (``make -i
+check-clock-tree``)::
+
+   clk_link skew at slow                            214.90 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 612.33 ps  at most 600  FAIL
+   least SRAM clock offset at slow                   43.13 ps  at least 50  FAIL
+   greatest SRAM clock offset at slow               136.92 ps  at most 58  FAIL
+   clk_link skew at fast                            150.35 ps  at most 100  FAIL
+   clk_link insertion delay at fast                 407.11 ps  at most 600  ok
+   least SRAM clock offset at fast                    9.07 ps  at least 27  FAIL
+   clk_rx0..7: skew 12.25 ps, insertion 210.3 to 210.8 ps at slow: ok
+   hold cells 3.87% of standard-cell area (lnk_top), SLVT 16.38%, channels 4.32 to 9.72 um: ok
+
+The greatest SRAM lead grew from 106.3 to 136.9 ps at SS. The likely cause
+is the gate balance, which delays clock gates whose registers feed an SRAM
+and leaves the SRAM's clock tap where it was; the paths were not traced.

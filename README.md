@@ -67,16 +67,16 @@ The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps (passes at every corner) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO (views of `fdc2cb6`) |
-| `lnk_top` hold slack, routed | 0 ps or more | -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4 endpoints) | `signoff run --only slack,electrical` and `make hold-reports`, top-route-5 after detailed routing, before its ECO |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps before the routed ECO (passes at every corner); -5.3 ps after it (2 endpoints, the link reset synchronizer into the crossbar) | `signoff run --only slack,electrical`, top-route-5 after detailed routing and after its routed ECO |
+| `lnk_top` hold slack, routed | 0 ps or more | before the routed ECO -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4); after it -4.7 ps at TT and -10.8 ps at FF (1 scan path), SS passes | `signoff run --only slack,electrical`, `make hold-reports`, top-route-5 after detailed routing and after its routed ECO |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 49.0 ps at SS (one copy register), 51.3 ps at FF (the reset stages); passed on top-route-4 after its ECO | `signoff run --only clocks`, top-route-5 after detailed routing, before its ECO |
-| `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS, worst 0.383 ns (passed on top-route-4 after each ECO pass) | `signoff run --only slack,electrical`, top-route-5 after detailed routing, before its ECO |
+| `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS before the routed ECO, worst 0.383 ns; passes after it | `signoff run --only slack,electrical`, top-route-5 after detailed routing and after its routed ECO |
 | `lnk_top` static IR drop | 1.5% | 1.01% VDD, 1.10% VSS (passes) | `signoff run --only ir`, top-route-5 after detailed routing, before its ECO |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps (`scan_in[12]` into `u_port3`), -3.03 ps, -7.01 ps (`u_copy1` into `u_copy2`'s scan input) | `make -i check-timing`, `make hold-reports`, top-route-5 after detailed routing, before its ECO |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.0 ps, 612.3 ps at SS; SRAM leads 43.1 to 106.3 ps (50 to 58) | `scripts/checks/clock_tree.tcl`, top-route-5 after detailed routing |
-| `lnk_top` LVS | no short, no open | passes | `signoff run --only lvs`, top-route-5 after detailed routing, and top-route-4 after its second routed pass |
+| `lnk_top` LVS | no short, no open | passes | `signoff run --only lvs`, top-route-5 after detailed routing and after its routed ECO |
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run --only drc`, top-route-5 after detailed routing, before its ECO (and top-route-4 after its second routed pass) |
-| `lnk_top` hold cells | under 10% of standard-cell area | 3.83% (2,710 BUFx2) | `make check-hold-cells`, top-route-5 after detailed routing (top-route-4 after its ECO: 5.55%) |
+| `lnk_top` hold cells | under 10% of standard-cell area | 3.83% before the routed ECO, 3.87% after it | `make check-hold-cells`, top-route-5 |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
@@ -106,22 +106,20 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top (`runs/top-route-5.rst`): hold on 4 endpoints at FF and 1 at SS
-  and TT, 16 slew pins and the port-register skew (49.0 ps at SS, 51.3 ps at
-  FF) on the routed database before its routed ECO. The ECO's port register
-  balance puts the nine port registers within 27.3 ps of the mean at SS and
-  FF before its routing; its first run stopped in detailed routing
-  (DRT-1231), and a second, routing every net again from its guide, was
-  running when this was written. No full `signoff run` has been made on the
-  top since top-route-3. The second routed pass (`make eco2-lnk_top`) ran
-  once, on top-route-4, in a copy of the build.
+- The top (`runs/top-route-5.rst`): after its routed ECO, setup misses by
+  5.3 ps at SS on 2 endpoints and hold by 10.8 ps at FF and 4.7 ps at TT on
+  one scan path; the second routed pass (`make eco2-lnk_top`) was running on
+  it, and its DRC was not through, when this was written. No full `signoff
+  run` has been made on the top since top-route-3, so it has no sign-off
+  record.
 - The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
   SRAM leads 43.1 to 106.3 ps at SS, on top-route-5 after detailed routing;
   the partitions' own 133 ps spread sets most of the skew. top-route-5's grid
   and port buffers were changed on its tree-stage database
   (`flow/scripts/top_regrid.tcl`, `port_buffer_align_run.tcl`), not by a run
-  from the floorplan. Flat hold misses by 5.93 ps at SS, 3.03 ps at TT and
-  7.01 ps at FF.
+  from the floorplan. Flat, before the routed ECO, hold misses by 5.93 ps at
+  SS, 3.03 ps at TT and 7.01 ps at FF; after it, setup misses by 5.33 ps and
+  hold by 2.69 ps at SS.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
