@@ -473,10 +473,23 @@ clock changes:
   balance's new clock nets by their pin loads only, so the routed clock came
   later than they assumed.
 
-The flow's second routed pass (``make eco2-lnk_top``: no gate balance and no
-strap trim, setup and hold repair on the routed parasitics, every net routed
-again from its guide) was started on this database; it had not finished when
-this was written.
+The sign-off command's clocks group (port skew) and DRC on this database
+had not finished when this was written. The second routed pass (``make
+eco2-lnk_top``: no gate balance and no strap trim, setup and hold repair on
+the routed parasitics, every net routed again from its guide) was started on
+it. Its log, before its routing, on this database's routed wires::
+
+   worst slack max -5.33
+   worst slack min -10.84
+   Port balance: balanced, slow corner, mean 538.5 ps, farthest 27.5 ps at g_port_reset[4].u_stage/held_n$_DFF_P_/CLK
+   Port balance: balanced, fast corner, mean 339.1 ps, farthest -23.5 ps at g_port_reset[0].u_stage/held_n$_DFF_P_/CLK
+   Port balance: 0 clock nets changed
+   [INFO RSZ-0038] Inserted 15 buffers in 43 nets.
+   worst slack max 16.92
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   Hold ECO: 35 cells added or resized
+
+It had not finished its detailed routing when this was written.
 
 The project's clock-tree check on the ECO's database (``make -i
 check-clock-tree``)::

@@ -31,13 +31,14 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. Its best routed database is top-route-5
-after detailed routing, before its routed ECO (`runs/top-route-5.rst`), built
+`lnk_top` is **not signed off**. Its latest routed database is top-route-5
+(`runs/top-route-5.rst`), built
 on the partition's views read from its routed SPEF (commit `fdc2cb6`), with
 the 11.2 um M7 pitch (`7bb51fc`), the port buffers set beside their pins
 (`ac0bd80`) and the repair after global routing (`dc5aba0`), which were
 applied to its tree-stage database. It routed with no global overflow and no
-detailed-route violation. `signoff run --only`, group by group, on it: setup
+detailed-route violation. `signoff run --only`, group by group, on it before
+its routed ECO (the hand-off's database): setup
 passes at every corner (+17.0 ps at SS), the static drop passes (1.01% VDD,
 1.10% VSS), LVS passes and DRC passes (258 rules on 474 windows); hold misses
 by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS and 3.0 ps at TT on 1
@@ -109,7 +110,9 @@ under keys without a colon):
 - The top (`runs/top-route-5.rst`): after its routed ECO, setup misses by
   5.3 ps at SS on 2 endpoints and hold by 10.8 ps at FF and 4.7 ps at TT on
   one scan path; the second routed pass (`make eco2-lnk_top`) was running on
-  it, and its DRC was not through, when this was written. No full `signoff
+  it, and its DRC and port-skew (clocks) checks were not through, when this
+  was written; the port register balance's own figure on the routed wires
+  is 27.5 ps at SS and 23.5 ps at FF against 45.15 ps. No full `signoff
   run` has been made on the top since top-route-3, so it has no sign-off
   record.
 - The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
