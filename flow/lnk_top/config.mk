@@ -186,6 +186,15 @@ export ECO_PORT_BALANCE         = 1
 export PORT_BALANCE_CLOCK       = clk_link
 export PORT_BALANCE_WINDOW_PS   = 30
 export PORT_BALANCE_RADIUS_UM   = 30
+# A register clock pin whose routed slew at SS exceeds CLOCK_SINK_SLEW_PS gets
+# a buffer of its own (flow/scripts/clock_sink_slew.tcl), against the 60 ps
+# limit at TT. The first pass leaves it off, since its balance and gate
+# balance change the clock nets before they are routed; the second pass
+# (eco2-lnk_top in flow/flow.mk) turns it on.
+export ECO_CLOCK_SINK_SLEW      = 0
+export CLOCK_SINK_SLEW_CLOCK    = clk_link
+export CLOCK_SINK_SLEW_PS       = 70
+export CLOCK_SINK_SLEW_BUFFER   = BUFx2_ASAP7_75t_SL
 # One thread for the ECO's timing (see eco_hold.tcl); routing keeps NUM_CORES
 export ECO_STA_THREADS          = 1
 # The ECO routes every signal net again from its guide (see eco_hold.tcl)

@@ -58,6 +58,18 @@ if {[env_var_equals ECO_PORT_BALANCE 1]} {
   report_worst_slack -min
 }
 
+# Give each register clock pin whose routed slew breaks the limit a buffer
+# of its own where the level asks for it (flow/scripts/clock_sink_slew.tcl),
+# then read the port registers' arrivals again
+if {[env_var_equals ECO_CLOCK_SINK_SLEW 1]} {
+  source $::env(FLOW_DIR)/scripts/clock_sink_slew.tcl
+  if {[env_var_equals ECO_PORT_BALANCE 1]} {
+    pbal_report [pbal_arrivals $::pbal_clock_name] $pbal_ports "after the sink buffers"
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair slew and load where the level asks for it
 # Routed nets at the band's edges came out longer than their placed estimate
 # and broke the slew limit (top-route-3), so the drivers are sized or
@@ -112,7 +124,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-foreach extra {::strap_trim_nets ::port_balance_nets} {
+foreach extra {::strap_trim_nets ::port_balance_nets ::clock_sink_slew_nets} {
   if {[info exists $extra]} {
     dict for {name net} [set $extra] {
       dict set touched $name $net
