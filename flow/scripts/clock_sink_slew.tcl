@@ -47,7 +47,7 @@ set csl_worst_name ""
 foreach pin $csl_pins {
   # The SRAMs' clock pins have their own limit in their views, which a BUFx2
   # does not meet: they are left to the tree's taps
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   set slew [csl_slew $pin]
   if {$slew > $csl_worst} {
     set csl_worst $slew
