@@ -81,7 +81,7 @@ image-lnk_top-routed: final-lnk_top
 # Both levels from the sources to GDS, then the sign-off command at each level
 # and the project's own checks. Every step runs, and the target fails at the
 # end if any of them failed.
-signoff: eco2-lnk_top
+signoff: eco3-lnk_top
 	status=0; \
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_port || status=1; \
 	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lnk_top || status=1; \

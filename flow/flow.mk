@@ -116,6 +116,20 @@ eco2-lnk_top: eco-lnk_top
 	  touch $(call eco2_stamp,lnk_top); \
 	fi
 
+# A threshold swap on the second pass's routed database: the cells named in
+# ECO_VT_SWAP (flow/lnk_top/config.mk) take another flavour of the same
+# footprint, so no cell moves and no wire changes; the final report and the
+# GDS are written again (flow/scripts/eco_vt_swap.tcl).
+eco3_stamp = $(call results,$(1))/6_eco3.stamp
+.PHONY: eco3-lnk_top
+eco3-lnk_top: eco2-lnk_top
+	if [ ! $(call eco3_stamp,lnk_top) -nt $(call eco2_stamp,lnk_top) ]; then \
+	  $(call orfs,lnk_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=eco_vt_swap \
+	    ECO_VT_SOURCE_DIR=$(call results,lnk_top) && \
+	  $(call orfs,lnk_top) do-6_report do-gds && \
+	  touch $(call eco3_stamp,lnk_top); \
+	fi
+
 # Partition abstract and timing views from the routed database, one corner a
 # session
 views-lnk_port: eco-lnk_port

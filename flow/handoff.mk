@@ -86,7 +86,7 @@ endef
 # The partition has its abstract and timing views from the flow; the top
 # writes its own and must hold eight merged partitions
 $(eval $(call handoff_level,lnk_port,,,views-lnk_port))
-$(eval $(call handoff_level,lnk_top,lnk_port=8,$(call handoff_dir,lnk_top)/lnk_top.lef,eco-lnk_top))
+$(eval $(call handoff_level,lnk_top,lnk_port=8,$(call handoff_dir,lnk_top)/lnk_top.lef,eco3-lnk_top))
 
 # Partition abstract and timing views, which must not predate its database
 handoff_port_views := lnk_port.lef $(foreach corner,$(HANDOFF_CORNERS),lnk_port_$(corner).lib)

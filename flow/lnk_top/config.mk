@@ -195,6 +195,16 @@ export ECO_CLOCK_SINK_SLEW      = 0
 export CLOCK_SINK_SLEW_CLOCK    = clk_link
 export CLOCK_SINK_SLEW_PS       = 70
 export CLOCK_SINK_SLEW_BUFFER   = BUFx2_ASAP7_75t_SL
+# Threshold swaps on the second pass's routed database (eco3-lnk_top in
+# flow/flow.mk, flow/scripts/eco_vt_swap.tcl), as instance:master pairs.
+# u_band/u_copy5/rd_frame[1], a scan-out register and so a port register,
+# stood 48.7 ps behind the mean of the clk_link registers at SS after the
+# second pass (limit 45.15 ps): the clock sink buffer that it got for its
+# slew added more delay on the routed wires than the ECO estimated. Its copy's
+# frame clock gate in SLVT in place of RVT puts it 18.4 ps behind at SS and
+# 22.1 ps at FF (timed on the routed parasitics), with setup and hold
+# slack unchanged (+16.0 and +6.9 ps).
+export ECO_VT_SWAP = u_band/u_copy5/u_frame_icg/u_cell:ICGx1_ASAP7_75t_SL
 # One thread for the ECO's timing (see eco_hold.tcl); routing keeps NUM_CORES
 export ECO_STA_THREADS          = 1
 # The ECO routes every signal net again from its guide (see eco_hold.tcl)
