@@ -81,3 +81,15 @@ grid under 18,750 um2, so the miss stands.
 The routed picture (``doc/images/lnk_port_routed.png``) shows transmit along
 the northern half and receive along the southern half, west to east. A smaller
 empty area than at 46% remains in the north-west corner.
+
+Surviving mutants
+-----------------
+
+The mutants group of that run passes its bars (26 of 30 caught, 1 more
+proved equivalent; 20 of 20 control) with four survivors, which have no
+better test yet and stand as open items::
+
+   survivor 5 (all): rtl/port/lnk_replay_store.sv:79: 'replay_seq == next_seq' stuck at 1 in 'replaying & ~nak_start & (replay_seq == next_seq)', in the logic of u_tx.u_pending.replay_done
+   survivor 21 (all): rtl/port/lnk_rx_decompress.sv:98: u_rx.u_decomp.cpy_rd_index[2] stuck at 1 in 'cpy_rd_index <= reference;', in the logic of u_rx.u_decomp.cpy_rd_index (Yosys's $mux, pin A, bit 2 of 8)
+   survivor 27 (all): rtl/port/lnk_rx_decompress.sv:138: u_rx.u_decomp.take stuck at 1 in 'take && (write_slot == i)', in the logic of u_rx.u_decomp.g_slot[1].write_here
+   survivor 29 (all): rtl/port/lnk_pending_table.sv:184: u_tx.u_ingress.inv_issue stuck at 0 in 'inv_issue && inv_entry == ENTRY_BITS'(i)', in the logic of u_tx.u_pending.entry_busy

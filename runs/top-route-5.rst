@@ -473,11 +473,27 @@ clock changes:
   balance's new clock nets by their pin loads only, so the routed clock came
   later than they assumed.
 
-The sign-off command's clocks group (port skew) and DRC on this database
-had not finished when this was written. The second routed pass (``make
-eco2-lnk_top``: no gate balance and no strap trim, setup and hold repair on
-the routed parasitics, every net routed again from its guide) was started on
-it. Its log, before its routing, on this database's routed wires::
+The sign-off command's clocks group on this database (``signoff run
+--only clocks``, 2,274 s) passes port skew in both modes at every corner and
+fails the clock slew limit at one register::
+
+   port_skew/func/SS/clk_link: 0.026776 ns (at most 0.04515), g_port_reset[4].u_stage/held_n$_DFF_P_/CLK at 0.566, mean 0.5392
+   port_skew/func/TT/clk_link: 0.01238 ns, u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK at 0.4232, mean 0.4108
+   port_skew/func/FF/clk_link: 0.023942 ns, g_port_reset[0].u_stage/held_n$_DFF_P_/CLK at 0.3156, mean 0.3396
+   fail slew/func/TT: 91.845 ps (at most 60), u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK; 1 of 4202 pins over
+   (shift mode: the same slew pin)
+
+The balance had moved ``u_copy5/rd_frame[1]`` onto the net into its leaf
+buffer ``clock_leaf_buffer_48``, whose driver ``clkbuf_1_0_0`` of the copy's
+gated tree stands about 90 um north of the register: the far end of that wire
+is fine for a buffer's input but not for a register's clock pin, and
+``repair_design`` leaves clock nets alone. The DRC run on this database was
+stopped before it finished, since the second routed pass replaces it.
+
+The second routed pass (``make eco2-lnk_top``: no gate balance and no strap
+trim, setup and hold repair on the routed parasitics, every net routed again
+from its guide) was started on it. Its log, before its routing, on this
+database's routed wires::
 
    worst slack max -5.33
    worst slack min -10.84
@@ -489,7 +505,9 @@ it. Its log, before its routing, on this database's routed wires::
    [INFO RSZ-0032] Inserted 10 hold buffers.
    Hold ECO: 35 cells added or resized
 
-It had not finished its detailed routing when this was written.
+That start was stopped in its detailed routing once the clocks group had
+shown the slew miss, which it would have kept; see the second routed pass
+below.
 
 The project's clock-tree check on the ECO's database (``make -i
 check-clock-tree``)::
@@ -507,3 +525,149 @@ check-clock-tree``)::
 The greatest SRAM lead grew from 106.3 to 136.9 ps at SS. The likely cause
 is the gate balance, which delays clock gates whose registers feed an SRAM
 and leaves the SRAM's clock tap where it was; the paths were not traced.
+
+Second routed pass
+------------------
+
+The second pass adds one step to the first's recipe: after the port
+balance, each register clock pin of clk_link whose routed slew at SS exceeds
+70 ps gets a BUFx2 (SLVT) of its own beside it, fed from the same net
+(``flow/scripts/clock_sink_slew.tcl``, ``ECO_CLOCK_SINK_SLEW``, commits
+``1d1d44d`` and ``3b23968``; the SRAMs' clock pins are left to their taps).
+It ran on the first ECO's database, with the flow of commit ``3b23968``
+(its first start stopped at that step on a Tcl error, which ``3b23968``
+fixes)::
+
+   worst slack max -5.33
+   worst slack min -10.84
+   Port balance: balanced, slow corner, mean 538.5 ps, farthest 27.5 ps at g_port_reset[4].u_stage/held_n$_DFF_P_/CLK
+   Port balance: balanced, fast corner, mean 339.1 ps, farthest -23.5 ps at g_port_reset[0].u_stage/held_n$_DFF_P_/CLK
+   Clock sink slew: 4150 register and macro clock pins on clk_link, worst 99.1 ps at u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK, 1 over 70.0 ps at the slow corner
+   Clock sink slew: u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK at 99.1 ps, buffer clock_sink_buffer_0 from clknet_1_0_0_u_band\/u_copy5\/frame_clk
+   Clock sink slew: u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK now 10.7 ps (its new net timed on its pins)
+   Port balance: after the sink buffers, slow corner, mean 538.5 ps, farthest 27.5 ps at g_port_reset[4].u_stage/held_n$_DFF_P_/CLK
+   Port balance: after the sink buffers, fast corner, mean 339.1 ps, farthest -23.5 ps at g_port_reset[0].u_stage/held_n$_DFF_P_/CLK
+   [INFO RSZ-0038] Inserted 15 buffers in 43 nets.
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 10 instances: 1 up, 0 up match, 0 down, 9 VT
+   worst slack max 16.92
+   [INFO RSZ-0046] Found 9 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   Hold ECO: 36 cells added or resized
+   Hold ECO: 65 nets to route again
+   Hold ECO: wires of all 49778 routed signal nets taken up, to route again from their guides
+
+Setup repair took its 8 endpoints (the crossbar's ``in_bank``, ``granted``
+and ``after_last`` registers, first among them the link reset
+synchronizer's paths at -5.3 ps) to +16.9 ps by 10 resizings, 9 of them Vt
+swaps, without moving the balance's stages. Detailed routing at 8 threads took 2 h 8 min::
+
+   [INFO DRT-0199]   Number of violations = 9971.    (pass 1)
+   [INFO DRT-0199]   Number of violations = 1252.
+   [INFO DRT-0199]   Number of violations = 687.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.    (pass 7)
+   Total wire length = 961128 um.
+
+followed by fill, the final report and the GDS (``6_eco2.stamp`` at 2 h 27
+min from the start).
+
+``signoff run --only slack,electrical`` on it::
+
+   PASS  electrical   13 of 13 items passed, 272 s
+   PASS  slack        39 of 39 items passed, 273 s
+   figures: period_ns=0.903 setup_slack_ns=0.016028 hold_slack_ns=0.006846
+
+   setup/func/SS: 0.016028 ns, u_band/u_bank7/stage_frame[30]$_DFF_P_/QN to u_band/u_bank7/rsp_way[0]$_DFF_P_/D
+   hold/func/SS: 0.011137 ns, u_port3/lkup_req_set[4] to u_band/u_xbar/g_port[3].port_row[1]$_DFF_P_/D
+   hold/func/TT: 0.012877 ns, u_band/u_bank6/rsp_way[1]$_DFF_P_/QN to u_band/u_bank5/stage_frame[5]$_DFF_P_/SI
+   hold/func/FF: 0.006846 ns, u_band/u_bank6/stage_row[5]$_DFF_P_/QN to u_band/u_bank6/buffer_row[5]$_DFF_P_/D
+   slew/func/SS: 0 pins over; worst place15721/Y 0.3098 ns (at most 0.32)
+   (shift mode: hold the same as func; setup +264.3 ps at SS)
+
+``signoff run signoff/lnk_top.toml -j 13 --record`` on the second pass's
+database, from the checkout of commit ``3b23968`` with the slack, port-skew
+and record rows taken out of ``signoff/pending``, took 65 min::
+
+   PASS  lock, size, placement, design, structure, equiv, parasitics,
+         electrical, slack, corners, grid, coverage, crossings, bench, rtl,
+         macros, gatesim, power, mutants, routing, lvs, ir, exceptions,
+         constrained, sdc, drc, levels, goals
+   FAIL  clocks       15 of 16 items passed, 2511 s
+         fail port_skew/func/SS/clk_link: 0.04868 ns (at most 0.04515), u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK at 0.588, mean 0.5393; 1 of 9 port registers over
+   PASS  drc          3 of 3 items passed, 3740 s
+         note: the deck ran on 474 of the die's 2366 windows; --seed draws others
+   SIGNOFF FAIL lnk_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock slew limit passes now; the port skew at SS does not. The sink
+buffer put ``u_copy5/rd_frame[1]`` 48.7 ps behind the mean at SS, where the
+ECO, timing the buffer's new net on its pins and the net above it without
+its routed parasitics, had put it inside the 27.5 ps of the reset stages.
+
+The mutants group passes its bars with six survivors, which have no better
+test yet and stand as open items::
+
+   survivor 1 (all): rtl/top/lnk_apb.sv:209: '|port_decode' stuck at 0 as the condition of 'if (|port_decode) begin', in the logic of u_apb.link_error
+   survivor 7 (all): rtl/port/lnk_rx_decompress.sv:98: u_port5.u_rx.u_decomp.read_issue stuck at 1 as the condition of 'cpy_rd_index <= reference;', in the logic of u_port5.u_rx.u_decomp.cpy_rd_index
+   survivor 13 (all): rtl/common/lnk_icg.sv:10: u_port6.u_tx.u_packer.u_next_gate.enable stuck at 1 at pin ENA of u_port6.u_tx.u_packer.u_next_gate.u_cell
+   survivor 98 (control): rtl/port/lnk_rx_unpacker.sv:111: the value after 'install <= 1'b0;' stuck at 0, in the logic of u_port5.u_rx.u_unpack.install
+   survivor 103 (control): rtl/top/lnk_xbar.sv:204: 'after_last[b] <= '0' stuck at 0, in the logic of u_band.u_xbar.after_last
+   survivor 109 (control): rtl/port/lnk_link_ctrl.sv:107: the case match for 'LINK_ACTIVE: begin' stuck at 1, in the logic of u_port4.u_ctrl.init_seen
+
+The project's own checks on this database (``make -i check-timing``,
+``make -i check-clock-tree``, ``make check-hold-cells check-slvt
+check-channels``)::
+
+   setup WNS at slow                                  2.23 ps  at least 0  ok
+   hold WNS at slow                                  -2.84 ps  at least 0  FAIL   (u_port3 lkup_req_set[4] into u_band/u_xbar/g_port[3].port_row[1])
+   hold WNS at fast                                  -0.43 ps  at least 0  FAIL   (u_port5 cpy_wr_frame[25] into u_band/u_copy5/access_frame[25])
+   hold WNS at typical                                3.91 ps  at least 0  ok
+   clk_link skew at slow                            215.48 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 612.52 ps  at most 600  FAIL
+   least SRAM clock offset at slow                   42.92 ps  at least 50  FAIL
+   greatest SRAM clock offset at slow               137.76 ps  at most 58  FAIL
+   clk_link skew at fast                            150.10 ps  at most 100  FAIL
+   least SRAM clock offset at fast                    8.88 ps  at least 27  FAIL
+   hold cells 3.88% (lnk_top), SLVT 16.41%, channels 4.32 to 9.72 um: ok
+
+The hold reports, the scan simulation and the hand-off were started on it and
+stopped once the threshold swap below replaced it.
+
+Threshold swap on the routed database
+-------------------------------------
+
+The register's clock passes through its copy's frame clock gate,
+``u_band/u_copy5/u_frame_icg/u_cell``, an ICGx1 in RVT that drives the
+copy's whole frame tree (78 ps of output slew at TT). A trial session on the
+second pass's database, on its routed parasitics, read the nine port
+registers against the mean before and after that gate took SLVT::
+
+   as routed slow mean 538.5: 26.2 26.8 26.9 27.1 27.1 26.3 26.7 27.0 49.4
+   as routed fast mean 339.1: -23.7 -23.0 -23.0 -22.7 -22.7 -23.5 -23.2 -22.9 31.1
+   worst slack max 16.03
+   worst slack min 6.85
+   after u_band/u_copy5/u_frame_icg/u_cell slow mean 538.2: 26.5 27.1 27.2 27.4 27.4 26.6 27.0 27.3 18.4
+   after u_band/u_copy5/u_frame_icg/u_cell fast mean 339.0: -23.6 -22.9 -22.9 -22.6 -22.6 -23.5 -23.1 -22.8 22.1
+   worst slack max 16.03
+   worst slack min 6.85
+
+(the eight reset stages' held_n registers first, ``u_copy5/rd_frame[1]``
+last; its 49.4 ps at SS against sign-off's 48.7). The threshold flavours of a
+cell share its footprint and pins, so the swap needs no placement or
+routing. ``make eco3-lnk_top`` (commit ``9a9214b``) makes it a stage:
+``flow/scripts/eco_vt_swap.tcl`` swaps the cells that ``ECO_VT_SWAP`` names,
+after checking footprint and pins, and writes ``6_1_fill.odb`` for the final
+report and the GDS::
+
+   Vt swap: u_band/u_copy5/u_frame_icg/u_cell from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_SL
+   Vt swap: 1 cells, written to .../6_1_fill.odb
+
+It ran in a flow variant of its own beside the sign-off run above, and its
+results were copied over the base variant's once that run had finished.
+
+The swap moves every register behind that gate earlier. The flat hold miss
+at FF above ends on one of them (``u_copy5/access_frame[25]``), so flat hold
+at FF is expected to read worse on this database; the flat check has not been
+run on it.

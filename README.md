@@ -17,9 +17,8 @@ receive cells in yellow along the southern half next to the band, the port
 registers in grey, and the two replay SRAMs at the east end. The same
 partition after placement on its former outline (`runs/port-place-3`) is in
 `doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-5` in
-`doc/images/lnk_top_routed.png` (after detailed routing, before its routed
-ECO), drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_top-routed`
-does.
+`doc/images/lnk_top_routed.png` (after its threshold swap), drawn by
+`flow/scripts/layout_image.tcl` as `make image-lnk_top-routed` does.
 
 ## Status
 
@@ -31,28 +30,23 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. Its latest routed database is top-route-5
-(`runs/top-route-5.rst`), built
-on the partition's views read from its routed SPEF (commit `fdc2cb6`), with
-the 11.2 um M7 pitch (`7bb51fc`), the port buffers set beside their pins
-(`ac0bd80`) and the repair after global routing (`dc5aba0`), which were
-applied to its tree-stage database. It routed with no global overflow and no
-detailed-route violation. `signoff run --only`, group by group, on it before
-its routed ECO (the hand-off's database): setup
-passes at every corner (+17.0 ps at SS), the static drop passes (1.01% VDD,
-1.10% VSS), LVS passes and DRC passes (258 rules on 474 windows); hold misses
-by 7.0 ps at FF on 4 endpoints and by 5.4 ps at SS and 3.0 ps at TT on 1
-(scan inputs between banks and copies), 16 pins are over the slew limit at
-SS, and the port registers stand 49.0 ps (SS) and 51.3 ps (FF) from their
-mean against 45.15 ps. Its routed ECO (flow of commit `5bcef31`: port
-register balance, slew, setup and hold repair, then every net routed again
-from its guide, 0 detailed-route violations; its first run with only the
-touched nets rerouted had stopped with DRT-1231) brings slew to a pass and
-hold to one scan path (-10.8 ps at FF, -4.7 ps at TT), and LVS passes on it,
-but setup misses by 5.3 ps at SS on 2 endpoints, because the balance's delay
-stages also delay the link reset synchronizer on the same leaf. The second
-routed pass (`make eco2-lnk_top`) was running on it when this was written.
-No full `signoff run` has been made on top-route-5.
+`lnk_top` is **not signed off**. A full `signoff run --record` on top-route-5 after its threshold swap (`make eco3-lnk_top`, commit `9a9214b`) had passed every group that had finished, clocks, slack, electrical, LVS and drop among them, and was still running DRC and the SDC checks when this was written (`runs/top-route-5.rst`). top-route-5 was built on the partition's views read from its
+routed SPEF (commit `fdc2cb6`), with the 11.2 um M7 pitch (`7bb51fc`), the
+port buffers set beside their pins (`ac0bd80`) and the repair after global
+routing (`dc5aba0`), which were applied to its tree-stage database, and
+routed with no global overflow and no detailed-route violation. Its first
+routed ECO (port register balance, slew, setup and hold repair, every net
+routed again) closed slew and port skew but missed setup by 5.3 ps and hold
+by 10.8 ps; the second pass (`make eco2-lnk_top`: repair on the routed wires
+and a buffer for the one register clock pin over the clock slew limit)
+passed every check of a full `signoff run` but port skew at SS (48.7 ps
+against 45.15, one copy's scan-out register); the threshold swap of that
+copy's frame clock gate (`make eco3-lnk_top`) puts it at 18.4 ps on the
+routed parasitics. The project's own flat timing across the hierarchy still
+misses hold by 2.84 ps at SS and 0.43 ps at FF on the second pass's
+database, and the flat clk_link tree misses its skew, insertion and SRAM
+lead limits (see below).
+
 The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
@@ -68,16 +62,16 @@ The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | +17.0 ps before the routed ECO (passes at every corner); -5.3 ps after it (2 endpoints, the link reset synchronizer into the crossbar) | `signoff run --only slack,electrical`, top-route-5 after detailed routing and after its routed ECO |
-| `lnk_top` hold slack, routed | 0 ps or more | before the routed ECO -5.4 ps at SS, -3.0 ps at TT (1 endpoint each), -7.0 ps at FF (4); after it -4.7 ps at TT and -10.8 ps at FF (1 scan path), SS passes | `signoff run --only slack,electrical`, `make hold-reports`, top-route-5 after detailed routing and after its routed ECO |
-| `lnk_top` port-register skew | 45.2 ps from the mean | 49.0 ps at SS (one copy register), 51.3 ps at FF (the reset stages); passed on top-route-4 after its ECO | `signoff run --only clocks`, top-route-5 after detailed routing, before its ECO |
-| `lnk_top` signal slew | at most 0.32 ns | 16 pins at SS before the routed ECO, worst 0.383 ns; passes after it | `signoff run --only slack,electrical`, top-route-5 after detailed routing and after its routed ECO |
-| `lnk_top` static IR drop | 1.5% | 1.01% VDD, 1.10% VSS (passes) | `signoff run --only ir`, top-route-5 after detailed routing, before its ECO |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.48 ps / -5.93 ps (`scan_in[12]` into `u_port3`), -3.03 ps, -7.01 ps (`u_copy1` into `u_copy2`'s scan input) | `make -i check-timing`, `make hold-reports`, top-route-5 after detailed routing, before its ECO |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 215.0 ps, 612.3 ps at SS; SRAM leads 43.1 to 106.3 ps (50 to 58) | `scripts/checks/clock_tree.tcl`, top-route-5 after detailed routing |
-| `lnk_top` LVS | no short, no open | passes | `signoff run --only lvs`, top-route-5 after detailed routing and after its routed ECO |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run --only drc`, top-route-5 after detailed routing, before its ECO (and top-route-4 after its second routed pass) |
-| `lnk_top` hold cells | under 10% of standard-cell area | 3.83% before the routed ECO, 3.87% after it | `make check-hold-cells`, top-route-5 |
+| `lnk_top` setup slack, routed, SS | 0 ps or more | +16.0 ps (passes at every corner and in both modes) | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` hold slack, routed | 0 ps or more | +6.8 ps at FF, +11.1 ps at SS, +12.9 ps at TT | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` port-register skew | 45.2 ps from the mean | passes (48.7 ps at SS before the threshold swap) | `signoff run`, top-route-5 after its threshold swap; before it, the second routed pass |
+| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst signal 0.310 ns at SS) | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` static IR drop | 1.5% | passes | `signoff run`, top-route-5 after its threshold swap |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`) | `make -i check-timing`, top-route-5 after its second routed pass |
+| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its second routed pass |
+| `lnk_top` LVS | no short, no open | passes | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (474 of 2,366 windows) on the second routed pass; running on the threshold swap | `signoff run`, top-route-5 |
+| `lnk_top` hold cells | under 10% of standard-cell area | 3.88% | `make check-hold-cells`, top-route-5 after its second routed pass |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
@@ -107,22 +101,23 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top (`runs/top-route-5.rst`): after its routed ECO, setup misses by
-  5.3 ps at SS on 2 endpoints and hold by 10.8 ps at FF and 4.7 ps at TT on
-  one scan path; the second routed pass (`make eco2-lnk_top`) was running on
-  it, and its DRC and port-skew (clocks) checks were not through, when this
-  was written; the port register balance's own figure on the routed wires
-  is 27.5 ps at SS and 23.5 ps at FF against 45.15 ps. No full `signoff
-  run` has been made on the top since top-route-3, so it has no sign-off
-  record.
-- The top's clock: flat clk_link skew 215.0 ps and insertion 612.3 ps at SS,
-  SRAM leads 43.1 to 106.3 ps at SS, on top-route-5 after detailed routing;
-  the partitions' own 133 ps spread sets most of the skew. top-route-5's grid
-  and port buffers were changed on its tree-stage database
-  (`flow/scripts/top_regrid.tcl`, `port_buffer_align_run.tcl`), not by a run
-  from the floorplan. Flat, before the routed ECO, hold misses by 5.93 ps at
-  SS, 3.03 ps at TT and 7.01 ps at FF; after it, setup misses by 5.33 ps and
-  hold by 2.69 ps at SS.
+- The top (`runs/top-route-5.rst`): its full `signoff run --record` after
+  the threshold swap had not finished DRC and the SDC checks when this was
+  written. The swap moves every register behind `u_copy5`'s frame clock
+  gate earlier, and the flat hold miss at FF of the second pass ends on one
+  of them; flat timing has not been read on the swapped database.
+- The top's clock: flat clk_link skew 215.5 ps and insertion 612.5 ps at SS,
+  SRAM leads 42.9 to 137.8 ps at SS and down to 8.9 ps at FF, on top-route-5
+  after its second routed pass; the partitions' own 133 ps spread sets most
+  of the skew. top-route-5's grid and port buffers were changed on its
+  tree-stage database (`flow/scripts/top_regrid.tcl`,
+  `port_buffer_align_run.tcl`), not by a run from the floorplan. Flat, hold
+  misses by 2.84 ps at SS and 0.43 ps at FF on that database (5.93, 3.03
+  and 7.01 ps at SS, TT and FF before the routed ECO); the sign-off command
+  times the partitions through their Liberty views, not flat.
+- Six mutants survive at the top and four at the partition within the
+  mutant bars, with no better test yet (listed in `runs/top-route-5.rst`
+  and `runs/port-route-6.rst`).
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
@@ -157,7 +152,8 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
-| `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires |
+| `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires, with a buffer for each register clock pin over the clock slew limit |
+| `make eco3-lnk_top` | the threshold swaps of `ECO_VT_SWAP` on the second pass's routed database, then the final report and GDS again |
 | `make handoff`, `make handoff-check`, `make hold-reports` | the hand-off views of each level under `build/handoff/`, their read-back, and hold reports at SS, TT and FF |
 | `make test-pair`, `make test-pair-faults` | the two-die link runs and their fault cases |
 | `make final-lnk_top` | the top to GDS on the routed partition's views |
