@@ -483,35 +483,37 @@ the project's own checks.
      - Latest figure
      - Run
    * - setup at the top
-     - passes at every corner (+17.0 ps at SS)
-     - ``top-route-5`` after detailed routing
+     - passes at every corner (+16.0 ps at SS)
+     - ``top-route-5`` after its threshold swap
    * - hold at the top, through the partition's views
-     - -7.0 ps at FF (4 endpoints, scan inputs from ``u_copy1`` into
-       ``u_copy2``), -5.4 ps at SS and -3.0 ps at TT (1 endpoint each)
-     - ``top-route-5`` after detailed routing
-   * - slew at the top
-     - 16 pins over 0.32 ns at SS, worst 0.383 ns
-     - ``top-route-5`` after detailed routing
+     - passes at every corner (+6.8 ps at FF, +11.1 ps at SS, +12.9 ps at TT)
+     - ``top-route-5`` after its threshold swap
+   * - slew and load at the top
+     - pass (worst 0.310 ns at SS against 0.32 ns); clock slew at the
+       registers passes
+     - ``top-route-5`` after its threshold swap
    * - port-register skew at the top
-     - 49.0 ps at SS and 51.3 ps at FF from the mean, against 45.15 ps; the
-       routed ECO's port register balance is not yet through
-     - ``top-route-5`` after detailed routing
+     - passes at every corner against 45.15 ps; 48.7 ps at SS before the
+       threshold swap
+     - ``top-route-5`` after its threshold swap
    * - DRC, LVS and static drop of the top
-     - pass (258 rules on 474 of 2,366 windows; 1.01% VDD and 1.10% VSS)
-     - ``top-route-5`` after detailed routing
+     - LVS and drop pass; DRC passes on the second routed pass (474 of 2,366
+       windows) and was running on the threshold swap when this was written
+     - ``top-route-5`` after its threshold swap
    * - flat timing across the hierarchy
-     - setup +2.48 ps at SS; hold -5.93 ps (SS), -3.03 ps (TT), -7.01 ps
-       (FF)
-     - ``top-route-5`` after detailed routing
+     - setup +2.23 ps at SS; hold -2.84 ps (SS), +3.91 ps (TT), -0.43 ps (FF)
+     - ``top-route-5`` after its second routed pass
    * - clk_link tree across the hierarchy
-     - 215.0 ps of skew and 612.3 ps of insertion delay at SS
-     - ``top-route-5`` after detailed routing
+     - 215.5 ps of skew and 612.5 ps of insertion delay at SS
+     - ``top-route-5`` after its second routed pass
    * - SRAM clock lead, flat from the top
-     - 43.1 to 106.3 ps at SS, against 50 to 58 ps
-     - ``top-route-5`` after detailed routing
+     - 42.9 to 137.8 ps at SS, against 50 to 58 ps; down to 8.9 ps at FF,
+       against at least 27 ps
+     - ``top-route-5`` after its second routed pass
    * - clk_link tree and SRAM clock lead, partition alone
      - 133.2 ps of skew at SS with the SRAM pins, leads 46.5 and 63.5 ps at SS
      - ``port-route-6``
    * - sign-off record of the top
-     - waits for the level to pass
-     - no full ``signoff run`` on ``top-route-5``
+     - the full run had not finished DRC and the SDC checks when this was
+       written
+     - ``top-route-5`` after its threshold swap
