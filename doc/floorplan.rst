@@ -538,6 +538,16 @@ reset leaf and moved the copy's register one level up its tree: all nine
 port registers within 27.2 ps at SS and 23.7 ps at FF (the ECO's own figures
 are in ``runs/top-route-5.rst``).
 
+A register moved up its tree hangs on the wire into a leaf buffer, whose far
+end suits a buffer's input but not a register's clock pin: on top-route-5
+the moved copy register read 91.8 ps of clock slew at TT against 60 ps. The
+second routed pass therefore gives each register clock pin over 70 ps at SS
+a BUFx2 of its own beside it (``flow/scripts/clock_sink_slew.tcl``). That
+buffer, timed by the ECO before its wires were routed, left the register
+48.7 ps late at SS; a threshold swap of its copy's frame clock gate on the
+routed database (``make eco3-lnk_top``) brings it to 18.4 ps on the routed
+parasitics, with no cell moved and no wire changed.
+
 The script finds the partitions, their pins, the band and the channels by
 query and prints the arrival at each partition pin and at the band's
 registers by unit, at SS and FF, before and after padding.
