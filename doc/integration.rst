@@ -502,7 +502,7 @@ the project's own checks.
      - ``top-route-5`` after its threshold swap
    * - flat timing across the hierarchy
      - setup +2.23 ps at SS; hold -2.84 ps (SS), +3.91 ps (TT), -0.43 ps (FF)
-     - ``top-route-5`` after its second routed pass
+     - ``top-route-5`` after its threshold swap
    * - clk_link tree across the hierarchy
      - 215.5 ps of skew and 612.5 ps of insertion delay at SS
      - ``top-route-5`` after its second routed pass

@@ -667,7 +667,9 @@ report and the GDS::
 It ran in a flow variant of its own beside the sign-off run above, and its
 results were copied over the base variant's once that run had finished.
 
-The swap moves every register behind that gate earlier. The flat hold miss
-at FF above ends on one of them (``u_copy5/access_frame[25]``), so flat hold
-at FF is expected to read worse on this database; the flat check has not been
-run on it.
+The swap moves every register behind that gate earlier. Flat timing on the
+swapped database (``make -i check-timing``) reads as on the second pass's
+(setup +2.23 ps at SS; hold -2.84 ps at SS, +3.91 ps at TT, -0.43 ps at FF,
+on the same endpoints), with setup at FF +249.80 ps against +250.59: the
+copy's access registers, on which the FF miss ends, are not behind that
+gate.

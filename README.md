@@ -43,8 +43,7 @@ passed every check of a full `signoff run` but port skew at SS (48.7 ps
 against 45.15, one copy's scan-out register); the threshold swap of that
 copy's frame clock gate (`make eco3-lnk_top`) puts it at 18.4 ps on the
 routed parasitics. The project's own flat timing across the hierarchy still
-misses hold by 2.84 ps at SS and 0.43 ps at FF on the second pass's
-database, and the flat clk_link tree misses its skew, insertion and SRAM
+misses hold by 2.84 ps at SS and 0.43 ps at FF after the swap, and the flat clk_link tree misses its skew, insertion and SRAM
 lead limits (see below).
 
 The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
@@ -67,7 +66,7 @@ The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_top` port-register skew | 45.2 ps from the mean | passes (48.7 ps at SS before the threshold swap) | `signoff run`, top-route-5 after its threshold swap; before it, the second routed pass |
 | `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst signal 0.310 ns at SS) | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` static IR drop | 1.5% | passes | `signoff run`, top-route-5 after its threshold swap |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`) | `make -i check-timing`, top-route-5 after its second routed pass |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`'s access register) | `make -i check-timing`, top-route-5 after its threshold swap (the same on the second routed pass) |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its second routed pass |
 | `lnk_top` LVS | no short, no open | passes | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (474 of 2,366 windows) on the second routed pass; running on the threshold swap | `signoff run`, top-route-5 |
@@ -103,18 +102,17 @@ under keys without a colon):
 
 - The top (`runs/top-route-5.rst`): its full `signoff run --record` after
   the threshold swap had not finished DRC and the SDC checks when this was
-  written. The swap moves every register behind `u_copy5`'s frame clock
-  gate earlier, and the flat hold miss at FF of the second pass ends on one
-  of them; flat timing has not been read on the swapped database.
+  written.
 - The top's clock: flat clk_link skew 215.5 ps and insertion 612.5 ps at SS,
   SRAM leads 42.9 to 137.8 ps at SS and down to 8.9 ps at FF, on top-route-5
   after its second routed pass; the partitions' own 133 ps spread sets most
   of the skew. top-route-5's grid and port buffers were changed on its
   tree-stage database (`flow/scripts/top_regrid.tcl`,
   `port_buffer_align_run.tcl`), not by a run from the floorplan. Flat, hold
-  misses by 2.84 ps at SS and 0.43 ps at FF on that database (5.93, 3.03
-  and 7.01 ps at SS, TT and FF before the routed ECO); the sign-off command
-  times the partitions through their Liberty views, not flat.
+  misses by 2.84 ps at SS and 0.43 ps at FF on that database and after the
+  threshold swap (5.93, 3.03 and 7.01 ps at SS, TT and FF before the routed
+  ECO); the sign-off command times the partitions through their Liberty
+  views, not flat.
 - Six mutants survive at the top and four at the partition within the
   mutant bars, with no better test yet (listed in `runs/top-route-5.rst`
   and `runs/port-route-6.rst`).
