@@ -673,3 +673,24 @@ swapped database (``make -i check-timing``) reads as on the second pass's
 on the same endpoints), with setup at FF +249.80 ps against +250.59: the
 copy's access registers, on which the FF miss ends, are not behind that
 gate.
+
+``signoff run signoff/lnk_top.toml -j 15 --record`` on the swapped
+database (its results copied over the base variant's), from the checkout of
+commit ``9a9214b``, took 68 min::
+
+   SIGNOFF PASS lnk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   port_skew/func/SS/clk_link: 0.026651 ns (at most 0.04515), g_port_reset[4].u_stage/held_n$_DFF_P_/CLK at 0.5656, mean 0.539; 0 of 9 port registers over
+   port_skew/func/TT/clk_link: 0.020851 ns, u_band/u_copy5/rd_frame[1]$_DFF_P_/CLK at 0.4315, mean 0.4106
+   port_skew/func/FF/clk_link: 0.02406 ns, g_port_reset[0].u_stage/held_n$_DFF_P_/CLK at 0.3154, mean 0.3395
+   slew/func/TT: 50.62 ps (at most 60), u_band/u_xbar/g_port[4].port_frame[0]$_DFF_P_/CLK; 0 of 4202 pins over
+   setup/func/SS: 0.016028 ns; hold/func/SS 0.011137, TT 0.012877, FF 0.006846 ns (the second pass's paths)
+   ir: 1.1601 % VDD, 1.22 % VSS (at most 1.5)
+   drc: 258 rules on 474 of the die's 2366 windows, 4,073 s
+   mutants: 27 of 30 caught, 17 of 20 control (the six survivors above)
+   power: 420.8 mW at TT on the workload run
+
+Its figures are in ``runs/signoff.csv``. The project's own flat timing and
+flat clock tree on this database still miss (above, and
+``signoff/pending``); the hand-off, the per-corner hold reports and the scan
+simulation were not run again on it.

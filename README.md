@@ -30,7 +30,11 @@ at most 229,000), derived in `doc/floorplan.rst`.
 SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
 `runs/signoff.csv`), built by the flow of commit `745d013`.
 
-`lnk_top` is **not signed off**. A full `signoff run --record` on top-route-5 after its threshold swap (`make eco3-lnk_top`, commit `9a9214b`) had passed every group that had finished, clocks, slack, electrical, LVS and drop among them, and was still running DRC and the SDC checks when this was written (`runs/top-route-5.rst`). top-route-5 was built on the partition's views read from its
+`lnk_top` is **signed off** on this outline: `signoff run --record` on
+top-route-5 after its two routed ECO passes and a threshold swap gives
+SIGNOFF PASS, 29 checks (`runs/top-route-5.rst`, figures in
+`runs/signoff.csv`), built by the flow of commit `9a9214b` (`make
+eco3-lnk_top`). top-route-5 was built on the partition's views read from its
 routed SPEF (commit `fdc2cb6`), with the 11.2 um M7 pitch (`7bb51fc`), the
 port buffers set beside their pins (`ac0bd80`) and the repair after global
 routing (`dc5aba0`), which were applied to its tree-stage database, and
@@ -42,10 +46,10 @@ and a buffer for the one register clock pin over the clock slew limit)
 passed every check of a full `signoff run` but port skew at SS (48.7 ps
 against 45.15, one copy's scan-out register); the threshold swap of that
 copy's frame clock gate (`make eco3-lnk_top`) puts it at 18.4 ps on the
-routed parasitics. The project's own flat timing across the hierarchy still
-misses hold by 2.84 ps at SS and 0.43 ps at FF after the swap, and the flat clk_link tree misses its skew, insertion and SRAM
+routed parasitics (20.9 ps at TT in sign-off). The project's own flat
+timing across the hierarchy still misses hold by 2.84 ps at SS and 0.43 ps
+at FF after the swap, and the flat clk_link tree misses its skew, insertion and SRAM
 lead limits (see below).
-
 The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 
 | Target | Specification | Measured | Source |
@@ -63,13 +67,13 @@ The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
 | `lnk_top` setup slack, routed, SS | 0 ps or more | +16.0 ps (passes at every corner and in both modes) | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` hold slack, routed | 0 ps or more | +6.8 ps at FF, +11.1 ps at SS, +12.9 ps at TT | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` port-register skew | 45.2 ps from the mean | passes (48.7 ps at SS before the threshold swap) | `signoff run`, top-route-5 after its threshold swap; before it, the second routed pass |
-| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst signal 0.310 ns at SS) | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` static IR drop | 1.5% | passes | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` port-register skew | 45.2 ps from the mean | 26.7 ps at SS, 20.9 ps at TT, 24.1 ps at FF (48.7 ps at SS before the threshold swap) | `signoff run`, top-route-5 after its threshold swap; before it, the second routed pass |
+| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst 0.310 ns at SS; 50.6 ps at TT at the registers) | `signoff run`, top-route-5 after its threshold swap |
+| `lnk_top` static IR drop | 1.5% | 1.16% VDD, 1.22% VSS | `signoff run`, top-route-5 after its threshold swap |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`'s access register) | `make -i check-timing`, top-route-5 after its threshold swap (the same on the second routed pass) |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its second routed pass |
 | `lnk_top` LVS | no short, no open | passes | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (474 of 2,366 windows) on the second routed pass; running on the threshold swap | `signoff run`, top-route-5 |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` hold cells | under 10% of standard-cell area | 3.88% | `make check-hold-cells`, top-route-5 after its second routed pass |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
@@ -90,6 +94,9 @@ What is closed:
 - The partition on the 52% outline from RTL to GDS and its views, with a
   threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
   signed off with SIGNOFF PASS.
+- The top on the same outline from its floorplan to GDS, with two routed ECO
+  passes and a threshold swap (`make eco3-lnk_top`), signed off with SIGNOFF
+  PASS (`runs/top-route-5.rst`).
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
   run on both levels, the top from top-route-5 before its routed ECO;
   per-corner hold reports at both levels and flat (`make hold-reports`); the
@@ -100,9 +107,6 @@ What is closed:
 What is open (each miss stands in `signoff/pending`, the project's own checks
 under keys without a colon):
 
-- The top (`runs/top-route-5.rst`): its full `signoff run --record` after
-  the threshold swap had not finished DRC and the SDC checks when this was
-  written.
 - The top's clock: flat clk_link skew 215.5 ps and insertion 612.5 ps at SS,
   SRAM leads 42.9 to 137.8 ps at SS and down to 8.9 ps at FF, on top-route-5
   after its second routed pass; the partitions' own 133 ps spread sets most
@@ -124,7 +128,7 @@ under keys without a colon):
 - Release 1.0 is not cut: `make signoff` from a clean checkout (both levels
   from the sources; the top alone took more than ten hours in top-route-4:
   synthesis 1.0 h, clock tree 3.7 h, routing 4.4 h, before its ECO) has not
-  been run, and the top is not signed off. `signoff run --release` on the
+  been run. `signoff run --release` on the
   partition gives SIGNOFF PASS (29 checks, port-route-6's database, commit
   `fe5d310`).
 - In the project's own OpenSTA sessions in shift mode, registers behind a
