@@ -505,11 +505,11 @@ miss stand in ``signoff/pending``.
      - ``top-route-5`` after its threshold swap
    * - clk_link tree across the hierarchy
      - 215.5 ps of skew and 612.5 ps of insertion delay at SS
-     - ``top-route-5`` after its second routed pass
+     - ``top-route-5`` after its threshold swap
    * - SRAM clock lead, flat from the top
      - 42.9 to 137.8 ps at SS, against 50 to 58 ps; down to 8.9 ps at FF,
        against at least 27 ps
-     - ``top-route-5`` after its second routed pass
+     - ``top-route-5`` after its threshold swap
    * - clk_link tree and SRAM clock lead, partition alone
      - 133.2 ps of skew at SS with the SRAM pins, leads 46.5 and 63.5 ps at SS
      - ``port-route-6``

@@ -693,4 +693,9 @@ commit ``9a9214b``, took 68 min::
 Its figures are in ``runs/signoff.csv``. The project's own flat timing and
 flat clock tree on this database still miss (above, and
 ``signoff/pending``); the hand-off, the per-corner hold reports and the scan
-simulation were not run again on it.
+simulation were not run again on it. The project's clock-tree and cell
+checks on it (``make -i check-clock-tree``, ``make -i check-hold-cells
+check-slvt check-channels``) read as on the second pass: clk_link 215.48 ps
+of skew and 612.52 ps of insertion at SS, 150.10 ps of skew at FF, SRAM
+leads 42.92 to 137.76 ps at SS and 8.88 ps at FF, hold cells 3.88%, SLVT
+16.41%, channels pass.

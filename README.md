@@ -71,10 +71,10 @@ The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
 | `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst 0.310 ns at SS; 50.6 ps at TT at the registers) | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` static IR drop | 1.5% | 1.16% VDD, 1.22% VSS | `signoff run`, top-route-5 after its threshold swap |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`'s access register) | `make -i check-timing`, top-route-5 after its threshold swap (the same on the second routed pass) |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its second routed pass |
+| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its threshold swap (the same on the second routed pass) |
 | `lnk_top` LVS | no short, no open | passes | `signoff run`, top-route-5 after its threshold swap |
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` hold cells | under 10% of standard-cell area | 3.88% | `make check-hold-cells`, top-route-5 after its second routed pass |
+| `lnk_top` hold cells | under 10% of standard-cell area | 3.88% | `make check-hold-cells`, top-route-5 after its threshold swap |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
 | mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
 | line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
