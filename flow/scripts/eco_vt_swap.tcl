@@ -12,7 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_VT_SOURCE_DIR)
 read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
-set swaps [split [string trim $::env(ECO_VT_SWAP)]]
+set swaps [regexp -all -inline {\S+} $::env(ECO_VT_SWAP)]
 if {![llength $swaps]} {
   error "Vt swap: ECO_VT_SWAP names no cell"
 }
@@ -20,7 +20,15 @@ foreach pair $swaps {
   if {![regexp {^([^:]+):([^:]+)$} $pair -> name master_name]} {
     error "Vt swap: '$pair' is not instance:master"
   }
-  set inst [$block findInst $name]
+  # Try the database's spellings too: it escapes the brackets of a generate
+  # block inside a path, and the slashes of a buffer named after a
+  # hierarchical net
+  foreach spelling [list $name [string map {[ \\[ ] \\]} $name] [string map {/ \\/} $name]] {
+    set inst [$block findInst $spelling]
+    if {$inst ne "NULL"} {
+      break
+    }
+  }
   if {$inst eq "NULL"} {
     error "Vt swap: no instance $name"
   }
