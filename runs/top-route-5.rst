@@ -699,3 +699,72 @@ check-slvt check-channels``) read as on the second pass: clk_link 215.48 ps
 of skew and 612.52 ps of insertion at SS, 150.10 ps of skew at FF, SRAM
 leads 42.92 to 137.76 ps at SS and 8.88 ps at FF, hold cells 3.88%, SLVT
 16.41%, channels pass.
+
+Capture clocks of the flat hold misses
+--------------------------------------
+
+Flat timing missed hold on one boundary path at SS and one at FF, and
+neither path has a top cell to delay. The SS path runs from
+``u_port3/u_tx/u_ingress/lkup_req_set[4]`` through the partition's inverter
+and output buffer straight into ``u_band/u_xbar/g_port[3].port_row[1]``
+(setup slack 653.8 ps). The FF path from ``u_port5``'s ``cpy_wr_frame[25]``
+into ``u_band/u_copy5/access_frame[25]`` already passes three RVT hold
+buffers, the slowest flavour. Both capture registers sit behind an RVT clock
+gate and an LVT leaf buffer, so those two cells of each branch are moved to
+SLVT, which brings the capture clock earlier::
+
+   hold to u_band/u_xbar/g_port[3].port_row[1], SS   -2.84 ps   leaf SLVT +2.74   leaf and gate SLVT +17.20
+   hold to u_band/u_copy5/access_frame[25], FF       -0.43 ps   leaf SLVT +0.89   leaf and gate SLVT  +6.06
+   hold from the swapped registers, FF (worst)       14.74 ps (copy5), 18.87 ps (crossbar), unchanged
+   flat hold, whole design                           SS +9.17 ps, FF +0.59 ps (u_copy3 access_frame[34])
+   flat setup, whole design                          SS +2.23 ps, unchanged
+
+(an OpenSTA session on the flat design with ``replace_cell``, before the
+change). The two gates and two leaf buffers join ``ECO_VT_SWAP`` in
+``flow/lnk_top/config.mk`` (commit ``2acb377``), so ``make eco3-lnk_top``
+applies all five swaps to the second pass's database. The stage ran in a
+flow variant of its own on the database swapped before (the first swap
+applies again unchanged) and its results were copied over the base
+variant's::
+
+   Vt swap: u_band/u_copy5/u_access_icg/u_cell from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_SL
+   Vt swap: clkbuf_2_0__f_u_band/u_copy5/access_clk from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   Vt swap: u_band/u_xbar/g_port[3].u_icg/u_cell from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_SL
+   Vt swap: clock_leaf_buffer_37 from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   Vt swap: 5 cells, written to .../6_1_fill.odb
+
+The database spells a generate block's brackets and a net-named buffer's
+slashes escaped, so ``eco_vt_swap.tcl`` now tries those spellings of each
+name too.
+
+Flat timing on the swapped database (the three corners of ``make
+check-timing`` run side by side) passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat check
+     - Before
+     - After
+   * - setup WNS at SS
+     - +2.23 ps
+     - +2.23 ps
+   * - hold WNS at SS
+     - -2.84 ps
+     - +9.17 ps
+   * - hold WNS at TT
+     - +3.91 ps
+     - +7.11 ps
+   * - hold WNS at FF
+     - -0.43 ps
+     - +0.59 ps
+   * - setup WNS at FF
+     - +249.80 ps
+     - +249.94 ps
+
+``signoff run --only slack,electrical`` on it passes with the figures of the
+earlier swap (setup +16.03 ps at SS, hold +6.85 ps at FF, 13 of 13
+electrical items). The flat clock tree reads as before (clk_link 215.48 ps
+of skew and 612.52 ps of insertion at SS, 150.10 ps of skew at FF, SRAM
+leads 42.71 to 137.76 ps at SS and 8.82 ps at FF), and the cell checks pass
+(hold cells 3.88%, SLVT 16.42%, channels).
