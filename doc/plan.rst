@@ -671,6 +671,16 @@ sender's ``clk_link`` delayed by the lane's phase (50 to 400 ps). You run its
 four runs with ``make test-pair`` and its two fault cases with
 ``make test-pair-faults``. Both are part of ``make test``.
 
+The top-level ``dictionary`` run also holds every channel for single clk_rx
+cycles while the ports send fresh frames, so that receivers see cycles without
+a flit inside install words, and checks through the far end's headers that
+every install still commits. A monitor bound into every ``lnk_port`` follows
+its lookup bus and fails the run when a way is invalidated more often than the
+port installed it since its row was last cleared, because each install makes
+one pending entry and a rolled-back entry leaves the table once the invalidate
+of its way is done. The monitor sees only the partition's ports, so it is
+absent where the top is read flat, as in the top's mutant check.
+
 .. list-table:: Two-die runs
    :header-rows: 1
 
@@ -762,6 +772,19 @@ fail on that check.
      - all
      - ``reset_all`` and two-die ``reset_sweep``, both from random register
        and memory contents, then again in traffic
+   * - all together, twice, with the links idle
+     - all
+     - ``reset_all``: the same traffic after each reset must give the same
+       flits, handshakes and received words in each of the 720 cycles after
+       the release. Between the two resets every bank grants a different port
+       last, and the reset returns its round robin to the start of the
+       reference model's arbiter, which searches from port 0.
+   * - the hold-off
+     - ``rst_link_n``
+     - every top-level run: a port's first flit other than an init request
+       follows at least 257 request or skip slots, 256 of hold-off and one in
+       init before it can have taken the far end's init; two-die runs: no
+       other flit within 256 cycles of the release
    * - in each cycle of a transfer between clocks: APB bridge
      - ``presetn``
      - ``reset_apb`` (each third of each pclk cycle of a transfer, 21 steps)

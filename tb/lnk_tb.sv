@@ -14,6 +14,8 @@ module lnk_tb;
   localparam int REPLAY_FLITS = 128;
   localparam int POOL_CHOICES = 6;
   localparam int ACTIVE_LEAD = 4;
+  localparam int HOLDOFF_CYCLES = 256;
+  localparam int REPEAT_CYCLES = 720;
 
   // ready bound: a word taken in cycle a fills the flits seen in cycles a+10 to a+13
   localparam int BOUND_HISTORY = 64;
@@ -312,6 +314,7 @@ module lnk_tb;
   logic [191:0] push_flit [8];
   logic         fill_skips [8];
   logic         trim_skips [8];
+  logic         trim_idles [8];
   logic         channel_hold [8];
   longint       channel_busy [8];
   longint       channel_filled [8];
@@ -324,6 +327,7 @@ module lnk_tb;
       push_flit[port] = '0;
       fill_skips[port] = 1'b0;
       trim_skips[port] = 1'b0;
+      trim_idles[port] = 1'b0;
       channel_hold[port] = 1'b0;
     end
   end
@@ -336,6 +340,7 @@ module lnk_tb;
       .push_flit      (push_flit[direction]),
       .fill_skips     (fill_skips[direction]),
       .trim_skips     (trim_skips[direction]),
+      .trim_idles     (trim_idles[direction]),
       .hold           (channel_hold[direction]),
       .rx_valid       (phy_rx_valid[direction ^ 1]),
       .rx_data        (phy_rx_data[direction ^ 1]),
@@ -448,6 +453,10 @@ module lnk_tb;
   int           init_acks_sent [8];
   bit           unsettled [4];
   bit           restarted [8];
+
+  // init requests that open a session after rst_link_n, skip slots included
+  int           opening_slots [8];
+  bit           opening_watch [8];
 
   // Bytes of each flit and the cycles in which their words were taken, and the
   // cycles in which a word waited while net_tx_ready was low, for the ready bound.
@@ -574,6 +583,8 @@ module lnk_tb;
       far_end_seq[port] = 8'd0;
       second_nak_deadline[port] = 0;
       outstanding_peak[port] = 0;
+      opening_slots[port] = 0;
+      opening_watch[port] = 0;
       window_tx_busy[port] = 0;
       offer_counted[port] = 0;
       bound_checks[port] = 0;
@@ -877,6 +888,7 @@ module lnk_tb;
     kind = flit_kind(flit);
     seq = flit_seq(flit);
     partner = port ^ 1;
+    watch_opening(port, flit);
 
     // nothing is judged in reset and in the cycles that the reset synchronizers need
     if (!rst_link_n || link_reset_edges < RESET_SETTLE) begin
@@ -948,6 +960,31 @@ module lnk_tb;
       skip_reference[port] = slot[port];
     end
     inject(port, flit, fresh, continues_install);
+  endfunction
+
+  // A port takes nothing in its hold-off, so it still has seen no init when the
+  // hold-off ends and sends one more request from the init state. Its first
+  // other flit after rst_link_n therefore follows at least 257 request slots.
+  function automatic void watch_opening(int port, logic [191:0] flit);
+    bit request;
+    if (!rst_link_n) begin
+      opening_slots[port] = 0;
+      opening_watch[port] = 1;
+      return;
+    end
+    if (!opening_watch[port]) begin
+      return;
+    end
+    request = flit_kind(flit) == FLIT_INIT && payload_byte(flit_payload(flit), 0) == INIT_REQ;
+    if (request || (opening_slots[port] != 0 && flit_kind(flit) == FLIT_SKIP)) begin
+      opening_slots[port]++;
+    end else if (opening_slots[port] != 0) begin
+      opening_watch[port] = 0;
+      if (opening_slots[port] < HOLDOFF_CYCLES + 1) begin
+        fail($sformatf("port %0d sent %h after only %0d init request slots since rst_link_n, so it took an init flit in its hold-off",
+                       port, flit[191:160], opening_slots[port]));
+      end
+    end
   endfunction
 
   // A word that waited while ready was low must not have fitted: the bytes of
@@ -2283,10 +2320,43 @@ module lnk_tb;
     crc_register_pending[5] = 0;
     apb_expect(port_address(5, REG_CTRL), 32'h1);
     drain(3000);
+    receive_gaps(400);
 
     // port 0 alone on a quiet band, then a bench far end on its receive side
     directed_port(0);
     test_shadow();
+  endtask
+
+  // Holds each channel for single clk_rx cycles while the request words carry
+  // fresh frames, so that receivers see cycles without a flit inside install
+  // words. Each install must still commit when the flit in which its word ends
+  // is accepted, which the drain checks through the far end's headers.
+  task automatic receive_gaps(int cycles);
+    int held;
+    note($sformatf("gaps in every receive stream for %0d cycles while installs are in flight", cycles));
+    traffic(100, POOL_FRESH);
+    held = 0;
+    for (int direction = 0; direction < 8; direction++) begin
+      trim_idles[direction] = 1;
+    end
+    for (int step = 0; step < cycles; step++) begin
+      @(posedge clk_link);
+      for (int direction = 0; direction < 8; direction++) begin
+        channel_hold[direction] = random_below(6) == 0;
+        held += int'(channel_hold[direction]);
+      end
+    end
+    for (int direction = 0; direction < 8; direction++) begin
+      channel_hold[direction] = 0;
+    end
+    note($sformatf("channels held in %0d cycles", held));
+    drain(3000);
+
+    // the held flits leave again with the idle flits that follow the traffic
+    wait_cycles(200);
+    for (int direction = 0; direction < 8; direction++) begin
+      trim_idles[direction] = 0;
+    end
   endtask
 
   // init exchange with old flits in flight, and R4 by an init request
@@ -2572,6 +2642,81 @@ module lnk_tb;
       check_counters(port, EXACT_INSTALLS | EXACT_ACCEPTED);
       check_counter(port, REG_RX_QUEUE_REFUSALS, "RX_QUEUE_REFUSALS");
     end
+    repeat_after_reset();
+  endtask
+
+  // Outputs of every port in the cycles after the release of rst_link_n, one
+  // record a session, compared by repeat_after_reset
+  bit           repeat_on = 0;
+  int           repeat_pass = 0;
+  int           repeat_index = 0;
+  logic [191:0] repeat_flit [2][REPEAT_CYCLES][8];
+  logic [2:0]   repeat_hand [2][REPEAT_CYCLES][8];
+  logic [191:0] repeat_rx [2][REPEAT_CYCLES][8];
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n) begin
+      repeat_index <= 0;
+    end else if (repeat_on && repeat_index < REPEAT_CYCLES) begin
+      for (int port = 0; port < 8; port++) begin
+        repeat_flit[repeat_pass][repeat_index][port] = phy_tx_data[port];
+        repeat_hand[repeat_pass][repeat_index][port] = {net_tx_valid[port], net_tx_ready[port], net_rx_valid[port]};
+        repeat_rx[repeat_pass][repeat_index][port] = net_rx_valid[port] ? net_rx_data[port] : '0;
+      end
+      repeat_index <= repeat_index + 1;
+    end
+  end
+
+  // Every reset together, twice, each time with the links idle and followed by
+  // the same traffic from the same clk_link edge. The resets clear every
+  // register, so both sessions must show the same flits and handshakes in every
+  // cycle, whatever the first session left in the arbiters and counters.
+  task automatic repeat_after_reset();
+    longint unsigned traffic_state;
+    traffic_state = random_state;
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // leave every bank's arbiter after another port in each session
+      for (int set_index = 0; set_index < 8; set_index++) begin
+        queue_word(2 + 3 * pass, fresh_frame(set_index), OUTCOME_ANY);
+      end
+      wait_sent(2 + 3 * pass, 200);
+      wait_cycles(20);
+      note($sformatf("all resets together with the links idle, then the same traffic, session %0d", pass));
+      repeat_pass = pass;
+      @(posedge clk_link);
+      #0.2;
+      assert_all_resets();
+      random_state = traffic_state;
+      traffic(60, POOL_UNIFORM);
+      repeat_on = 1;
+      release_resets(1);
+      wait (repeat_index == REPEAT_CYCLES);
+      repeat_on = 0;
+
+      // different traffic between the sessions moves the arbiters on
+      random_state = traffic_state ^ 64'h5DEE_CE66_D1CE_4E5B;
+      for (int port = 0; port < 8; port++) begin
+        pool_mode[port] = POOL_HOT;
+        hot_set[port][0] = random_below(64);
+        hot_set[port][1] = random_below(64);
+      end
+      wait_cycles(400);
+      drain(3000);
+    end
+    for (int index = 0; index < REPEAT_CYCLES; index++) begin
+      for (int port = 0; port < 8; port++) begin
+        if (repeat_flit[0][index][port] != repeat_flit[1][index][port]
+            || repeat_hand[0][index][port] != repeat_hand[1][index][port]
+            || repeat_rx[0][index][port] != repeat_rx[1][index][port]) begin
+          fail($sformatf("port %0d differs between the two sessions %0d cycles after rst_link_n: flit %h, then %h; valid, ready, rx valid %b, then %b",
+                         port, index, repeat_flit[0][index][port], repeat_flit[1][index][port],
+                         repeat_hand[0][index][port], repeat_hand[1][index][port]));
+          return;
+        end
+      end
+    end
+    note($sformatf("both sessions agree in all %0d cycles after the reset", REPEAT_CYCLES));
   endtask
 
   // clk_rx 100 ppm fast on ports 0 to 3 and 100 ppm slow on ports 4 to 7
@@ -2955,6 +3100,9 @@ module lnk_tb;
         fail($sformatf("the channel from port %0d overflowed", port));
       end
     end
+    if (monitor_errors != 0) begin
+      fail($sformatf("the lookup bus monitors found %0d errors, the first: %s", monitor_errors, monitor_first_error));
+    end
     $display("FIGURE tx_latency_max %0d", latency_max);
     note($sformatf("lost %0d words at restarts, longest latency %0d cycles (port %0d, cycle %0d)",
                    total_lost(), latency_max, latency_port, latency_cycle));
@@ -3006,3 +3154,87 @@ module lnk_tb;
   end
 
 endmodule
+
+// Lookup bus monitor
+
+module lnk_tb_lookup_monitor
+  import lnk_tb_pkg::*;
+(
+  input logic       clk_link,
+  input logic       rst_link_n,
+  input logic       lkup_req_valid,
+  input logic [1:0] lkup_req_op,
+  input logic [5:0] lkup_req_set,
+  input logic [1:0] lkup_req_way,
+  input logic       lkup_rsp_done,
+  input logic [1:0] lkup_rsp_way
+);
+
+  localparam int RESPONSE_CYCLES = 3;
+
+  // requests on their way to their responses
+  logic       sent_valid [RESPONSE_CYCLES];
+  logic [1:0] sent_op [RESPONSE_CYCLES];
+  logic [5:0] sent_set [RESPONSE_CYCLES];
+  logic [1:0] sent_way [RESPONSE_CYCLES];
+
+  // installs of this port into each of its ways since the last invalidate or clear
+  int installs [64][4];
+
+  initial begin
+    for (int stage = 0; stage < RESPONSE_CYCLES; stage++) begin
+      sent_valid[stage] = 1'b0;
+    end
+    for (int set_index = 0; set_index < 64; set_index++) begin
+      for (int way = 0; way < 4; way++) begin
+        installs[set_index][way] = 0;
+      end
+    end
+  end
+
+  // Every install makes one pending entry, and a rolled-back entry leaves the
+  // table once the invalidate of its way is done, so a way is never invalidated
+  // more often than it was installed.
+  always @(posedge clk_link) begin
+    if (!rst_link_n) begin
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        for (int way = 0; way < 4; way++) begin
+          installs[set_index][way] = 0;
+        end
+      end
+    end else if (sent_valid[RESPONSE_CYCLES - 1] && lkup_rsp_done) begin
+      case (sent_op[RESPONSE_CYCLES - 1])
+        LKUP_OP_LOOKUP: begin
+          installs[sent_set[RESPONSE_CYCLES - 1]][lkup_rsp_way]++;
+        end
+        LKUP_OP_INVALIDATE: begin
+          if (installs[sent_set[RESPONSE_CYCLES - 1]][sent_way[RESPONSE_CYCLES - 1]] == 0) begin
+            monitor_error($sformatf("%m invalidated set %0d way %0d again, with no install since its last invalidate or clear",
+                                    sent_set[RESPONSE_CYCLES - 1], sent_way[RESPONSE_CYCLES - 1]));
+          end else begin
+            installs[sent_set[RESPONSE_CYCLES - 1]][sent_way[RESPONSE_CYCLES - 1]]--;
+          end
+        end
+        LKUP_OP_CLEAR: begin
+          for (int way = 0; way < 4; way++) begin
+            installs[sent_set[RESPONSE_CYCLES - 1]][way] = 0;
+          end
+        end
+        default: ;
+      endcase
+    end
+    sent_valid[0] <= rst_link_n && lkup_req_valid;
+    sent_op[0] <= lkup_req_op;
+    sent_set[0] <= lkup_req_set;
+    sent_way[0] <= lkup_req_way;
+    for (int stage = 1; stage < RESPONSE_CYCLES; stage++) begin
+      sent_valid[stage] <= sent_valid[stage - 1];
+      sent_op[stage] <= sent_op[stage - 1];
+      sent_set[stage] <= sent_set[stage - 1];
+      sent_way[stage] <= sent_way[stage - 1];
+    end
+  end
+
+endmodule
+
+bind lnk_port lnk_tb_lookup_monitor u_lookup_monitor (.*);

@@ -9,6 +9,7 @@ module lnk_tb_channel
   input  logic [191:0] push_flit,
   input  logic         fill_skips,
   input  logic         trim_skips,
+  input  logic         trim_idles,
   input  logic         hold,
   output logic         rx_valid,
   output logic [191:0] rx_data,
@@ -34,9 +35,13 @@ module lnk_tb_channel
   end
 
   // take one flit a clk_link cycle; a slower far end is modelled by dropping skip flits
+  // Dropping idle flits instead takes out the backlog that a held channel leaves,
+  // because the next flit repeats every header field that the receiver uses.
   always @(posedge clk_link) begin
     if (push) begin
       if (trim_skips && queue.size() >= 2 && flit_kind(push_flit) == FLIT_SKIP) begin
+        trimmed <= trimmed + 1;
+      end else if (trim_idles && queue.size() >= 2 && flit_kind(push_flit) == FLIT_IDLE) begin
         trimmed <= trimmed + 1;
       end else if (queue.size() >= LIMIT) begin
         overflow <= 1'b1;
