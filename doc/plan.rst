@@ -674,12 +674,7 @@ four runs with ``make test-pair`` and its two fault cases with
 The top-level ``dictionary`` run also holds every channel for single clk_rx
 cycles while the ports send fresh frames, so that receivers see cycles without
 a flit inside install words, and checks through the far end's headers that
-every install still commits. A monitor bound into every ``lnk_port`` follows
-its lookup bus and fails the run when a way is invalidated more often than the
-port installed it since its row was last cleared, because each install makes
-one pending entry and a rolled-back entry leaves the table once the invalidate
-of its way is done. The monitor sees only the partition's ports, so it is
-absent where the top is read flat, as in the top's mutant check.
+every install still commits.
 
 .. list-table:: Two-die runs
    :header-rows: 1

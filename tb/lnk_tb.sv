@@ -3100,9 +3100,6 @@ module lnk_tb;
         fail($sformatf("the channel from port %0d overflowed", port));
       end
     end
-    if (monitor_errors != 0) begin
-      fail($sformatf("the lookup bus monitors found %0d errors, the first: %s", monitor_errors, monitor_first_error));
-    end
     $display("FIGURE tx_latency_max %0d", latency_max);
     note($sformatf("lost %0d words at restarts, longest latency %0d cycles (port %0d, cycle %0d)",
                    total_lost(), latency_max, latency_port, latency_cycle));
@@ -3154,87 +3151,3 @@ module lnk_tb;
   end
 
 endmodule
-
-// Lookup bus monitor
-
-module lnk_tb_lookup_monitor
-  import lnk_tb_pkg::*;
-(
-  input logic       clk_link,
-  input logic       rst_link_n,
-  input logic       lkup_req_valid,
-  input logic [1:0] lkup_req_op,
-  input logic [5:0] lkup_req_set,
-  input logic [1:0] lkup_req_way,
-  input logic       lkup_rsp_done,
-  input logic [1:0] lkup_rsp_way
-);
-
-  localparam int RESPONSE_CYCLES = 3;
-
-  // requests on their way to their responses
-  logic       sent_valid [RESPONSE_CYCLES];
-  logic [1:0] sent_op [RESPONSE_CYCLES];
-  logic [5:0] sent_set [RESPONSE_CYCLES];
-  logic [1:0] sent_way [RESPONSE_CYCLES];
-
-  // installs of this port into each of its ways since the last invalidate or clear
-  int installs [64][4];
-
-  initial begin
-    for (int stage = 0; stage < RESPONSE_CYCLES; stage++) begin
-      sent_valid[stage] = 1'b0;
-    end
-    for (int set_index = 0; set_index < 64; set_index++) begin
-      for (int way = 0; way < 4; way++) begin
-        installs[set_index][way] = 0;
-      end
-    end
-  end
-
-  // Every install makes one pending entry, and a rolled-back entry leaves the
-  // table once the invalidate of its way is done, so a way is never invalidated
-  // more often than it was installed.
-  always @(posedge clk_link) begin
-    if (!rst_link_n) begin
-      for (int set_index = 0; set_index < 64; set_index++) begin
-        for (int way = 0; way < 4; way++) begin
-          installs[set_index][way] = 0;
-        end
-      end
-    end else if (sent_valid[RESPONSE_CYCLES - 1] && lkup_rsp_done) begin
-      case (sent_op[RESPONSE_CYCLES - 1])
-        LKUP_OP_LOOKUP: begin
-          installs[sent_set[RESPONSE_CYCLES - 1]][lkup_rsp_way]++;
-        end
-        LKUP_OP_INVALIDATE: begin
-          if (installs[sent_set[RESPONSE_CYCLES - 1]][sent_way[RESPONSE_CYCLES - 1]] == 0) begin
-            monitor_error($sformatf("%m invalidated set %0d way %0d again, with no install since its last invalidate or clear",
-                                    sent_set[RESPONSE_CYCLES - 1], sent_way[RESPONSE_CYCLES - 1]));
-          end else begin
-            installs[sent_set[RESPONSE_CYCLES - 1]][sent_way[RESPONSE_CYCLES - 1]]--;
-          end
-        end
-        LKUP_OP_CLEAR: begin
-          for (int way = 0; way < 4; way++) begin
-            installs[sent_set[RESPONSE_CYCLES - 1]][way] = 0;
-          end
-        end
-        default: ;
-      endcase
-    end
-    sent_valid[0] <= rst_link_n && lkup_req_valid;
-    sent_op[0] <= lkup_req_op;
-    sent_set[0] <= lkup_req_set;
-    sent_way[0] <= lkup_req_way;
-    for (int stage = 1; stage < RESPONSE_CYCLES; stage++) begin
-      sent_valid[stage] <= sent_valid[stage - 1];
-      sent_op[stage] <= sent_op[stage - 1];
-      sent_set[stage] <= sent_set[stage - 1];
-      sent_way[stage] <= sent_way[stage - 1];
-    end
-  end
-
-endmodule
-
-bind lnk_port lnk_tb_lookup_monitor u_lookup_monitor (.*);

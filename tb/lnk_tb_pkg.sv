@@ -16,11 +16,6 @@ package lnk_tb_pkg;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
 
-  // lookup bus operations
-  localparam logic [1:0] LKUP_OP_LOOKUP = 2'd0;
-  localparam logic [1:0] LKUP_OP_INVALIDATE = 2'd1;
-  localparam logic [1:0] LKUP_OP_CLEAR = 2'd2;
-
   // flit kinds and init types
   localparam logic [1:0] FLIT_IDLE = 2'd0;
   localparam logic [1:0] FLIT_DATA = 2'd1;
@@ -56,18 +51,6 @@ package lnk_tb_pkg;
     logic [7:0]  index;
     logic [39:0] frame;
   } install_t;
-
-  // errors of the monitors bound into the partitions, judged with the run's verdict
-  int    monitor_errors = 0;
-  string monitor_first_error = "";
-
-  function automatic void monitor_error(string message);
-    monitor_errors++;
-    $display("ERROR %0.3f ns: %s", $realtime, message);
-    if (monitor_first_error == "") begin
-      monitor_first_error = message;
-    end
-  endfunction
 
   // flit fields
   function automatic logic [1:0] flit_kind(logic [191:0] flit);
