@@ -93,7 +93,11 @@ First review
        +23.5 ps with the merged stages, after a threshold ECO on three SRAM
        read paths); the routed top passes setup at every corner in
        ``signoff run`` (``runs/top-route-3.rst``) and misses it by 14.9 ps
-       in flat timing, so still open at the top
+       in flat timing. Closed at the top on top-route-5 after its threshold
+       swaps (``runs/top-route-5.rst``): ``signoff run`` passes setup at
+       every corner (+16.0 ps at SS), and flat timing across the hierarchy
+       passes setup at SS (+2.23 ps) and hold at SS, TT and FF (+9.17,
+       +7.11 and +0.59 ps)
    * - R9
      - 23,000 cells at 0.17 um2 and two SRAMs fill a 200 x 68 um core to 52%
        at synthesis, before 8 to 24% of layout growth.
@@ -126,7 +130,13 @@ First review
        -0.6 ps at FF, hold cells 5.55% of the top's cell area. The partition's
        views, written without their wires' parasitics, had put its registers
        59 ps early behind the pin, so the trunk matched the band to the wrong
-       mean; still open, top-route-5 is built on the corrected views.
+       mean; top-route-5 is built on the corrected views. On top-route-5
+       after its threshold swaps (``runs/top-route-5.rst``): flat clk_link
+       215.5 ps of skew and 612.5 ps of insertion at SS, SRAM leads 42.7 to
+       137.8 ps at SS and 8.8 ps at FF, hold cells 3.88% of the top's cell
+       area and 2.85% of the partition's; sign-off's port-register skew
+       passes (26.7 ps at SS against 45.15). Still open: the partition's own
+       133 ps spread sets most of the flat skew.
    * - R11
      - With a skip every 1,024 flits the data rate is under 212.5 Gb/s, and
        counting every slot always reads 212.5.
@@ -208,7 +218,13 @@ Second review
        -0.6 ps at FF, hold cells 5.55% of the top's cell area. The partition's
        views, written without their wires' parasitics, had put its registers
        59 ps early behind the pin, so the trunk matched the band to the wrong
-       mean; still open, top-route-5 is built on the corrected views.
+       mean; top-route-5 is built on the corrected views. On top-route-5
+       after its threshold swaps (``runs/top-route-5.rst``): flat clk_link
+       215.5 ps of skew and 612.5 ps of insertion at SS, SRAM leads 42.7 to
+       137.8 ps at SS and 8.8 ps at FF, hold cells 3.88% of the top's cell
+       area and 2.85% of the partition's; sign-off's port-register skew
+       passes (26.7 ps at SS against 45.15). Still open: the partition's own
+       133 ps spread sets most of the flat skew.
 
 Clock trunk review
 ------------------

@@ -470,12 +470,12 @@ is the assumed 5 and 3 mW above, so the power and drop figures are estimates
 too. The GDS holds the SRAMs as empty cells, so DRC and LVS do not see their
 inside.
 
-``lnk_port`` is signed off on this outline (``port-route-6``, and ``signoff
-run --release`` passes on it). ``lnk_top`` is signed off on ``top-route-5``
-after its threshold swap (``signoff run --record``: SIGNOFF PASS, 29
-checks). The table gives the latest figure of each item that decides the
-top's sign-off, with the run that recorded it; the project's own checks that
-miss stand in ``signoff/pending``.
+This is release 1.0. ``lnk_port`` is signed off on this outline
+(``port-route-6``) and ``lnk_top`` on ``top-route-5`` after its threshold
+swaps: ``signoff run --release`` gives SIGNOFF PASS at each level
+(``runs/release-1.0.rst``). The table gives the latest figure of each item
+that decides the top's sign-off, with the run that recorded it; the
+project's own checks that miss stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -485,34 +485,34 @@ miss stand in ``signoff/pending``.
      - Run
    * - setup at the top
      - passes at every corner (+16.0 ps at SS)
-     - ``top-route-5`` after its threshold swap
+     - release 1.0
    * - hold at the top, through the partition's views
-     - passes at every corner (+6.8 ps at FF, +11.1 ps at SS, +12.9 ps at TT)
-     - ``top-route-5`` after its threshold swap
+     - passes at every corner (+6.8 ps at FF, +14.3 ps at SS, +12.9 ps at TT)
+     - release 1.0
    * - slew and load at the top
      - pass (worst 0.310 ns at SS against 0.32 ns); clock slew at the
-       registers passes
-     - ``top-route-5`` after its threshold swap
+       registers 50.6 ps at TT against 60 ps
+     - release 1.0
    * - port-register skew at the top
-     - 26.7 ps at SS, 20.9 ps at TT, 24.1 ps at FF against 45.15 ps; 48.7 ps
-       at SS before the threshold swap
-     - ``top-route-5`` after its threshold swap
+     - 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF against 45.15 ps
+     - release 1.0
    * - DRC, LVS and static drop of the top
      - pass (258 rules on 474 of 2,366 windows; 1.16% VDD, 1.22% VSS)
-     - ``top-route-5`` after its threshold swap
+     - release 1.0
    * - flat timing across the hierarchy
-     - setup +2.23 ps at SS; hold -2.84 ps (SS), +3.91 ps (TT), -0.43 ps (FF)
-     - ``top-route-5`` after its threshold swap
+     - setup +2.23 ps at SS; hold +9.17 ps (SS), +7.11 ps (TT), +0.59 ps (FF)
+     - ``top-route-5`` after its threshold swaps
    * - clk_link tree across the hierarchy
      - 215.5 ps of skew and 612.5 ps of insertion delay at SS
-     - ``top-route-5`` after its threshold swap
+     - ``top-route-5`` after its threshold swaps
    * - SRAM clock lead, flat from the top
-     - 42.9 to 137.8 ps at SS, against 50 to 58 ps; down to 8.9 ps at FF,
+     - 42.7 to 137.8 ps at SS, against 50 to 58 ps; down to 8.8 ps at FF,
        against at least 27 ps
-     - ``top-route-5`` after its threshold swap
+     - ``top-route-5`` after its threshold swaps
    * - clk_link tree and SRAM clock lead, partition alone
      - 133.2 ps of skew at SS with the SRAM pins, leads 46.5 and 63.5 ps at SS
      - ``port-route-6``
-   * - sign-off record of the top
-     - SIGNOFF PASS, figures in ``runs/signoff.csv``
-     - ``top-route-5`` after its threshold swap
+   * - sign-off of the top
+     - SIGNOFF PASS under the release bars, figures within
+       ``runs/signoff.csv``
+     - release 1.0

@@ -23,3 +23,4 @@ top-route-4,lnk_top,6_final (before its routed ECO),-114.4,-7192.0,-27.9,0,15,-
 top-route-4,lnk_top,6_final (after its routed ECO),-15.4,-84.5,-26.2,0,354,5050
 top-route-5,lnk_top,6_final (second routed pass),16.0,0.0,6.8,0,0,5186
 top-route-5,lnk_top,6_final (threshold swap; SIGNOFF PASS),16.0,0.0,6.8,0,0,5186
+top-route-5,lnk_top,6_final (capture clock swaps; release 1.0),16.0,0.0,6.8,0,0,5186

@@ -17,70 +17,59 @@ receive cells in yellow along the southern half next to the band, the port
 registers in grey, and the two replay SRAMs at the east end. The same
 partition after placement on its former outline (`runs/port-place-3`) is in
 `doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-5` in
-`doc/images/lnk_top_routed.png` (after its threshold swap), drawn by
+`doc/images/lnk_top_routed.png` (after its first threshold swap; the later
+swaps change no shape that the picture shows), drawn by
 `flow/scripts/layout_image.tcl` as `make image-lnk_top-routed` does.
 
 ## Status
 
+This is release 1.0 (tag `v1.0`). Both levels are **signed off**:
+`signoff run --release` gives SIGNOFF PASS at each level on its final
+database (`runs/release-1.0.rst`), run at commit `ece4d14`, from which the
+tagged commit differs only in its records and documents. `lnk_port` is the database of
+port-route-6 (flow of commit `745d013`); `lnk_top` is top-route-5 after its
+two routed ECO passes and its threshold swaps (`make eco3-lnk_top`, flow of
+commit `2acb377`). `make signoff` from a clean checkout has not been run for
+the release (see below).
+
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
-at most 229,000), derived in `doc/floorplan.rst`.
+at most 229,000), derived in `doc/floorplan.rst`. The RTL is frozen at
+commit `2017e87` (`runs/rtl-freeze.rst`).
 
-`lnk_port` is **signed off** on this outline: `signoff run --record` gives
-SIGNOFF PASS, 28 checks (`runs/port-route-6.rst`, figures in
-`runs/signoff.csv`), built by the flow of commit `745d013`.
+In the table, "release" is `signoff run --release` at commit `ece4d14` on
+the final databases, and "final top" is the top's final database, read by
+the project's own checks at the commit named.
 
-`lnk_top` is **signed off** on this outline: `signoff run --record` on
-top-route-5 after its two routed ECO passes and a threshold swap gives
-SIGNOFF PASS, 29 checks (`runs/top-route-5.rst`, figures in
-`runs/signoff.csv`), built by the flow of commit `9a9214b` (`make
-eco3-lnk_top`). top-route-5 was built on the partition's views read from its
-routed SPEF (commit `fdc2cb6`), with the 11.2 um M7 pitch (`7bb51fc`), the
-port buffers set beside their pins (`ac0bd80`) and the repair after global
-routing (`dc5aba0`), which were applied to its tree-stage database, and
-routed with no global overflow and no detailed-route violation. Its first
-routed ECO (port register balance, slew, setup and hold repair, every net
-routed again) closed slew and port skew but missed setup by 5.3 ps and hold
-by 10.8 ps; the second pass (`make eco2-lnk_top`: repair on the routed wires
-and a buffer for the one register clock pin over the clock slew limit)
-passed every check of a full `signoff run` but port skew at SS (48.7 ps
-against 45.15, one copy's scan-out register); the threshold swap of that
-copy's frame clock gate (`make eco3-lnk_top`) puts it at 18.4 ps on the
-routed parasitics (20.9 ps at TT in sign-off). The project's own flat
-timing across the hierarchy still misses hold by 2.84 ps at SS and 0.43 ps
-at FF after the swap, and the flat clk_link tree misses its skew, insertion and SRAM
-lead limits (see below).
-The RTL is frozen at commit `2017e87` (`runs/rtl-freeze.rst`).
-
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL |
-| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL |
-| network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL |
-| `lnk_port` outline | at most 18,750 um2 | 18,732 um2 | `signoff run`, port-route-6 |
-| `lnk_port` setup slack, routed, SS | 0 ps or more | +6.9 ps | `signoff run`, port-route-6 |
-| `lnk_port` hold slack, SS / TT / FF | 0 ps or more | +11.8 / +5.8 / +0.2 ps | `make hold-reports-lnk_port`, port-route-6 |
-| `lnk_port` static IR drop, power (TT) | 1.0% | passes, 36.5 mW | `signoff run`, port-route-6 |
-| `lnk_port` utilization, routed | 52% | 52.3% (over by 0.3 points) | `scripts/checks/utilization.tcl`, port-route-6 |
-| `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6 |
-| `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6 |
-| `lnk_top` setup slack, routed, SS | 0 ps or more | +16.0 ps (passes at every corner and in both modes) | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` hold slack, routed | 0 ps or more | +6.8 ps at FF, +11.1 ps at SS, +12.9 ps at TT | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` port-register skew | 45.2 ps from the mean | 26.7 ps at SS, 20.9 ps at TT, 24.1 ps at FF (48.7 ps at SS before the threshold swap) | `signoff run`, top-route-5 after its threshold swap; before it, the second routed pass |
-| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst 0.310 ns at SS; 50.6 ps at TT at the registers) | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` static IR drop | 1.5% | 1.16% VDD, 1.22% VSS | `signoff run`, top-route-5 after its threshold swap |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / -2.84 ps (`u_port3` lookup request into the crossbar), +3.91 ps, -0.43 ps (`u_port5` into `u_copy5`'s access register) | `make -i check-timing`, top-route-5 after its threshold swap (the same on the second routed pass) |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS; SRAM leads 42.9 to 137.8 ps at SS (50 to 58), 8.9 ps at FF (27) | `scripts/checks/clock_tree.tcl`, top-route-5 after its threshold swap (the same on the second routed pass) |
-| `lnk_top` LVS | no short, no open | passes | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | `signoff run`, top-route-5 after its threshold swap |
-| `lnk_top` hold cells | under 10% of standard-cell area | 3.88% | `make check-hold-cells`, top-route-5 after its threshold swap |
-| top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4 |
-| mutants caught | 26 of 30, 14 of 20 control | partition 26 and 20; top pass | `signoff run` |
-| line and branch coverage | 90% | partition 99.8% and 99.4% | `signoff run` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist of top-route-5 before its ECO, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final` |
-| two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults` |
-| `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | `signoff run` |
+| link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL, release |
+| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL, release |
+| network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL, release |
+| `lnk_port` outline | at most 18,750 um2 | 18,732 um2 | release, port-route-6 |
+| `lnk_port` setup slack, routed, SS | 0 ps or more | +6.9 ps | release, port-route-6 |
+| `lnk_port` hold slack, SS / TT / FF | 0 ps or more | +11.8 / +5.8 / +0.2 ps | `make hold-reports`, port-route-6, `2acb377` |
+| `lnk_port` static IR drop, power (TT) | 1.0% | passes, 0.52% VDD and 0.46% VSS, 36.5 mW | release, port-route-6 |
+| `lnk_port` utilization, routed | 52% | 52.3% (over by 0.3 points) | `scripts/checks/utilization.tcl`, port-route-6, `745d013` |
+| `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6, `2acb377` |
+| `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
+| `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
+| `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
+| `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
+| `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
+| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst 0.310 ns at SS; 50.6 ps at TT at the registers) | release, final top |
+| `lnk_top` static IR drop | 1.5% | 1.16% VDD, 1.22% VSS | release, final top |
+| `lnk_top` LVS | no short, no open | passes | release, final top |
+| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | release, final top |
+| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / +9.17, +7.11, +0.59 ps | `make check-timing`, final top, `2acb377` |
+| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS (over); SRAM leads 42.7 to 137.8 ps at SS (50 to 58), 8.8 ps at FF (27) | `scripts/checks/clock_tree.tcl`, final top, `2acb377` |
+| `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
+| top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
+| mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | release |
+| line and branch coverage | 90% | partition 99.8% and 99.4%; top 99.8% and 99.3% | release |
+| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final`, final top, `2acb377` |
+| two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, `ece4d14` |
+| `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | release |
 
 What is closed:
 
@@ -95,45 +84,48 @@ What is closed:
   threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
   signed off with SIGNOFF PASS.
 - The top on the same outline from its floorplan to GDS, with two routed ECO
-  passes and a threshold swap (`make eco3-lnk_top`), signed off with SIGNOFF
-  PASS (`runs/top-route-5.rst`).
+  passes and its threshold swaps (`make eco3-lnk_top`), signed off with
+  SIGNOFF PASS (`runs/top-route-5.rst`).
+- Flat timing across the hierarchy passes setup at SS and hold at SS, TT and
+  FF on the final top.
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
-  run on both levels, the top from top-route-5 before its routed ECO;
-  per-corner hold reports at both levels and flat (`make hold-reports`); the
-  unit table from both final databases (`doc/unit_area.rst`).
+  per-corner hold reports at both levels and flat (`make hold-reports`), the
+  top's scan simulation and the unit table (`doc/unit_area.rst`), all from
+  the final databases.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
-What is open (each miss stands in `signoff/pending`, the project's own checks
-under keys without a colon):
+What is open (each miss of the project's own checks stands in
+`signoff/pending` under a key without a colon):
 
 - The top's clock: flat clk_link skew 215.5 ps and insertion 612.5 ps at SS,
-  SRAM leads 42.9 to 137.8 ps at SS and down to 8.9 ps at FF, on top-route-5
-  after its second routed pass; the partitions' own 133 ps spread sets most
-  of the skew. top-route-5's grid and port buffers were changed on its
-  tree-stage database (`flow/scripts/top_regrid.tcl`,
-  `port_buffer_align_run.tcl`), not by a run from the floorplan. Flat, hold
-  misses by 2.84 ps at SS and 0.43 ps at FF on that database and after the
-  threshold swap (5.93, 3.03 and 7.01 ps at SS, TT and FF before the routed
-  ECO); the sign-off command times the partitions through their Liberty
-  views, not flat.
-- Six mutants survive at the top and four at the partition within the
-  mutant bars, with no better test yet (listed in `runs/top-route-5.rst`
-  and `runs/port-route-6.rst`).
+  SRAM leads 42.7 to 137.8 ps at SS and down to 8.8 ps at FF, on the final
+  top; the partitions' own 133 ps spread sets most of the skew.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
   utilization is 0.3 points over 52%.
+- `make signoff` from a clean checkout (both levels from the sources) was
+  not run for the release: the top alone took more than ten hours from its
+  sources in top-route-4, and top-route-5 added two routed ECO passes of
+  more than two hours each. The released databases were built stage by stage
+  with the flow's make targets, and top-route-5's grid and port buffers were
+  applied to its tree-stage database (`flow/scripts/top_regrid.tcl`,
+  `port_buffer_align_run.tcl`), not by a run from the floorplan.
+- Seven mutants survive within the mutant bars: at the top 1, 7 and 13, at
+  the partition 5, 21, 27 and 29. For the first six, reasons why no test at
+  the top's ports can see them were found by reading the RTL and by probes
+  over the runs, not proved; 29 shows only on the partition's internal
+  lookup bus, and no test through the ports catches it yet
+  (`runs/release-1.0.rst`).
+- The bench runs take 49 s together at the top, over the 40 s that the
+  sign-off command advises for its gate and mutant checks.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
-- Release 1.0 is not cut: `make signoff` from a clean checkout (both levels
-  from the sources; the top alone took more than ten hours in top-route-4:
-  synthesis 1.0 h, clock tree 3.7 h, routing 4.4 h, before its ECO) has not
-  been run. `signoff run --release` on the
-  partition gives SIGNOFF PASS (29 checks, port-route-6's database, commit
-  `fe5d310`).
 - In the project's own OpenSTA sessions in shift mode, registers behind a
   clock gate whose SE is held at 1 get no rising clock edge, so own shift
   hold reports free `scan_en` (`scan/README.rst`); `signoff` times them.
+- Every SS and FF figure on a path through an SRAM rests on the SRAMs'
+  typical-only Liberty views (`doc/integration.rst`).
 
 ## Tools
 
