@@ -142,7 +142,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (about 68 minutes from a clean clone with an empty HOME beside the flow runs, at commit `f774daf`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (passed in about 36 minutes from a clean clone with an empty HOME, at commit `ece4d14`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
