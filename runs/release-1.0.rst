@@ -124,6 +124,14 @@ SCAN_STAGE=6_final``, 1 ns clock-to-Q)::
    SCAN PASS chain 33: 82 flops on pclk
    SCAN PASS lnk_top: 2 chains
 
+The four-state reset simulations of both released netlists (``make
+xprop-lnk_port xprop-lnk_top SCAN_STAGE=6_final``, the top with the
+partition's netlist in all eight places)::
+
+   XPROP PASS lnk_port: 7 control outputs known in 600 clk_link cycles after reset
+   XPROP PASS lnk_top: 18 control outputs known in 600 clk_link cycles after reset
+   XPROP PASS lnk_top: 18 control outputs known in 1500 clk_link cycles after reset   (ports paired over their PHYs)
+
 ``make handoff`` and ``make handoff-check`` on both released databases pass
 their read-backs (the LEF and the Liberty of each corner in a fresh OpenROAD
 session, the netlist with the SPEF and each mode's SDC under

@@ -90,8 +90,9 @@ What is closed:
   FF on the final top.
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`),
   per-corner hold reports at both levels and flat (`make hold-reports`), the
-  top's scan simulation and the unit table (`doc/unit_area.rst`), all from
-  the final databases.
+  top's scan simulation, the four-state reset simulations of both levels
+  (`make xprop-lnk_port xprop-lnk_top`) and the unit table
+  (`doc/unit_area.rst`), all from the final databases.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
