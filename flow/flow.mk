@@ -78,18 +78,45 @@ route-lnk_port route-lnk_top: route-%: cts-%
 final-lnk_port final-lnk_top: final-%: route-%
 	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) finish
 
-# Threshold ECO on the routed partition, then its final report and GDS again.
-# The stamp keeps a later make from repeating it on the same routing.
+# Threshold, clock and hold ECOs on the routed partition, each followed by
+# the final report, then the GDS again. Each step writes 6_1_fill.odb over
+# its input, so a copy of each step's database (6_eco_STEP.odb) lets a chain
+# that was stopped restart after the last step that finished. The stamp
+# keeps a later make from repeating the chain on the same routing.
 eco_stamp = $(call results,$(1))/6_eco.stamp
+port_eco_steps := eco_vt eco_clock eco_hold
 .PHONY: eco-lnk_port
 eco-lnk_port: final-lnk_port
-	if [ ! $(call eco_stamp,lnk_port) -nt $(call results,lnk_port)/5_route.odb ]; then \
-	  $(call orfs_run,lnk_port,eco_vt.tcl) && \
-	  $(call orfs,lnk_port) do-6_report && \
-	  $(call orfs_run,lnk_port,eco_hold.tcl) && \
-	  $(call orfs,lnk_port) do-6_report do-gds && \
-	  touch $(call eco_stamp,lnk_port); \
-	fi
+	@set -e; results=$(call results,lnk_port); \
+	if [ $(call eco_stamp,lnk_port) -nt $$results/5_route.odb ]; then exit 0; fi; \
+	if [ ! $$results/6_eco_start.odb -nt $$results/5_route.odb ]; then \
+	  cp $$results/6_1_fill.odb $$results/6_eco_start.odb; \
+	  cp $$results/6_1_fill.sdc $$results/6_eco_start.sdc; \
+	fi; \
+	last=start; \
+	for step in $(port_eco_steps); do \
+	  if [ $$results/6_eco_$$step.odb -nt $$results/6_eco_$$last.odb ]; then last=$$step; else break; fi; \
+	done; \
+	cp $$results/6_eco_$$last.odb $$results/6_1_fill.odb; \
+	cp $$results/6_eco_$$last.sdc $$results/6_1_fill.sdc; \
+	if [ $$last != start ]; then \
+	  echo "== ECO chain restarts after $$last"; \
+	  $(call orfs,lnk_port) do-6_report; \
+	fi; \
+	pending=$$([ $$last = start ] && echo 1 || echo 0); \
+	for step in $(port_eco_steps); do \
+	  if [ $$pending = 0 ]; then \
+	    if [ $$step = $$last ]; then pending=1; fi; \
+	    continue; \
+	  fi; \
+	  echo "== ECO step $$step"; \
+	  $(call orfs_run,lnk_port,$$step.tcl); \
+	  $(call orfs,lnk_port) do-6_report; \
+	  cp $$results/6_1_fill.odb $$results/6_eco_$$step.odb; \
+	  cp $$results/6_1_fill.sdc $$results/6_eco_$$step.sdc; \
+	done; \
+	$(call orfs,lnk_port) do-gds; \
+	touch $(call eco_stamp,lnk_port)
 
 # Hold ECO on the routed top, then its final report and GDS again
 .PHONY: eco-lnk_top

@@ -105,6 +105,16 @@ export SETUP_SLACK_MARGIN     = 5
 # at SS is moved to SLVT on the routed database.
 export ECO_SETUP_MARGIN_PS = 15
 
+# Clock ECO after routing
+# Routing moved the SRAM taps out of the window found at the tree stage
+# (leads of 63.5 and 46.5 ps at SS on port-route-6) and left three leaves,
+# whose branch the port balance had emptied, 50 ps after the registers' mean.
+# The routed pass sizes or moves the taps and gives such leaves a driver of
+# their own (flow/scripts/eco_clock.tcl). The FF floor keeps 2 ps above the
+# specification's least SRAM lead of 27 ps at FF.
+export ECO_CLOCK_LATE_PS    = 30
+export ECO_SRAM_FAST_MIN_PS = 29
+
 # Views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

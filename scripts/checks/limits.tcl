@@ -31,7 +31,7 @@ set limit(clk_link_insertion_ps) 600.0
 set limit(clk_rx_skew_ps) 80.0
 set limit(clk_rx_insertion_ps) 350.0
 
-# SRAM clock pin ahead of the earliest register that drives its inputs, in ps
+# SRAM clock pin ahead of the mean of the registers that drive its inputs, in ps
 # (specification, Clock tree)
 set limit(sram_offset_slow_min_ps) 50.0
 set limit(sram_offset_slow_max_ps) 58.0
