@@ -17,6 +17,7 @@ all: test
 -include scan/scan.mk
 -include scripts/checks/checks.mk
 -include scripts/ir.mk
+-include formal/formal.mk
 
 # reference model
 test-model:

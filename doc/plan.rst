@@ -676,6 +676,100 @@ cycles while the ports send fresh frames, so that receivers see cycles without
 a flit inside install words, and checks through the far end's headers that
 every install still commits.
 
+The ``directed`` run on every port, and the ``dictionary`` run on port 0, end
+their directed words with a NAK that rolls back only the last of seven
+installs. The bench corrupts the flit in which that install's word ends, after
+the far end has accepted the six before it. The one invalidate that this leaves finds its bank's write
+buffer empty, so it is granted at once and reserves no bank. Sixteen words
+whose frame the far end holds in that bank are then offered behind the
+one-flit replay. An invalidate takes the port's request slot from one word's
+lookup, so at most one of the sixteen may go out uncompressed.
+
+Some mutants change no output of their module under any legal input. Each of
+them is proved with a miter of the module as written against a copy with the
+one change, in sby with ``abc pdr`` after signal correspondence. Both copies
+start from all zeros, every clock is a free input unless the table gives its
+timing, and each clock gate is simulated with its latch. The SRAMs are cut out,
+so both copies read the same data and the SRAM pins are compared like outputs.
+Where the module alone would take inputs that its neighbours never give, the
+miter holds them to the rule in the Constraints column. You run the miters with
+``make formal``, which fails unless each ends as the table says. A miter that
+times out or ends undecided fails too. ``copy_index_read`` changes the read
+index itself, so it must fail.
+
+.. list-table:: Mutant miters
+   :header-rows: 1
+   :widths: 18 20 22 20 8 12
+
+   * - Miter
+     - Module
+     - Change
+     - Constraints
+     - Sign-off mutant
+     - Result
+   * - ``copy_index_hold``
+     - ``lnk_rx_decompress`` with ``lnk_copy_bank``
+     - bit 2 of ``cpy_rd_index`` set in every cycle without a read
+     - none
+     - partition 21
+     - proved
+   * - ``copy_index_every_cycle``
+     - ``lnk_rx_decompress`` with ``lnk_copy_bank``
+     - ``cpy_rd_index`` loaded in every cycle
+     - none
+     - top 7
+     - proved
+   * - ``copy_index_read``
+     - ``lnk_rx_decompress`` with ``lnk_copy_bank``
+     - bit 2 of ``cpy_rd_index`` set with each read
+     - none
+     - none
+     - fails, as it must
+   * - ``queue_slot_reload``
+     - ``lnk_rx_unpacker`` with ``lnk_rx_decompress``
+     - receive-queue slot 1 loaded in every cycle in which it is the next free slot
+     - the check's rules (only a good data flit outside a restart is accepted,
+       and none in which a word ends while 8 words are reserved), ``scan_en``
+       low
+     - partition 27
+     - undecided at the 25-minute time-out
+   * - ``rollback_window_end``
+     - ``lnk_tx_ingress``, ``lnk_pending_table``, ``lnk_tx_compress`` and
+       ``lnk_replay_store``
+     - rollback window closed in the first cycle of the replay
+     - the packer's and flit builder's signals free, ``scan_en`` low
+     - partition 5
+     - undecided at the 25-minute time-out
+   * - ``packer_next_gate``
+     - ``lnk_tx``
+     - the packer's second word register loaded in every cycle
+     - none
+     - top 13
+     - undecided at the 25-minute time-out
+   * - ``apb_error_flag``
+     - ``lnk_apb``
+     - ``link_error`` set at the start of a port access
+     - A step is half a clk_link cycle, and each pclk level lasts 11 or 12
+       steps. ``presetn`` is low for at least 20 ns. The clk_link reset rises
+       with clk_link and stays low for at least 40 ns. Each port answers two
+       cycles after its request, and ``test_mode`` is low.
+     - top 1
+     - proved
+
+The three undecided miters make ``make formal`` fail, and they stay in the
+table as misses. Reading the RTL gives a reason for each, but none of these
+reasons is proved:
+
+* Slot 1 is reloaded only while it is the next free slot. It can then hold a
+  word only with all eight slots full and the output register empty, which
+  the 8-word reservation and the fixed 4-cycle copy read never allow.
+* The rollback window gates permissions and installs only. From the first
+  cycle of the replay to its end the flush has emptied the pipeline and
+  ``net_tx_ready`` is low, so neither can happen.
+* The packer reads its second word register only while it holds two words,
+  and it then holds the compress stage's last word in both copies, because
+  the ready rule never lets a third word arrive.
+
 .. list-table:: Two-die runs
    :header-rows: 1
 

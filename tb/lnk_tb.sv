@@ -43,6 +43,7 @@ module lnk_tb;
   localparam int MATCH_NAK = 4;
   localparam int MATCH_CONTINUATION = 5;
   localparam int MATCH_REPLAY_START = 6;
+  localparam int MATCH_INSTALL_END = 7;
 
   // transmit monitor states
   localparam int STATE_RESET = 0;
@@ -427,6 +428,11 @@ module lnk_tb;
   int  recorded_next [8];
   sent_word_t directed [8][$];
   int  offer_outcome [8];
+
+  // directed words of committed frames that went out uncompressed, and the
+  // installs that the last replay rolled back
+  int  hits_uncompressed [8];
+  int  rolled_back [8];
   longint taken_cycle [8];
   longint previous_taken [8];
 
@@ -502,7 +508,9 @@ module lnk_tb;
   int           inject_action [8];
   int           inject_match [8];
   int           inject_count [8];
+  int           inject_after [8];
   int           inject_bit [8];
+  bit           install_ended [8];
   logic [191:0] inject_flit [8];
   longint       injected [8];
   bit           drop_window [8];
@@ -901,6 +909,7 @@ module lnk_tb;
     end
     slot[port]++;
     echo_turned[port] = 0;
+    install_ended[port] = 0;
 
     // start this cycle's record for the ready bound
     out_word_cycle[port][cycle % BOUND_HISTORY][0] = cycle;
@@ -1153,6 +1162,7 @@ module lnk_tb;
       end
       nak_open[partner] = 0;
       outstanding[port] = '0;
+      rolled_back[port] = pending_install[port].size();
       pending_install[port].delete();
       replaying[port] = 1;
       echo_turned[port] = 1;
@@ -1319,6 +1329,9 @@ module lnk_tb;
       fail($sformatf("port %0d sent frame %h (set %0d) uncompressed, although the far end had committed it and no other port used the bank",
                      port, head.word[51:12], head.word[17:12]));
     end
+    if (head.outcome == OUTCOME_HIT && word_kind(data) != WORD_COMPRESSED) begin
+      hits_uncompressed[port]++;
+    end
 
     // latency from the transfer to the cycle of the word's last byte
     latency = int'(cycle - head.cycle);
@@ -1349,6 +1362,7 @@ module lnk_tb;
     end
     if (word_install(data)) begin
       count[port][REG_TX_INSTALLS]++;
+      install_ended[port] = 1;
       epoch = word_epoch(data);
       foreach (recent_entry[port][index]) begin
         if (recent_entry[port][index] == word_install_index(data)) begin
@@ -1423,8 +1437,13 @@ module lnk_tb;
         MATCH_NAK:          hit = (kind == FLIT_DATA || kind == FLIT_IDLE) && nak_open[port];
         MATCH_CONTINUATION: hit = continues_install;
         MATCH_REPLAY_START: hit = kind == FLIT_DATA && echo_turned[port];
+        MATCH_INSTALL_END:  hit = kind == FLIT_DATA && fresh && install_ended[port];
         default:            hit = 0;
       endcase
+      if (hit && inject_after[port] > 0) begin
+        inject_after[port]--;
+        hit = 0;
+      end
     end
     if (hit) begin
       inject_count[port]--;
@@ -1913,6 +1932,7 @@ module lnk_tb;
   task automatic arm(int direction, int action, int match, int flits);
     inject_action[direction] = action;
     inject_match[direction] = match;
+    inject_after[direction] = 0;
     inject_bit[direction] = 32 + random_below(136);
     inject_count[direction] = flits;
   endtask
@@ -2834,6 +2854,19 @@ module lnk_tb;
     end
   endtask
 
+  // A replay of one flit starts and ends in the same cycle, so count the echo changes.
+  task automatic wait_replay_start(int port, longint naks_before, int limit);
+    int waited;
+    waited = 0;
+    while (count[port][REG_TX_NAKS] == naks_before && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (count[port][REG_TX_NAKS] == naks_before) begin
+      fail($sformatf("port %0d started no replay in %0d cycles", port, limit));
+    end
+  endtask
+
   // the far end's header covers every install; give the transmitter time to apply it
   task automatic wait_committed(int port, int limit);
     int waited;
@@ -2855,6 +2888,7 @@ module lnk_tb;
     logic [39:0] fresh;
     logic [39:0] rolled [8];
     int          placed;
+    longint      naks_before;
 
     // three installs, then each frame again once committed
     note($sformatf("port %0d: three installs, then the same frames again", port));
@@ -2923,6 +2957,35 @@ module lnk_tb;
       queue_word(port, rolled[index], OUTCOME_COMPRESSED);
     end
     wait_sent(port, 400);
+
+    // The NAK takes only the last of seven installs, so one invalidate is due,
+    // and it finds its bank's write buffer empty. It takes one request slot,
+    // so at most one of the committed frames of that bank offered behind the
+    // short replay may lose its lookup and go out uncompressed.
+    note($sformatf("port %0d: the last of seven installs rolled back, then committed frames of its bank", port));
+    for (int index = 0; index < 7; index++) begin
+      queue_word(port, fresh_frame(56 + index), OUTCOME_ANY);
+    end
+    naks_before = count[port][REG_TX_NAKS];
+    arm(port, ACT_CORRUPT, MATCH_INSTALL_END, 1);
+    inject_after[port] = 6;
+    wait_injected(port, 200);
+    wait_replay_start(port, naks_before, 200);
+    hits_uncompressed[port] = 0;
+    for (int index = 0; index < 16; index++) begin
+      queue_word(port, latest[(56 + 6) % 8], OUTCOME_HIT);
+    end
+    wait_sent(port, 400);
+    if (rolled_back[port] != 1) begin
+      fail($sformatf("port %0d rolled back %0d installs, not only the last of seven", port, rolled_back[port]));
+    end else if (hits_uncompressed[port] > 1) begin
+      fail($sformatf("port %0d sent %0d of 16 committed frames uncompressed behind a replay that rolled back one install",
+                     port, hits_uncompressed[port]));
+    end else begin
+      note($sformatf("port %0d: %0d of 16 committed frames uncompressed behind the replay", port, hits_uncompressed[port]));
+    end
+    wait_naks_closed(1000);
+    wait_committed(port, 400);
   endtask
 
   // Two ports on one bank in the same cycles: round robin grants them in turn.

@@ -44,6 +44,7 @@ package lnk_tb_pkg;
   localparam int OUTCOME_ANY = 0;
   localparam int OUTCOME_INSTALL = 1;
   localparam int OUTCOME_COMPRESSED = 2;
+  localparam int OUTCOME_HIT = 3;
 
   // install seen in a sender's new flits, committed when the far end's header covers its epoch
   typedef struct {

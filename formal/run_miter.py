@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# Mutant miters
+
+import argparse
+import pathlib
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+FORMAL = ROOT / "formal"
+RTL = ROOT / "rtl"
+
+COMMON = ["common/lnk_pkg.sv", "common/lnk_sync.sv", "common/lnk_reset_sync.sv", "common/lnk_icg.sv"]
+TX = ["port/lnk_crc32.sv", "port/lnk_tx_ingress.sv", "port/lnk_pending_table.sv", "port/lnk_tx_compress.sv",
+      "port/lnk_tx_packer.sv", "port/lnk_flit_builder.sv", "port/lnk_replay_store.sv", "port/lnk_tx.sv"]
+QUEUE = ["port/lnk_rx_unpacker.sv", "port/lnk_rx_decompress.sv"]
+CONTROL = ["port/lnk_tx_ingress.sv", "port/lnk_pending_table.sv", "port/lnk_tx_compress.sv", "port/lnk_replay_store.sv"]
+COPY = ["port/lnk_rx_decompress.sv", "top/lnk_copy_bank.sv"]
+
+# Each miter holds the module as written against a copy with one change.
+# The change names text that must occur exactly once in its file.
+MITERS = {
+    "copy_index_hold": {
+        "top": "copy_read", "rtl": COPY, "extra": ["copy_read.sv"], "boxes": ["lnk_ram_256x64"],
+        "file": "port/lnk_rx_decompress.sv",
+        "old": "cpy_rd_index <= reference;",
+        "new": "cpy_rd_index <= reference;\n      end else begin\n        cpy_rd_index[2] <= 1'b1;",
+        "expect": "PASS",
+    },
+    "copy_index_every_cycle": {
+        "top": "copy_read", "rtl": COPY, "extra": ["copy_read.sv"], "boxes": ["lnk_ram_256x64"],
+        "file": "port/lnk_rx_decompress.sv",
+        "old": "if (read_issue) begin",
+        "new": "if (1'b1) begin",
+        "expect": "PASS",
+    },
+    "copy_index_read": {
+        "top": "copy_read", "rtl": COPY, "extra": ["copy_read.sv"], "boxes": ["lnk_ram_256x64"],
+        "file": "port/lnk_rx_decompress.sv",
+        "old": "cpy_rd_index <= reference;",
+        "new": "cpy_rd_index <= reference | 8'h04;",
+        "expect": "FAIL",
+    },
+    "queue_slot_reload": {
+        "top": "receive_queue", "rtl": QUEUE, "extra": ["receive_queue.sv"], "boxes": [],
+        "file": "port/lnk_rx_decompress.sv",
+        "old": "assign write_here = take && (write_slot == i);",
+        "new": "assign write_here = ((i == 1) ? 1'b1 : take) && (write_slot == i);",
+        "expect": "PASS",
+    },
+    "rollback_window_end": {
+        "top": "transmit_control", "rtl": CONTROL, "extra": ["transmit_control.sv"], "boxes": ["lnk_ram_64x256"],
+        "file": "port/lnk_replay_store.sv",
+        "old": "assign replay_done = replaying & ~nak_start & (replay_seq == next_seq);",
+        "new": "assign replay_done = replaying & ~nak_start;",
+        "expect": "PASS",
+    },
+    "apb_error_flag": {
+        "top": "apb_timing", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
+        "native": ["apb_timing.v"], "rtl_top": "lnk_apb",
+        "file": "top/lnk_apb.sv",
+        "old": "          waiting <= 1'b1;\n",
+        "new": "          waiting <= 1'b1;\n          link_error <= page != TOP_PAGE;\n",
+        "expect": "PASS",
+    },
+    "packer_next_gate": {
+        "top": "lnk_tx", "rtl": TX, "extra": [], "boxes": ["lnk_ram_64x256"],
+        "file": "port/lnk_tx_packer.sv",
+        "old": ".enable  (next_load),",
+        "new": ".enable  (1'b1),",
+        "expect": "PASS",
+    },
+}
+
+
+def sources(miter, changed):
+    files = [RTL / name for name in COMMON + miter["rtl"]]
+    files = [changed if path == RTL / miter["file"] else path for path in files]
+    files += [FORMAL / "icg_model.sv", FORMAL / "ram_boxes.sv"]
+    files += [FORMAL / name for name in miter["extra"]]
+    return " ".join(str(path) for path in files)
+
+
+def design_script(miter, name, files):
+    lines = [f"read_slang --top {miter.get('rtl_top', miter['top'])} {files}"]
+
+    # timing assumptions on the global clock need the native frontend
+    for native in miter.get("native", []):
+        lines.append(f"read_verilog -formal {FORMAL / native}")
+    lines += [
+        f"hierarchy -top {miter['top']}",
+        "proc",
+        "flatten",
+    ]
+
+    # Arrays become flops here, so that they start from zeros as well.
+    lines.append("memory")
+    for box in miter["boxes"]:
+        lines.append(f"expose -evert t:{box}")
+    lines += [f"rename {miter['top']} {name}", f"design -stash {name}"]
+    return lines
+
+
+def write_job(name, miter, work):
+    original = RTL / miter["file"]
+    text = original.read_text()
+    if text.count(miter["old"]) != 1:
+        sys.exit(f"{name}: '{miter['old']}' does not occur exactly once in {miter['file']}")
+    changed = work / ("changed_" + original.name)
+    changed.write_text(text.replace(miter["old"], miter["new"]))
+
+    # The RAMs are cut out, so both copies read the same data and their
+    # pins are compared as outputs.
+    script = design_script(miter, "gold", sources(miter, original))
+    script += design_script(miter, "gate", sources(miter, changed))
+    script += [
+        "design -copy-from gold -as gold gold",
+        "design -copy-from gate -as gate gate",
+        "miter -equiv -flatten -make_assert gold gate miter",
+        "hierarchy -top miter",
+    ]
+    (work / "miter.ys").write_text("\n".join(script) + "\n")
+
+    # Both copies start from all zeros. Clocks are free inputs unless a
+    # wrapper assumes their timing, so every clock gate needs its latch.
+    (work / "miter.sby").write_text(
+        "[options]\n"
+        "mode prove\n"
+        "multiclock on\n"
+        f"timeout {TIMEOUT}\n"
+        "\n"
+        "[engines]\n"
+        "abc &get -n; &scorr; &put; pdr\n"
+        "\n"
+        "[script]\n"
+        f"script {work / 'miter.ys'}\n"
+        "setundef -zero -init\n"
+    )
+
+
+def run(name, build):
+    miter = MITERS[name]
+    work = build / name
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    write_job(name, miter, work)
+    print(f"== {name}: {miter['file']}, expect {miter['expect']}", flush=True)
+    start = time.time()
+    result = subprocess.run(["sby", "-f", "miter.sby"], cwd=work, capture_output=True, text=True)
+    (work / "sby.log").write_text(result.stdout + result.stderr)
+    # A counterexample of the reduced network has no trace in the design's
+    # names, so sby ends with ERROR after a failure. Take the engine's own
+    # status instead, and nothing else as a pass.
+    status = "ERROR"
+    for line in result.stdout.splitlines():
+        if "summary: engine_0 (abc pdr) returned " in line:
+            status = line.split(" returned ")[1].strip()
+        if " DONE (" in line and "DONE (PASS" not in line and status == "PASS":
+            status = "ERROR"
+    verdict = "ok" if status == miter["expect"] else "WRONG"
+    print(f"   {status} in {time.time() - start:.0f} s, {verdict}", flush=True)
+    return status == miter["expect"]
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("names", nargs="*", default=list(MITERS))
+parser.add_argument("--build", default=str(ROOT / "build" / "formal"))
+parser.add_argument("--timeout", type=int, default=1500)
+arguments = parser.parse_args()
+TIMEOUT = arguments.timeout
+
+failed = [name for name in arguments.names if not run(name, pathlib.Path(arguments.build).resolve())]
+if failed:
+    print("FORMAL FAIL: " + ", ".join(failed))
+    sys.exit(1)
+print(f"FORMAL PASS: {len(arguments.names)} miters as expected")
