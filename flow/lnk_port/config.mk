@@ -115,6 +115,11 @@ export ECO_SETUP_MARGIN_PS = 15
 export ECO_CLOCK_LATE_PS    = 30
 export ECO_SRAM_FAST_MIN_PS = 29
 
+# One thread for the ECOs' timing: the threshold ECO's arrival search
+# crashed at eight threads (ORD-2018 in ArrivalVisitor::enqueueRefPinInputDelays)
+# on inputs that had passed before, as at the top (see eco_hold.tcl)
+export ECO_STA_THREADS = 1
+
 # Views, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

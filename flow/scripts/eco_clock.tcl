@@ -7,6 +7,9 @@
 # pass sizes each tap on the routed wires and gives the late leaves a driver
 # of their own, then routes what changed.
 source $::env(SCRIPTS_DIR)/load.tcl
+if {[env_var_exists_and_non_empty ECO_STA_THREADS]} {
+  set_thread_count $::env(ECO_STA_THREADS)
+}
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 foreach corner {slow fast} {

@@ -1,6 +1,9 @@
 # Threshold ECO on the routed partition
 
 source $::env(SCRIPTS_DIR)/load.tcl
+if {[env_var_exists_and_non_empty ECO_STA_THREADS]} {
+  set_thread_count $::env(ECO_STA_THREADS)
+}
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # Time against the routed wires
