@@ -230,7 +230,10 @@ dict for {name pins} $leaves {
 
 # Give each branch's late leaves a driver and find its tap and size
 # The new nets have no routed parasitics, so the choice is made on the
-# placement estimate of every net, against the estimated mean.
+# placement estimate of every net, by the spread of all registers. A tap on
+# one of the tree's double-spaced upper nets loaded half the tree on
+# port-route-6 (13 ps later from clknet_1_1_0 down), so those nets are left
+# alone.
 set buffer_masters [lmap name $::env(CTS_BUF_LIST) {[ord::get_db] findMaster $name}]
 set drivers {}
 dict for {branch late} $branches {
@@ -259,7 +262,9 @@ dict for {branch late} $branches {
   while {$tap ne "NULL"} {
     set source [net_driver $tap]
     if {$source eq "NULL" || ![string match clkbuf_* [$source getName]]} break
-    lappend taps $tap
+    if {[$tap getNonDefaultRule] eq "NULL"} {
+      lappend taps $tap
+    }
     set tap [[$source findITerm A] getNet]
   }
   dict set drivers [$driver getName] $taps
@@ -276,21 +281,25 @@ if {[dict size $drivers]} {
       foreach master $buffer_masters {
         $driver swapMaster $master
         estimate_parasitics -placement
-        set error 0.0
+        set spread 0.0
         foreach corner $corners {
-          set error [expr {max($error, abs([mean_arrival $late_pins $corner] - [mean_arrival $register_pins $corner]))}]
+          set times [lmap pin $register_pins {clock_arrival $pin $corner}]
+          set spread [expr {max($spread, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
         }
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $tap $master]
+        if {$best eq "" || $spread < [lindex $best 0]} {
+          set best [list $spread $tap $master]
         }
       }
     }
-    lassign $best error tap master
+    if {$best eq ""} {
+      error "Clock ECO: no tap for $name without the tree's double spacing"
+    }
+    lassign $best spread tap master
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $tap
     $driver swapMaster $master
     dict set touched [$tap getName] $tap
-    puts "Clock ECO: $name on [$tap getName] through [$master getName], late leaves within [ps $error] ps of the mean (estimated)"
+    puts "Clock ECO: $name on [$tap getName] through [$master getName], registers spread over [ps $spread] ps (estimated)"
   }
 } else {
   puts "Clock ECO: no leaf is more than $::env(ECO_CLOCK_LATE_PS) ps after the mean"
