@@ -611,6 +611,19 @@ land nearest the target. Up to ten are timed for each SRAM, each on a net
 that no other tap uses, and a second pass takes again every SRAM that the
 later taps moved out of the window or below 30 ps of lead at FF.
 
+In the partition, routing moves the taps by 5 to 10 ps from the tree stage's
+estimate, and a leaf that the port clock balance left on a far branch can
+come 50 ps after the registers' mean. A clock ECO on the routed partition
+(``flow/scripts/eco_clock.tcl``) therefore follows the threshold ECO. Each
+SRAM tap tries every tap size on the routed wires, then every upper branch
+net of its own tree within 100 um, and keeps the one whose SS lead is in the
+50 to 58 ps window with the largest FF lead. Each leaf whose registers come
+more than 30 ps after the mean at SS is hung, with the other late leaves of
+its branch, on a buffer at their centre. That buffer takes the branch or a
+net above it, among nets without the tree's double spacing, and the size
+that leave all registers the least spread. The changed nets are routed again
+without that rule.
+
 The top's builder also leaves some leaf buffers below the band's clock gates
 up to 140 um from their registers, and some leaves with registers spread over
 150 um. Routed, such leaves reached 285 ps of clock slew. Once the tree

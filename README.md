@@ -32,6 +32,15 @@ two routed ECO passes and its threshold swaps (`make eco3-lnk_top`, flow of
 commit `2acb377`). `make signoff` from a clean checkout has not been run for
 the release (see below).
 
+Since the release, the flow gives the routed partition a clock ECO between
+its threshold and hold ECOs (`flow/scripts/eco_clock.tcl`,
+`runs/port-clock-eco-1.rst`), the testbench catches partition mutant 29, and
+`make formal` proves three of the other survivors equivalent. No signed-off
+database carries the clock ECO yet: the released databases above stand, and
+the ECO's figures come from a copy of port-route-6's database. A rebuild of
+both levels from a clean checkout with this flow has started
+(`runs/clean-1.rst`).
+
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
 at most 229,000), derived in `doc/floorplan.rst`. The RTL is frozen at
@@ -53,6 +62,7 @@ the project's own checks at the commit named.
 | `lnk_port` utilization, routed | 52% | 52.3% (over by 0.3 points) | `scripts/checks/utilization.tcl`, port-route-6, `745d013` |
 | `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6, `2acb377` |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
+| `lnk_port` clk_link skew with SRAM pins, SRAM leads, with the clock ECO | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 104.6 ps (over), 56.5 and 54.8 ps, 32.6 and 25.3 ps (under) | `scripts/checks/clock_tree.tcl`, port-clock-eco-1 on a copy of port-route-6, `719f4b9` |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
 | `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
 | `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
@@ -65,7 +75,8 @@ the project's own checks at the commit named.
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS (over); SRAM leads 42.7 to 137.8 ps at SS (50 to 58), 8.8 ps at FF (27) | `scripts/checks/clock_tree.tcl`, final top, `2acb377` |
 | `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
-| mutants caught | 26 of 30, 14 of 20 control | partition 26 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | release |
+| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants` on the testbench of `54bb0f6`; `make test` at `719f4b9` leaves the same survivors |
+| mutant miters (`make formal`) | every miter as its table says | 4 of 7: three survivors proved equivalent and the visible change fails; 3 undecided at 25 minutes | `formal/run_miter.py`, one miter a run, on the files of `54bb0f6` |
 | line and branch coverage | 90% | partition 99.8% and 99.4%; top 99.8% and 99.3% | release |
 | scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final`, final top, `2acb377` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, `ece4d14` |
@@ -81,8 +92,8 @@ What is closed:
   protocol models' counterexamples 1 and 2 and each die's reset alone.
 - RTL freeze (`runs/rtl-freeze.rst`).
 - The partition on the 52% outline from RTL to GDS and its views, with a
-  threshold ECO and a hold ECO on the routed database (`make views-lnk_port`),
-  signed off with SIGNOFF PASS.
+  threshold ECO and a hold ECO on the routed database (`make views-lnk_port`
+  of the release's flow), signed off with SIGNOFF PASS.
 - The top on the same outline from its floorplan to GDS, with two routed ECO
   passes and its threshold swaps (`make eco3-lnk_top`), signed off with
   SIGNOFF PASS (`runs/top-route-5.rst`).
@@ -104,22 +115,31 @@ What is open (each miss of the project's own checks stands in
   top; the partitions' own 133 ps spread sets most of the skew.
 - The partition's own clk_link spread (133 ps with its SRAM pins, its
   registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
-  utilization is 0.3 points over 52%.
-- `make signoff` from a clean checkout (both levels from the sources) was
-  not run for the release: the top alone took more than ten hours from its
+  utilization is 0.3 points over 52%. The clock ECO takes the spread to
+  104.6 ps and both SS leads into the window on a copy of that database,
+  and leaves the odd SRAM 1.7 ps short of its FF lead
+  (`runs/port-clock-eco-1.rst`). Area recovery gave 15.6 of the 54 um2
+  that 52% needs.
+- `make signoff` from a clean checkout has started (`runs/clean-1.rst`):
+  the partition's synthesis to routing repeated port-route-6's routed
+  database byte for byte, and the chain was in its hold ECO at the last
+  commit. The committed hold ECO repairs to its 8 ps margin, where the
+  released partition's repaired to 0 ps, so the rebuilt partition will
+  differ from the released one. It was not run for the release: the top alone took more than ten hours from its
   sources in top-route-4, and top-route-5 added two routed ECO passes of
   more than two hours each. The released databases were built stage by stage
   with the flow's make targets, and top-route-5's grid and port buffers were
   applied to its tree-stage database (`flow/scripts/top_regrid.tcl`,
   `port_buffer_align_run.tcl`), not by a run from the floorplan.
-- Seven mutants survive within the mutant bars: at the top 1, 7 and 13, at
-  the partition 5, 21, 27 and 29. For the first six, reasons why no test at
-  the top's ports can see them were found by reading the RTL and by probes
-  over the runs, not proved; 29 shows only on the partition's internal
-  lookup bus, and no test through the ports catches it yet
-  (`runs/release-1.0.rst`).
-- The bench runs take 49 s together at the top, over the 40 s that the
-  sign-off command advises for its gate and mutant checks.
+- Six mutants survive within the mutant bars: at the top 1, 7 and 13, at
+  the partition 5, 21 and 27. Miters prove top 1 (under an APB timing model),
+  top 7 and partition 21 equivalent to the RTL. The miters of partition 5
+  and 27 and of top 13 end undecided at their 25-minute time-out, so
+  `make formal` fails; the reasons that doc/plan.rst gives for them are not
+  proved.
+- The bench runs take 47 s together at the top and 43 s at the partition,
+  over the 40 s that the sign-off command advises for its gate and mutant
+  checks.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
 - In the project's own OpenSTA sessions in shift mode, registers behind a
@@ -137,15 +157,16 @@ The project needs the machine's tools and nothing it downloads at build time:
   `read_slang`, OpenROAD and OpenSTA.
 - Verilator for the testbench, Icarus Verilog for the gate-level scan and
   reset simulations, Python 3 with pytest for the reference model.
+- sby with Yosys and ABC for `make formal`, outside CI.
 - `rumur` (Debian package) and a C compiler for `make model`, outside CI.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (passed in about 36 minutes from a clean clone with an empty HOME, at commit `ece4d14`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, and the drop breakdown's bad inputs (passed in about 40 minutes from a clean clone with an empty HOME, at commit `719f4b9`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
-| `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold and hold ECOs on its routed database, then its LEF and Liberty per corner |
+| `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold, clock and hold ECOs on its routed database (a stopped chain restarts after its last finished step), then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
 | `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires, with a buffer for each register clock pin over the clock slew limit |
 | `make eco3-lnk_top` | the threshold swaps of `ECO_VT_SWAP` on the second pass's routed database, then the final report and GDS again |
@@ -157,6 +178,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make cts-resume-lnk_top` | restarts the top's clock-tree stage from its saved tree when only the steps after it changed |
 | `make ir-breakdown-lnk_top`, `make test-ir-breakdown` | the static drop of each supply split by grid segment, from the last `signoff run`'s drop files, and its bad-input cases |
 | `make power-sources-lnk_top` | writes the top's bump feed points into `signoff/lnk_top.power.toml` |
+| `make formal` | the mutant miters of `doc/plan.rst` in sby (about 1.5 hours; fails while any miter is undecided) |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
 | `make image-lnk_port`, `make image-lnk_port-routed`, `make image-lnk_top-routed` | the layout pictures, the partition placed and routed and the top routed |
