@@ -193,8 +193,8 @@ crossing 903 [registers *u_apb?hold_addr* *u_apb?hold_wdata* *u_apb?hold_write*]
 # The acknowledge level and the link reset status pass two-flop synchronizers
 # on pclk.
 crossing 450 [get_clocks $link_clock] [registers *u_ack_sync?stage1* *u_link_reset_sync?stage1*]
-# Read data and error are held from the acknowledge, and pclk takes them two
-# pclk edges after it arrives.
+# Read data and error are held from the acknowledge, through a clk_link reset
+# too, and pclk takes them two pclk edges after it arrives.
 crossing 903 [registers *u_apb?link_rdata* *u_apb?link_error*] [get_clocks $apb_clock]
 
 # Resets

@@ -45,7 +45,9 @@ synth-lnk_top: $(PORT_VIEWS_FROM) port-routing-lef
 # The partition abstract without its M6 obstruction, for the top's router
 .PHONY: port-routing-lef
 port-routing-lef: $(PORT_VIEWS_FROM)
-	$(PYTHON) $(FLOW_DIR)/scripts/top_port_lef.py $(PORT_VIEWS)/lnk_port.lef $(FLOW_BUILD)/lnk_top/lnk_port_routing.lef
+	if [ ! $(FLOW_BUILD)/lnk_top/lnk_port_routing.lef -nt $(PORT_VIEWS)/lnk_port.lef ]; then \
+	  $(PYTHON) $(FLOW_DIR)/scripts/top_port_lef.py $(PORT_VIEWS)/lnk_port.lef $(FLOW_BUILD)/lnk_top/lnk_port_routing.lef; \
+	fi
 
 # Floorplan, macros, taps and grid, then the constraint, macro and supply checks
 floorplan-lnk_port floorplan-lnk_top: floorplan-%: synth-%
@@ -158,11 +160,16 @@ eco3-lnk_top: eco2-lnk_top
 	fi
 
 # Partition abstract and timing views from the routed database, one corner a
-# session
+# session. The top's synthesis depends on the views by date, so the stamp
+# keeps a later make from writing them again over the same database.
+views_stamp = $(call results,lnk_port)/views.stamp
 views-lnk_port: eco-lnk_port
-	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow
-	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=port_views_typical
-	$(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast
+	if [ ! $(views_stamp) -nt $(call results,lnk_port)/6_final.odb ]; then \
+	  $(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=port_views_slow && \
+	  $(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=port_views_typical && \
+	  $(call orfs_run,lnk_port,port_views.tcl) VIEW_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=port_views_fast && \
+	  touch $(views_stamp); \
+	fi
 
 # Views from the placed partition, so that the top can be placed early
 placed-views-lnk_port: place-lnk_port

@@ -71,6 +71,12 @@ min = 50.0
 figure = "bench_tx_latency_max"
 max = 13
 
+# A good flit leaving the elastic buffer reaches the first lookup that may hit
+# the entries it acknowledges in at most 6 clk_link cycles.
+[[goal]]
+figure = "bench_commit_lookup_max"
+max = 6
+
 # Outline at RTL freeze: eight partitions of at most 18,750 um2 at 52%
 # utilization, six channels of 9.72 um, the SRAM band of 212.76 um and the
 # margins of the routed top (255.744 um wide) give about 229,000 um2.

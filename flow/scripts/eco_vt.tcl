@@ -24,7 +24,8 @@ report_worst_slack -min
 # An SLVT cell has the footprint and the pins of its RVT and LVT twins, so
 # the routing stays as it is. Only cells that are not registers or clock
 # buffers change, and every round is timed again.
-set margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+# find_timing_paths takes its slack in the library's unit, ps in this kit
+set margin $::env(ECO_SETUP_MARGIN_PS)
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
   set candidates {}

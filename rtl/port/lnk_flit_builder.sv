@@ -128,10 +128,12 @@ module lnk_flit_builder
   assign confirm_wait = confirm_pending;
 
   // register the header, the local payload and the store write
+  // The reset values form an init request, because the first edge after reset
+  // sends them with a good CRC, and a far end would act on an idle header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_q <= '0;
-      local_q <= '0;
+      header_q <= {FLIT_INIT, 22'h0};
+      local_q <= {INIT_REQ, 128'h0};
       replay_q <= 1'b0;
       inject_q <= 1'b0;
       write_valid <= 1'b0;

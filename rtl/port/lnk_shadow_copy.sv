@@ -38,6 +38,8 @@ module lnk_shadow_copy
   logic [DEPTH-1:0]        match_held;
   logic                    write_out;
   logic                    write_clk;
+  logic [POINTER_BITS:0]   head_next;
+  logic [POINTER_BITS:0]   tail_next;
 
   // compare the key with every waiting entry
   always_comb begin
@@ -50,6 +52,18 @@ module lnk_shadow_copy
   assign occupied = (head != tail);
   assign write_out = drain && occupied;
 
+  // Step a pointer through the DEPTH entries and toggle its top bit at the
+  // wrap, so that a depth that is not a power of two uses every entry.
+  function automatic logic [POINTER_BITS:0] step(logic [POINTER_BITS:0] pointer);
+    if (pointer[POINTER_BITS-1:0] == POINTER_BITS'(DEPTH - 1)) begin
+      return {~pointer[POINTER_BITS], POINTER_BITS'(0)};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  assign head_next = step(head);
+  assign tail_next = step(tail);
+
   // Retire an older entry of the same index at insert, so that at most one
   // entry matches a search. The younger entry is written later and covers it.
   always_ff @(posedge clk) begin
@@ -60,7 +74,7 @@ module lnk_shadow_copy
     end else begin
       if (write_out) begin
         entry_valid[head[POINTER_BITS-1:0]] <= 1'b0;
-        head <= head + 1'b1;
+        head <= head_next;
       end
       if (insert) begin
         for (int k = 0; k < DEPTH; k++) begin
@@ -69,7 +83,7 @@ module lnk_shadow_copy
           end
         end
         entry_valid[tail[POINTER_BITS-1:0]] <= 1'b1;
-        tail <= tail + 1'b1;
+        tail <= tail_next;
       end
     end
   end

@@ -104,18 +104,18 @@ module lnk_apb
       if (start) begin
         busy <= 1'b1;
         request <= 1'b1;
-      end else if (busy && ack_seen) begin
-        busy <= 1'b0;
-        request <= 1'b0;
-        ready <= 1'b1;
-        error <= link_error;
-        rdata <= link_rdata;
       end else if ((busy || (apb_psel && !ready)) && link_down) begin
         busy <= 1'b0;
         request <= 1'b0;
         ready <= 1'b1;
         error <= 1'b1;
         rdata <= '0;
+      end else if (busy && ack_seen) begin
+        busy <= 1'b0;
+        request <= 1'b0;
+        ready <= 1'b1;
+        error <= link_error;
+        rdata <= link_rdata;
       end
     end
   end
@@ -189,8 +189,6 @@ module lnk_apb
       reg_write <= '0;
       port_select <= '0;
       scratch <= '0;
-      link_rdata <= '0;
-      link_error <= 1'b0;
     end else begin
       reg_req <= '0;
       reg_write <= '0;
@@ -202,8 +200,6 @@ module lnk_apb
         if (|(reg_ack & port_select)) begin
           waiting <= 1'b0;
           link_ack <= 1'b1;
-          link_rdata <= port_rdata;
-          link_error <= 1'b0;
         end
       end else if (link_start) begin
         if (|port_decode) begin
@@ -213,12 +209,25 @@ module lnk_apb
           port_select <= port_decode;
         end else begin
           link_ack <= 1'b1;
-          link_rdata <= top_rdata;
-          link_error <= page != TOP_PAGE;
           if (page == TOP_PAGE && hold_write && word == SCRATCH_WORD) begin
             scratch <= hold_wdata;
           end
         end
+      end
+    end
+  end
+
+  // Hold read data and error from the acknowledge until the next one, outside
+  // the clk_link reset. The pclk side samples them unsynchronized once it sees
+  // the acknowledge, which can still complete a read after the reset starts.
+  always_ff @(posedge clk) begin
+    if (rst_n && !link_ack) begin
+      if (waiting && |(reg_ack & port_select)) begin
+        link_rdata <= port_rdata;
+        link_error <= 1'b0;
+      end else if (!waiting && link_start && !(|port_decode)) begin
+        link_rdata <= top_rdata;
+        link_error <= page != TOP_PAGE;
       end
     end
   end
