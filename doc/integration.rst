@@ -244,8 +244,8 @@ lengths count their cycles.
        its dictionary rows and runs the init exchange
    * - ``rst_rx{p}_n``
      - 10 ns
-     - port p's elastic buffer, and flits arriving meanwhile are recovered by
-       NAK and replay
+     - port p's elastic buffer, and the flits lost with it are recovered by NAK
+       and replay (specification, Clocks, resets and modes)
    * - ``presetn``
      - 20 ns
      - the APB slave and the pclk half of its bridge

@@ -159,8 +159,10 @@ PHY interfaces
 ~~~~~~~~~~~~~~
 
 ``phy{p}_tx_data`` carries a flit in every clk_link cycle once ``rst_link_n``
-is released, idle flits when nothing else is due. ``phy{p}_rx_valid`` may be
-low in any cycle, and the flit is then ignored.
+is released, idle flits when nothing else is due. It is zero, a flit with a CRC
+error, while the port is in reset and until its first init request, at most
+eight cycles after ``rst_link_n`` rises. ``phy{p}_rx_valid`` may be low in any
+cycle, and the flit is then ignored.
 
 Partition ports
 ---------------
@@ -258,14 +260,16 @@ crossing into clk_link and back.
      - CTRL
      - read/write
      - 0x1
-     - bit 0 compress enable; bit 1 write 1 to invert bit 0 of the next flit's
-       CRC; bit 2 write 1 to clear every counter; bits 1 and 2 read 0
+     - bit 0 compress enable (while 0, no lookup is issued); bit 1 write 1 to
+       invert bit 0 of the next flit's CRC; bit 2 write 1 to clear every
+       counter; bits 1 and 2 read 0
    * - 0x04
      - STATUS
      - read
      - 0x0
-     - bits 1:0 link state (0 reset, 1 init, 2 active); bit 2 rows clear;
-       bit 3 NAK pending or replay in progress; bit 4 receiver waiting for a replay
+     - bits 1:0 link state (0 reset or hold-off, 1 init, 2 active);
+       bit 2 rows clear; bit 3 NAK pending or replay in progress; bit 4
+       receiver waiting for a replay
    * - 0x08
      - TX_WORDS
      - read
@@ -275,12 +279,12 @@ crossing into clk_link and back.
      - TX_COMPRESSED
      - read
      - 0
-     - words sent compressed
+     - words compressed, counted as the word header is written
    * - 0x10
      - TX_INSTALLS
      - read
      - 0
-     - installs sent
+     - installs made, counted as the word header is written
    * - 0x14
      - TX_LOOKUPS
      - read
@@ -305,7 +309,7 @@ crossing into clk_link and back.
      - TX_NAKS
      - read
      - 0
-     - replays started
+     - NAKs acted on; a restart can stop the replay before it starts
    * - 0x28
      - TX_SKIPS
      - read
@@ -325,7 +329,8 @@ crossing into clk_link and back.
      - RX_CRC_ERRORS
      - read
      - 0
-     - flits with a CRC error
+     - flits with a CRC error that leave the elastic buffer, in every link and
+       receiver state
    * - 0x38
      - RX_NAKS
      - read
@@ -342,8 +347,8 @@ crossing into clk_link and back.
      - 0
      - flits refused for lack of a receive-queue entry
 
-Counters are 32 bits and wrap. Other offsets read 0, and writes to read-only
-registers are ignored.
+Counters are 32 bits and wrap. A link restart drops counted words that have not
+been sent. Other offsets read 0, and writes to read-only registers are ignored.
 
 .. list-table:: Top registers (page 8)
    :header-rows: 1
@@ -362,7 +367,7 @@ registers are ignored.
      - SCRATCH
      - read/write
      - 0
-     - free for software
+     - free for software; cleared by ``rst_link_n``
 
 Where requests meet
 -------------------
@@ -404,6 +409,6 @@ Where requests meet
        completes normally, apart from the 40 ns after ``rst_link_n`` above
    * - a network word offered during a reset or the init exchange
      - not taken; ready stays low
-   * - a flit arriving during ``rst_rx{p}_n``
-     - lost; the receiver NAKs the missing flit after the reset, and the far end
-       replays it
+   * - ``rst_rx{p}_n`` and the flits received around it
+     - flits in the elastic buffer, and those arriving until the second clk_rx
+       edge after the release, are lost and recovered by NAK and replay

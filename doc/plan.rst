@@ -218,6 +218,7 @@ A flit is a 24-bit header (bits 191 to 168), a 136-bit payload of 17 bytes
    * - 21:14
      - seq
      - data: its sequence number; idle, init: the next sequence number to be sent
+       (free in an idle flit sent between a NAK and the start of its replay)
    * - 13:6
      - ack
      - the last sequence number that this end accepted
@@ -363,7 +364,7 @@ round trip of up to 256 cycles. Init flits are exchanged in three types.
    * - active, no data or idle flit taken yet
      - data, idle, skip
      - restart by a request
-     - send one confirm
+     - send a confirm (acknowledges taken while one waits share it)
      - no change
    * - active, a data or idle flit taken
      - data, idle, skip
@@ -385,9 +386,10 @@ outlasts the hold-off.
 A restart sets seq, E, C, T, P and the echo to 0 and O to 1, empties the replay
 store, the pending table, the shadow copy and the packer, drops the partly
 received word and every word that the transmitter has accepted but not sent,
-and clears the port's rows. A port in init takes nothing from a non-init flit,
-so flits sent before the far end restarted are never accepted. Lookups count as
-lost until the rows are clear, which takes at least 64 cycles.
+and clears the port's rows. The receive queue keeps its words and delivers
+them. A port in init takes nothing from a non-init flit, so flits sent before
+the far end restarted are never accepted. Lookups count as lost until the rows
+are clear, which takes at least 64 cycles.
 ``net_tx_ready`` stays low until the port is active.
 
 Receive queue
@@ -408,9 +410,11 @@ Skip flits and the elastic buffer
 The transmitter sends a skip flit in place of every 4,096th flit slot. A skip
 flit carries nothing that the receiver needs. The elastic buffer's write side
 (clk_rx) does not write a skip flit while its view of the occupancy is 4 or
-more, which absorbs up to 200 ppm (one deletion in 5,000 flits). The read side
-(clk_link) takes one flit a cycle while the buffer is not empty. Both pointers
-are Gray coded and pass through two-flop synchronizers.
+more, which absorbs up to 200 ppm (one deletion in 5,000 flits). The write side
+knows a skip flit by its kind bits alone, so a corrupted flit that it deletes
+is counted as a deleted skip, not as a CRC error. The read side (clk_link)
+takes one flit a cycle while the buffer is not empty. Both pointers are Gray
+coded and pass through two-flop synchronizers.
 
 Transmit pipeline
 -----------------
@@ -460,9 +464,8 @@ cycle in which ``net_tx_valid`` and ``net_tx_ready`` are both high.
 ``net_tx_ready`` is high when the port is active, no NAK is pending or
 replaying, no confirm is waiting for a free slot, the replay store holds at
 most 116 flits, and the bytes ahead of a new word leave room for it within the
-bound. A port owes a confirm for every acknowledge that it takes until the far
-end's first data or idle flit arrives, so no word is taken while confirms are
-in flight. A word accepted in cycle ``a``
+bound. Words can be taken before the far end's first data or idle flit
+arrives. A word accepted in cycle ``a``
 reaches the packer in slot ``a + 7``, and slot ``s`` is visible on
 ``phy_tx_data`` in cycle ``s + 3``, so the word has four slots (68 bytes) for
 itself and everything ahead of it. At most 42 bytes may be ahead, or 25 when a
@@ -578,12 +581,13 @@ reset three clk_link edges after the band (five after ``rst_link_n`` rises).
      - Minimum length
    * - rst_link_n
      - every clk_link register of the top and the ports; each port then clears
-       its rows and runs the init exchange; APB accesses to the ports meanwhile
-       end with PSLVERR
+       its rows and runs the init exchange; APB accesses to pages 0 to 8
+       meanwhile end with PSLVERR
      - 40 ns (covers three pclk cycles, so the APB side always sees it)
    * - rst_rx{p}_n
-     - port p's elastic buffer on both sides; flits arriving meanwhile are
-       lost and recovered by NAK and replay
+     - port p's elastic buffer on both sides; flits in the elastic buffer, and
+       those arriving until the second clk_rx edge after the release, are lost
+       and recovered by NAK and replay
      - 10 ns (eight clk_rx cycles and three clk_link cycles)
    * - presetn
      - the APB slave and the pclk half of the bridge; a transfer in flight is
@@ -901,14 +905,12 @@ fail on that check.
 The following is not covered:
 
 * Counterexample 1 is reproduced up to its cause and not to its symptom. Its
-  trace commits an install while the confirm is in flight. In the design a
-  port holds ``net_tx_ready`` low while it has a confirm to send, and it sends
-  one for every acknowledge until it takes the far end's first data or idle
-  flit, so no word is taken while confirms are in flight and that install
-  cannot be made (the confirm condition of the transmit pipeline section). The
-  ``holdoff`` run resets die
-  B with about 200 of die A's confirms in the lane and with an install that
-  was committed before the link restarted.
+  trace commits an install while the confirm is in flight. In the design the
+  reset port takes nothing from any flit during its hold-off (Init exchange),
+  so that confirm never reaches its init exchange and the symptom cannot
+  arise. The ``holdoff`` run resets die B with about 200 of die A's confirms
+  in the lane and with an install that was committed before the link
+  restarted.
 * A reset alone starts from a random point of seeded random traffic, not from
   random register contents, because a reset of one domain leaves the other
   domains as they were. Only the resets together start from random contents.
