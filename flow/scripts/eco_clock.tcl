@@ -237,6 +237,40 @@ dict for {name pins} $leaves {
 set buffer_masters [lmap name $::env(CTS_BUF_LIST) {[ord::get_db] findMaster $name}]
 set drivers {}
 dict for {branch late} $branches {
+
+  # Size and re-tap the port balance's own buffer where it drives only these
+  # leaves, so that no buffer is left without a load
+  set branch_net [$block findNet $branch]
+  set own_buffer [net_driver $branch_net]
+  set own [expr {$own_buffer ne "NULL" && [string match port_clock_buffer_* [$own_buffer getName]]
+                 && [llength [$branch_net getITerms]] == [llength $late] + 1}]
+
+  set taps {}
+  set tap [expr {$own ? [[$own_buffer findITerm A] getNet] : $branch_net}]
+  while {$tap ne "NULL"} {
+    set source [net_driver $tap]
+    if {$source eq "NULL" || ![string match clkbuf_* [$source getName]]} break
+    if {[$tap getNonDefaultRule] eq "NULL"} {
+      lappend taps $tap
+    }
+    set tap [[$source findITerm A] getNet]
+  }
+
+  # Leave late leaves on a double-spaced branch as they are, since every
+  # tap above them is double spaced too
+  if {![llength $taps]} {
+    puts "Clock ECO: [join [lmap leaf $late {$leaf getName}] {, }] stay on $branch, which has no tap without the tree's double spacing"
+    continue
+  }
+  if {$own} {
+    set input_net [[$own_buffer findITerm A] getNet]
+    dict set touched [$input_net getName] $input_net
+    dict set touched $branch $branch_net
+    dict set drivers [$own_buffer getName] $taps
+    puts "Clock ECO: [$own_buffer getName] drives only late leaves, so it is sized and re-tapped in place of a new driver"
+    continue
+  }
+
   set x 0
   set y 0
   foreach leaf $late {
@@ -256,16 +290,6 @@ dict for {branch late} $branches {
   foreach leaf $late {
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net
-  }
-  set taps {}
-  set tap [$block findNet $branch]
-  while {$tap ne "NULL"} {
-    set source [net_driver $tap]
-    if {$source eq "NULL" || ![string match clkbuf_* [$source getName]]} break
-    if {[$tap getNonDefaultRule] eq "NULL"} {
-      lappend taps $tap
-    }
-    set tap [[$source findITerm A] getNet]
   }
   dict set drivers [$driver getName] $taps
 }
