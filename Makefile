@@ -18,6 +18,7 @@ all: test
 -include scripts/checks/checks.mk
 -include scripts/ir.mk
 -include formal/formal.mk
+-include tb/depth.mk
 
 # reference model
 test-model:
@@ -62,7 +63,7 @@ test-early: place-lnk_port
 	$(SIGNOFF) run signoff/lnk_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_RESULTS)/3_place.odb --out build/signoff/lnk_port.early
 	$(SIGNOFF) run signoff/lnk_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/lnk_top.early
 
-test: test-model test-function test-pair test-pair-faults test-flow test-early check-floorplan test-ir-breakdown
+test: test-model test-function test-pair test-pair-faults test-depth test-flow test-early check-floorplan test-ir-breakdown
 
 # layout pictures of the partition for the README, placed and routed
 image-lnk_port: place-lnk_port

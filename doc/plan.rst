@@ -673,12 +673,30 @@ die drives port p of the other through a lane that delays every flit by a set
 number of the sender's cycles, and the receiving port's ``clk_rx`` is the
 sender's ``clk_link`` delayed by the lane's phase (50 to 400 ps). You run its
 four runs with ``make test-pair`` and its two fault cases with
-``make test-pair-faults``. Both are part of ``make test``.
+``make test-pair-faults``. ``make test-depth`` builds the top-level testbench
+with PENDING_DEPTH 24, the largest accepted depth and not a power of two, and
+runs its ``directed`` run. All three are part of ``make test``.
 
 The top-level ``dictionary`` run also holds every channel for single clk_rx
 cycles while the ports send fresh frames, so that receivers see cycles without
 a flit inside install words, and checks through the far end's headers that
-every install still commits.
+every install still commits. The ``dictionary`` and ``directed`` runs end with
+the testbench as port 0's far end, which makes 64 more installs one at a time,
+72 in the session, and names each in a compressed word 20 to 40 cycles after
+port 0's headers show its commit. Every delivered word is checked.
+
+Every run ends with a probe of the second fixed latency. Each port installs a
+fresh frame in a set of its own bank and then offers that frame in 48 words
+in a row, in up to 16 rounds until each port has measured four flits. For each good data or idle flit whose epoch commits such
+an install, the testbench counts the clk_link cycles from the earliest cycle
+in which the flit can leave the elastic buffer to the pending-table check
+(cycle ``a + 6`` of the transmit pipeline) of the first word that goes out
+compressed with the frame. The earliest exit is the second clk_link edge after
+the first one at or after the clk_rx edge that writes the flit, and one cycle
+after each of the eight non-skip flits before it, so the count is never below
+the true latency. The
+largest count is printed as ``FIGURE commit_lookup_max``, and a run fails if a
+port measures no flit or a count exceeds 6.
 
 The ``directed`` run on every port, and the ``dictionary`` run on port 0, end
 their directed words with a NAK that rolls back only the last of seven
@@ -699,7 +717,8 @@ Where the module alone would take inputs that its neighbours never give, the
 miter holds them to the rule in the Constraints column. You run the miters with
 ``make formal``, which fails unless each ends as the table says. A miter that
 times out or ends undecided fails too. ``copy_index_read`` changes the read
-index itself, so it must fail.
+index itself and ``apb_select_visible`` the port that an access waits for, so
+both must fail.
 
 .. list-table:: Mutant miters
    :header-rows: 1
@@ -721,7 +740,7 @@ index itself, so it must fail.
      - ``lnk_rx_decompress`` with ``lnk_copy_bank``
      - ``cpy_rd_index`` loaded in every cycle
      - none
-     - top 7
+     - top 6
      - proved
    * - ``copy_index_read``
      - ``lnk_rx_decompress`` with ``lnk_copy_bank``
@@ -750,15 +769,19 @@ index itself, so it must fail.
      - none
      - top 13
      - undecided at the 25-minute time-out
-   * - ``apb_error_flag``
+   * - ``apb_port_select_hold``
      - ``lnk_apb``
-     - ``link_error`` set at the start of a port access
-     - A step is half a clk_link cycle, and each pclk level lasts 11 or 12
-       steps. ``presetn`` is low for at least 20 ns. The clk_link reset rises
-       with clk_link and stays low for at least 40 ns. Each port answers two
-       cycles after its request, and ``test_mode`` is low.
-     - top 1
+     - bit 7 of ``port_select`` inverted at the start of a top-page or
+       unmapped access
+     - none
+     - top 8
      - proved
+   * - ``apb_select_visible``
+     - ``lnk_apb``
+     - bit 7 of ``port_select`` inverted at the start of a port access
+     - none
+     - none
+     - fails, as it must
 
 The three undecided miters make ``make formal`` fail, and they stay in the
 table as misses. Reading the RTL gives a reason for each, but none of these
@@ -805,7 +828,8 @@ twice, and that a word is missing only if it was taken before the last
 restart of its link. It checks every CRC and link word, that a compressed
 word names an entry that the far end committed in the current session, that
 the first install of every session carries epoch 1, that a port sends nothing
-but init requests for 256 cycles after ``rst_link_n``, that a port restarts
+but init requests for 256 cycles after ``rst_link_n`` once its reset
+synchronizers have settled (the top-level runs check the cycles before), that a port restarts
 only after a reset or the far end's request, and that no port goes active
 while its far end still holds the session from before a reset. At the end it
 polls every port's ``STATUS`` until the link is active with its rows clear.
@@ -874,17 +898,22 @@ fail on that check.
        reference model's arbiter, which searches from port 0.
    * - the hold-off
      - ``rst_link_n``
-     - every top-level run: a port's first flit other than an init request
-       follows at least 257 request or skip slots, 256 of hold-off and one in
-       init before it can have taken the far end's init; two-die runs: no
-       other flit within 256 cycles of the release
+     - every top-level run: every flit with a good CRC in the 261 cycles
+       after the release is an init request, and a port's first flit other
+       than an init request follows at least 257 request or skip slots, 256 of
+       hold-off and one in init before it can have taken the far end's init;
+       two-die runs: no other flit within 256 cycles of the release
    * - in each cycle of a transfer between clocks: APB bridge
      - ``presetn``
      - ``reset_apb`` (each third of each pclk cycle of a transfer, 21 steps)
    * -
      - ``rst_link_n``
      - two-die ``reset_sweep`` (each clk_link cycle from 0 to 79 after the
-       setup phase); ``reset_apb`` (each cycle to 15, then every fourth to 71)
+       setup phase); ``reset_apb`` (each cycle to 15, then every fourth to 71,
+       and reads of ID, a port's CTRL and each of pages 9 to 15 with the
+       reset asserted every 2.5 ns from 0 to 60 ns after PSEL rises, each
+       ending with PSLVERR or the register's value, and pages 9 to 15 always
+       with PSLVERR)
    * - in each cycle of a transfer between clocks: elastic buffer
      - ``rst_rx{p}_n``
      - ``reset_rx`` and two-die ``reset_sweep`` (each third of the eight

@@ -57,13 +57,19 @@ MITERS = {
         "new": "assign replay_done = replaying & ~nak_start;",
         "expect": "PASS",
     },
-    "apb_error_flag": {
-        "top": "apb_timing", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
-        "native": ["apb_timing.v"], "rtl_top": "lnk_apb",
+    "apb_port_select_hold": {
+        "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
         "file": "top/lnk_apb.sv",
-        "old": "          waiting <= 1'b1;\n",
-        "new": "          waiting <= 1'b1;\n          link_error <= page != TOP_PAGE;\n",
+        "old": "          link_ack <= 1'b1;\n          if (page == TOP_PAGE",
+        "new": "          link_ack <= 1'b1;\n          port_select[7] <= ~port_select[7];\n          if (page == TOP_PAGE",
         "expect": "PASS",
+    },
+    "apb_select_visible": {
+        "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
+        "file": "top/lnk_apb.sv",
+        "old": "          port_select <= port_decode;",
+        "new": "          port_select <= port_decode ^ 8'h80;",
+        "expect": "FAIL",
     },
     "packer_next_gate": {
         "top": "lnk_tx", "rtl": TX, "extra": [], "boxes": ["lnk_ram_64x256"],
@@ -84,11 +90,7 @@ def sources(miter, changed):
 
 
 def design_script(miter, name, files):
-    lines = [f"read_slang --top {miter.get('rtl_top', miter['top'])} {files}"]
-
-    # timing assumptions on the global clock need the native frontend
-    for native in miter.get("native", []):
-        lines.append(f"read_verilog -formal {FORMAL / native}")
+    lines = [f"read_slang --top {miter['top']} {files}"]
     lines += [
         f"hierarchy -top {miter['top']}",
         "proc",

@@ -8,6 +8,7 @@ module lnk_tb;
   localparam int HANG_CYCLES = 4000;
   localparam int COMMIT_CYCLES = 300;
   localparam int SHADOW_GROUPS = 8;
+  localparam int SHADOW_ROUNDS = 64;
   localparam int COUNTER_WINDOW = 77000;
   localparam int RESET_SETTLE = 9;
   localparam int QUEUE_WORDS = 8;
@@ -15,7 +16,18 @@ module lnk_tb;
   localparam int POOL_CHOICES = 6;
   localparam int ACTIVE_LEAD = 4;
   localparam int HOLDOFF_CYCLES = 256;
+  localparam int RELEASE_EDGES = 5;
   localparam int REPEAT_CYCLES = 720;
+
+  // commit to lookup: a word's pending-table check is in cycle a+6 of the
+  // transmit pipeline, and edges are kept long enough to place any arrival
+  localparam int CHECK_STAGE = 6;
+  localparam int EDGE_RING = 1024;
+  localparam int CHAIN_FLITS = 8;
+  localparam int COMMIT_BOUND = 6;
+  localparam int COMMIT_REPEATS = 48;
+  localparam int COMMIT_CASES = 4;
+  localparam int COMMIT_ROUNDS = 16;
 
   // ready bound: a word taken in cycle a fills the flits seen in cycles a+10 to a+13
   localparam int BOUND_HISTORY = 64;
@@ -463,6 +475,7 @@ module lnk_tb;
   // init requests that open a session after rst_link_n, skip slots included
   int           opening_slots [8];
   bit           opening_watch [8];
+  int           holdoffs_checked;
 
   // Bytes of each flit and the cycles in which their words were taken, and the
   // cycles in which a word waited while net_tx_ready was low, for the ready bound.
@@ -490,6 +503,37 @@ module lnk_tb;
   logic [15:0]  outstanding [8];
   logic [3:0]   epoch_delivered [8];
   int           outstanding_peak [8];
+
+  // Commit to lookup. A good data or idle flit on phy_rx_data whose epoch
+  // covers installs that the port has sent opens a case. The case ends at the
+  // first compressed word of a frame that it commits, whose lookup was checked
+  // against the pending table six cycles after the word was taken. The flit
+  // left the elastic buffer no earlier than the stated latencies allow, so the
+  // distance between the two is never below the true latency.
+  typedef struct {
+    longint       written_ps;
+    logic [511:0] chain_ps;
+    int           chain_flits;
+    logic [15:0]  epochs;
+    logic [639:0] frames;
+    longint       plain_check;
+  } commit_case_t;
+
+  bit           commit_watch;
+  bit           commit_expected;
+  logic [3:0]   rx_epoch [8];
+  logic [39:0]  install_frame [8][16];
+  bit           install_open [8][16];
+  commit_case_t commit_open [8][$];
+  longint       written_ps [8][$];
+  bit           write_due [8];
+  longint       link_edge_ps [EDGE_RING];
+  int           commit_measured [8];
+  int           commit_exact [8];
+  int           commit_unresolved [8];
+  int           commit_latency_max;
+  int           commit_gap_max;
+  int           commit_queued;
 
   // the far end's committed copy of each sender's dictionary, as the headers show it
   install_t     pending_install [8][$];
@@ -591,6 +635,10 @@ module lnk_tb;
       far_end_seq[port] = 8'd0;
       second_nak_deadline[port] = 0;
       outstanding_peak[port] = 0;
+      commit_measured[port] = 0;
+      write_due[port] = 0;
+      commit_exact[port] = 0;
+      commit_unresolved[port] = 0;
       opening_slots[port] = 0;
       opening_watch[port] = 0;
       window_tx_busy[port] = 0;
@@ -628,6 +676,12 @@ module lnk_tb;
     case_reuse_entry = 0;
     case_three_flit = 0;
     case_skip_in_word = 0;
+    holdoffs_checked = 0;
+    commit_watch = 0;
+    commit_expected = 0;
+    commit_latency_max = 0;
+    commit_gap_max = 0;
+    commit_queued = 0;
     latency_max = 0;
     latency_cycle = 0;
     latency_port = 0;
@@ -658,6 +712,8 @@ module lnk_tb;
     for (int entry = 0; entry < 256; entry++) begin
       committed_valid[port][entry] = 0;
     end
+    forget_commits(port);
+    rx_epoch[port] = 4'd0;
     word_end_flit[port].delete();
     words_acknowledged[port] = 0;
     words_delivered[port ^ 1] = 0;
@@ -713,6 +769,7 @@ module lnk_tb;
 
   // main clk_link process: sources, sinks, scoreboard, monitors, injectors
   always @(posedge clk_link) begin
+    link_edge_ps[cycle % EDGE_RING] = time_ps();
     if (!rst_link_n) begin
       link_reset_edges <= 0;
       link_reset_low <= link_reset_low + 1;
@@ -981,10 +1038,23 @@ module lnk_tb;
       opening_watch[port] = 1;
       return;
     end
+    request = flit_kind(flit) == FLIT_INIT && payload_byte(flit_payload(flit), 0) == INIT_REQ;
+
+    // The port leaves reset five edges after the release and then holds off for
+    // 256 cycles. Until then every flit with a good CRC must be an init request.
+    if (link_reset_seen && link_reset_edges < RELEASE_EDGES + HOLDOFF_CYCLES) begin
+      if (!request && crc_good(flit)) begin
+        fail($sformatf("port %0d sent %s flit %h with a good CRC %0d cycles after rst_link_n rose, in its hold-off, which sends init requests only",
+                       port, flit_kind(flit) == FLIT_IDLE ? "an idle" : (flit_kind(flit) == FLIT_DATA ? "a data" : (flit_kind(flit) == FLIT_SKIP ? "a skip" : "an init")),
+                       flit[191:168], link_reset_edges + 1));
+      end
+      if (link_reset_edges == RELEASE_EDGES + HOLDOFF_CYCLES - 1) begin
+        holdoffs_checked++;
+      end
+    end
     if (!opening_watch[port]) begin
       return;
     end
-    request = flit_kind(flit) == FLIT_INIT && payload_byte(flit_payload(flit), 0) == INIT_REQ;
     if (request || (opening_slots[port] != 0 && flit_kind(flit) == FLIT_SKIP)) begin
       opening_slots[port]++;
     end else if (opening_slots[port] != 0) begin
@@ -1164,6 +1234,7 @@ module lnk_tb;
       outstanding[port] = '0;
       rolled_back[port] = pending_install[port].size();
       pending_install[port].delete();
+      forget_commits(port);
       replaying[port] = 1;
       echo_turned[port] = 1;
     end
@@ -1344,6 +1415,9 @@ module lnk_tb;
       fail($sformatf("port %0d word taken in cycle %0d reached phy_tx_data after %0d cycles", port, head.cycle, latency));
     end
     word_end_flit[port].push_back(new_flits[port]);
+    if (word_kind(data) == WORD_REQUEST || word_kind(data) == WORD_COMPRESSED) begin
+      commit_lookup(port, head.word[51:12], head.cycle + CHECK_STAGE, word_kind(data) == WORD_COMPRESSED);
+    end
 
     // compressed words may only name entries that the far end has committed
     if (word_kind(data) == WORD_COMPRESSED) begin
@@ -1380,6 +1454,8 @@ module lnk_tb;
         end
       end
       outstanding[port][epoch] = 1'b1;
+      install_frame[port][epoch] = head.word[51:12];
+      install_open[port][epoch] = 1;
       pending_install[port].push_back('{epoch: epoch, index: word_install_index(data), frame: head.word[51:12]});
       remember(port, $sformatf("install seq %0d epoch %0d entry %h frame %h", newest_seq[port], epoch, word_install_index(data), head.word[51:12]));
       if ($countones(outstanding[port]) > outstanding_peak[port]) begin
@@ -1410,6 +1486,151 @@ module lnk_tb;
       end
     end
   endfunction
+
+  // A rollback or restart voids the installs in flight, and the cases they opened.
+  function automatic void forget_commits(int port);
+    for (int epoch = 0; epoch < 16; epoch++) begin
+      install_open[port][epoch] = 0;
+    end
+    commit_open[port].delete();
+  endfunction
+
+  // A good header on phy_rx_data whose epoch covers installs that the port has
+  // sent opens a case, while the probe runs.
+  function automatic void header_commits(int port, logic [191:0] flit);
+    commit_case_t entry;
+    logic [3:0]   epoch;
+    entry.epochs = '0;
+    entry.frames = '0;
+    epoch = rx_epoch[port];
+    while (epoch != flit_epoch(flit)) begin
+      epoch = epoch + 4'd1;
+      if (install_open[port][epoch]) begin
+        entry.epochs[epoch] = 1'b1;
+        entry.frames[40 * epoch +: 40] = install_frame[port][epoch];
+        install_open[port][epoch] = 0;
+      end
+    end
+    rx_epoch[port] = flit_epoch(flit);
+    if (commit_watch && entry.epochs != 0) begin
+      entry.written_ps = -1;
+      entry.plain_check = -1;
+      entry.chain_ps = '0;
+      entry.chain_flits = written_ps[port].size();
+      foreach (written_ps[port][index]) begin
+        entry.chain_ps[64 * index +: 64] = written_ps[port][index];
+      end
+      commit_open[port].push_back(entry);
+    end
+  endfunction
+
+  // the first clk_link edge at or after a time, by its cycle number
+  function automatic longint edge_from(longint at_ps);
+    longint found;
+    found = -1;
+    for (longint edge_cycle = cycle; edge_cycle >= 0 && edge_cycle > cycle - EDGE_RING; edge_cycle--) begin
+      if (link_edge_ps[edge_cycle % EDGE_RING] < at_ps) begin
+        break;
+      end
+      found = edge_cycle;
+    end
+    return found;
+  endfunction
+
+  // Closes the case of a committed frame at its first compressed lookup.
+  function automatic void commit_lookup(int port, logic [39:0] frame, longint check, bit compressed);
+    longint written_edge;
+    longint earlier_edge;
+    longint left;
+    int     latency;
+    foreach (commit_open[port][index]) begin
+      for (int epoch = 0; epoch < 16; epoch++) begin
+        if (commit_open[port][index].epochs[epoch] && commit_open[port][index].frames[40 * epoch +: 40] == frame) begin
+          if (!compressed) begin
+            commit_open[port][index].plain_check = check;
+            return;
+          end
+          written_edge = edge_from(commit_open[port][index].written_ps);
+          if (commit_open[port][index].written_ps < 0 || written_edge < 0) begin
+            commit_unresolved[port]++;
+            commit_open[port].delete(index);
+            return;
+          end
+
+          // The flit was registered at its clk_rx edge and written one edge later.
+          // The write pointer then passes two clk_link flops, so the flit can leave
+          // the buffer at the earliest in the cycle after the second. The buffer
+          // gives one flit a cycle, so it also leaves after the flits written
+          // before it. Skip flits are left out of that chain, because the buffer
+          // may have deleted them.
+          left = -1;
+          for (int flit = 0; flit < commit_open[port][index].chain_flits; flit++) begin
+            earlier_edge = edge_from(commit_open[port][index].chain_ps[64 * flit +: 64]);
+            if (earlier_edge >= 0) begin
+              left = (earlier_edge + 2 > left + 1) ? earlier_edge + 2 : left + 1;
+            end
+          end
+          left = (written_edge + 2 > left + 1) ? written_edge + 2 : left + 1;
+          if (left > written_edge + 2) begin
+            commit_queued++;
+          end
+          latency = int'(check - left);
+          if (latency < 1) begin
+            fail($sformatf("port %0d compressed frame %h in cycle %0d, before the flit that commits it could leave its elastic buffer in cycle %0d",
+                           port, frame, check, left));
+          end
+          commit_measured[port]++;
+          if (commit_open[port][index].plain_check == check - 1) begin
+            commit_exact[port]++;
+          end else if (commit_open[port][index].plain_check >= 0 && int'(check - commit_open[port][index].plain_check) > commit_gap_max) begin
+            commit_gap_max = int'(check - commit_open[port][index].plain_check);
+          end
+          if (latency > commit_latency_max) begin
+            commit_latency_max = latency;
+          end
+          if (latency > COMMIT_BOUND) begin
+            fail($sformatf("port %0d: the flit that left its elastic buffer in cycle %0d at the earliest reached the lookup of cycle %0d, %0d cycles, over the bound of %0d",
+                           port, left, check, latency, COMMIT_BOUND));
+          end
+          commit_open[port].delete(index);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // Flits as each port receives them. The edge after a flit is the one at
+  // which it is written into the elastic buffer.
+  for (genvar port = 0; port < 8; port++) begin : commit_arrivals
+    int alive = 0;
+
+    always @(posedge clk_rx[port]) begin
+      alive = rst_rx_n[port] ? alive + 1 : 0;
+      if (write_due[port]) begin
+        written_ps[port].push_back(time_ps());
+        if (written_ps[port].size() > CHAIN_FLITS) begin
+          void'(written_ps[port].pop_front());
+        end
+        if (commit_open[port].size() != 0 && commit_open[port][commit_open[port].size() - 1].written_ps < 0) begin
+          commit_open[port][commit_open[port].size() - 1].written_ps = time_ps();
+        end
+      end
+      write_due[port] = 0;
+
+      // Flits in the buffer and those that arrive up to the second edge after
+      // rst_rx may be lost, so the chain and the cases are dropped.
+      if (alive <= 2 || !rst_link_n) begin
+        written_ps[port].delete();
+        commit_open[port].delete();
+      end else if (phy_rx_valid[port] && flit_kind(phy_rx_data[port]) != FLIT_SKIP) begin
+        write_due[port] = 1;
+        if (flit_kind(phy_rx_data[port]) != FLIT_INIT && flit_epoch(phy_rx_data[port]) != rx_epoch[port]
+            && crc_good(phy_rx_data[port])) begin
+          header_commits(port, phy_rx_data[port]);
+        end
+      end
+    end
+  end
 
   // channel input: the flit as sent, or as the injector changes it
   function automatic void inject(int port, logic [191:0] flit, bit fresh, bit continues_install);
@@ -1699,6 +1920,8 @@ module lnk_tb;
   // access that starts within four pclk cycles of it may still end with PSLVERR.
   real link_release_ns = -1.0e9;
   localparam real LINK_RELEASE_WINDOW_NS = 40.0;
+  localparam real CUT_STEP_NS = 2.5;
+  localparam real CUT_SPAN_NS = 60.0;
 
   task automatic release_resets(bit shortest);
     int rx_ps;
@@ -2052,6 +2275,41 @@ module lnk_tb;
     end
   endtask
 
+  // Each port installs a fresh frame in a set of its own bank and then offers
+  // that frame in every cycle, so no other port contends for its lookups and
+  // the first compressed one follows the commit as closely as ready allows.
+  task automatic commit_probe();
+    logic [39:0] frame;
+    bit          short;
+    note("commit to lookup: every port installs frames in its own bank and offers each again in every cycle");
+    commit_expected = 1;
+    commit_watch = 1;
+    for (int round = 0; round < COMMIT_ROUNDS; round++) begin
+      for (int port = 0; port < 8; port++) begin
+        frame = fresh_frame(port + 8 * random_below(8));
+        for (int word = 0; word < COMMIT_REPEATS; word++) begin
+          queue_word(port, frame, OUTCOME_ANY);
+        end
+      end
+      for (int port = 0; port < 8; port++) begin
+        wait_sent(port, 400);
+      end
+      short = 0;
+      for (int port = 0; port < 8; port++) begin
+        short = short || commit_measured[port] < COMMIT_CASES;
+      end
+      if (!short) begin
+        break;
+      end
+    end
+    wait_cycles(40);
+    commit_watch = 0;
+    for (int port = 0; port < 8; port++) begin
+      commit_unresolved[port] += commit_open[port].size();
+      commit_open[port].delete();
+    end
+  endtask
+
   function automatic longint total_certain_skips();
     longint sum;
     sum = 0;
@@ -2342,9 +2600,8 @@ module lnk_tb;
     drain(3000);
     receive_gaps(400);
 
-    // port 0 alone on a quiet band, then a bench far end on its receive side
+    // port 0 alone on a quiet band
     directed_port(0);
-    test_shadow();
   endtask
 
   // Holds each channel for single clk_rx cycles while the request words carry
@@ -2593,10 +2850,88 @@ module lnk_tb;
     for (int step = 16; step < 72; step += 4) begin
       interrupted_access(1, step, period_ns);
     end
+    cut_reads();
     wait_links_active(3000);
     traffic(70, POOL_UNIFORM);
     wait_cycles(400);
     drain(3000);
+  endtask
+
+  // Reads of ID, of one port's CTRL and of each page from 9 to 15, with
+  // rst_link_n asserted at each step from the rise of PSEL to past the end of
+  // an undisturbed read. Each read must end with PSLVERR or with the register's
+  // value, and one of pages 9 to 15 always with PSLVERR.
+  task automatic cut_reads();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] wrong;
+    bit          error;
+    bit          ended;
+    real         start_ns;
+    real         first_ns;
+    real         last_ns;
+    int          port;
+    int          errors;
+    int          values;
+    int          misses;
+    port = random_below(8);
+    @(posedge pclk);
+    start_ns = $realtime + 10.0;
+    apb_access(0, {4'd8, 6'd0, 2'b00}, '0, rdata, error, ended);
+    note($sformatf("rst_link_n swept over reads of ID, port %0d CTRL and pages 9 to 15, each undisturbed read %0.1f ns long",
+                   port, $realtime - start_ns));
+    if ($realtime - start_ns > CUT_SPAN_NS) begin
+      fail($sformatf("an undisturbed read took %0.1f ns, beyond the %0.1f ns of the sweep", $realtime - start_ns, CUT_SPAN_NS));
+    end
+    errors = 0;
+    values = 0;
+    for (int target = 0; target < 9; target++) begin
+      if (target == 0) begin
+        address = {4'd8, 6'd0, 2'b00};
+        value = TOP_ID;
+      end else if (target == 1) begin
+        address = port_address(port, REG_CTRL);
+        value = 32'h1;
+      end else begin
+        address = {4'(7 + target), 6'(random_below(64)), 2'b00};
+        value = '0;
+      end
+      misses = 0;
+      for (int step = 0; real'(step) * CUT_STEP_NS <= CUT_SPAN_NS; step++) begin
+        fork
+          apb_access(0, address, '0, rdata, error, ended);
+          begin
+            @(posedge pclk);
+            #(real'(step) * CUT_STEP_NS);
+            pulse_link_reset(40000);
+          end
+        join
+        if (ended && error) begin
+          errors++;
+        end else if (ended && address[11:8] <= 4'd8 && rdata === value) begin
+          values++;
+        end else if (ended) begin
+          if (misses == 0) begin
+            first_ns = real'(step) * CUT_STEP_NS;
+            wrong = rdata;
+          end
+          last_ns = real'(step) * CUT_STEP_NS;
+          misses++;
+        end
+
+        // the next read starts once the APB side has seen the release
+        #(LINK_RELEASE_WINDOW_NS + 5.0);
+      end
+      if (misses != 0) begin
+        fail($sformatf("APB read of %h with rst_link_n asserted %0.1f to %0.1f ns after PSEL rose ended %0d times without PSLVERR, the first with %h, %s",
+                       address, first_ns, last_ns, misses, wrong, address[11:8] <= 4'd8 ? $sformatf("not %h", value) : "which pages 9 to 15 never give"));
+      end
+    end
+    note($sformatf("cut reads: %0d ended with PSLVERR, %0d with the register's value", errors, values));
+    if (errors == 0 || values == 0) begin
+      fail("the sweep of rst_link_n gave no read with PSLVERR or none with the register's value, so it missed part of the transfer");
+    end
   endtask
 
   // one access cut by a reset after step times step_ns, then an access in the first cycle after
@@ -3099,6 +3434,72 @@ module lnk_tb;
     end else begin
       note($sformatf("port 0 delivered the far end's %0d words", 3 * SHADOW_GROUPS));
     end
+    shadow_rounds();
+  endtask
+
+  // a far end's request word of a frame, due at port 0's network side
+  function automatic logic [191:0] far_end_word(logic [39:0] frame);
+    sent_word_t entry;
+    entry.word = random192();
+    entry.word[NET_REQUEST_BIT] = 1'b1;
+    entry.word[51:12] = frame;
+    entry.generation = link_generation[0];
+    entry.cycle = cycle;
+    entry.plain = 0;
+    entry.outcome = OUTCOME_ANY;
+    expected[1].push_back(entry);
+    return entry.word;
+  endfunction
+
+  // Installs one at a time in the same session, each named by one compressed
+  // word once port 0's headers show its epoch committed. Sixty-four of them
+  // take the shadow copy's pointers around more than once at any accepted depth.
+  task automatic shadow_rounds();
+    logic [39:0]  frame;
+    logic [7:0]   index;
+    logic [3:0]   epoch;
+    logic [191:0] install_word;
+    logic [191:0] named_word;
+    logic [7:0]   bytes [$];
+    longint       sent;
+    int           delay;
+    int           waited;
+    note($sformatf("bench far end on port 0: %0d more installs, each named by a compressed word after its commit", SHADOW_ROUNDS));
+    for (int round = 0; round < SHADOW_ROUNDS; round++) begin
+      epoch = 4'(SHADOW_GROUPS + round + 1);
+      frame = fresh_frame(random_below(64));
+      index = {frame[5:0], 2'(random_below(4))};
+      install_word = far_end_word(frame);
+      named_word = far_end_word(frame);
+      bytes.delete();
+      append_word(bytes, {2'd2, 1'b1, 1'b0, epoch, index, install_word}, WORD_FULL_BYTES);
+      far_end_send(1, bytes);
+      sent = cycle;
+
+      // the compressed word 20 to 40 cycles later, and never before the commit shows
+      delay = 20 + random_below(21);
+      waited = 0;
+      while ((header_epoch[0] != epoch || cycle - sent < delay) && waited < COMMIT_CYCLES) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      if (header_epoch[0] != epoch) begin
+        fail($sformatf("port 0 showed no commit of the far end's install %0d (epoch %0d) in %0d cycles", round + 1, epoch, COMMIT_CYCLES));
+      end
+      bytes.delete();
+      append_word(bytes, {2'd3, 1'b0, 1'b0, 4'd0, 8'd0, named_word[191:52], index, named_word[11:0], 32'd0}, WORD_SHORT_BYTES);
+      far_end_send(1, bytes);
+    end
+    waited = 0;
+    while (words_due(1) != 0 && waited < 300) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (words_due(1) != 0) begin
+      fail($sformatf("port 0 delivered only %0d of the far end's last %0d words", 2 * SHADOW_ROUNDS - words_due(1), 2 * SHADOW_ROUNDS));
+    end else begin
+      note($sformatf("port 0 delivered the far end's %0d words of %0d installs in one session", 2 * SHADOW_ROUNDS, SHADOW_GROUPS + SHADOW_ROUNDS));
+    end
   endtask
 
   function automatic int words_due(int direction);
@@ -3122,7 +3523,6 @@ module lnk_tb;
     end
     test_pairs();
     drain(2000);
-    test_shadow();
   endtask
 
   // random faults of every kind together
@@ -3164,6 +3564,11 @@ module lnk_tb;
       end
     end
     $display("FIGURE tx_latency_max %0d", latency_max);
+    note($sformatf("hold-off watched to its end %0d times over the ports", holdoffs_checked));
+    if (holdoffs_checked == 0) begin
+      fail("no hold-off after rst_link_n was watched to its end");
+    end
+    report_commits();
     note($sformatf("lost %0d words at restarts, longest latency %0d cycles (port %0d, cycle %0d)",
                    total_lost(), latency_max, latency_port, latency_cycle));
     if (error_count != 0) begin
@@ -3173,6 +3578,27 @@ module lnk_tb;
     end
     $finish;
   endtask
+
+  // committing flits measured on each port, and the figure over them
+  function automatic void report_commits();
+    string line;
+    int    measured;
+    line = "";
+    measured = 0;
+    for (int port = 0; port < 8; port++) begin
+      line = {line, $sformatf(" %0d (%0d, %0d)", commit_measured[port], commit_exact[port], commit_unresolved[port])};
+      measured += commit_measured[port];
+      if (commit_expected && commit_measured[port] == 0) begin
+        fail($sformatf("port %0d measured no flit from its elastic buffer to the lookup", port));
+      end
+    end
+    note($sformatf("commit to lookup, flits measured (of them with an uncompressed lookup in the cycle before, and flits not measured) on ports 0 to 7:%s", line));
+    if (measured != 0) begin
+      note($sformatf("commit to lookup: at most %0d cycles; %0d flits queued behind earlier ones; widest gap before a first compressed lookup %0d cycles",
+                     commit_latency_max, commit_queued, commit_gap_max));
+      $display("FIGURE commit_lookup_max %0d", commit_latency_max);
+    end
+  endfunction
 
   function automatic longint total_lost();
     longint sum;
@@ -3210,6 +3636,13 @@ module lnk_tb;
         $finish;
       end
     endcase
+
+    // The probe ends every run, ahead of the far end that the dictionary and
+    // directed runs put on link 0.
+    commit_probe();
+    if (test_name == "dictionary" || test_name == "directed") begin
+      test_shadow();
+    end
     finish_run();
   end
 
