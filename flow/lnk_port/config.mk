@@ -127,3 +127,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Routing took hold at SS from +6 ps at the tree stage to -1.8 ps
 # (port-route-6), so hold is repaired once more on the routed database.
 export ECO_HOLD_MARGIN_PS = 8
+# Every signal net is routed again from its guide. With only the touched nets
+# unrouted, the detailed route of the repaired RTL's hold ECO stopped in its
+# third pass (DRT-1231, no access point on an ingress delay register's D, a
+# net that the ECO had not touched), as at the top (see eco_hold.tcl).
+export ECO_REROUTE_ALL = 1
