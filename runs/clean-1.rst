@@ -56,13 +56,38 @@ the chain passed the threshold ECO at that count. At ``719f4b9`` the chain
 restarted after its saved threshold ECO (``== ECO chain restarts after
 eco_vt``) with the clock ECO of ``runs/port-clock-eco-1.rst``.
 
-State
------
+Where it ended
+--------------
 
-At the time of this record the clock ECO had routed with no violation and
-the chain was in its hold ECO (485 violations after the router's first
-pass), at commit ``719f4b9``.
+The chain then finished its hold ECO (243 cells added or resized, routed with
+no violation) and wrote the views (``make views-lnk_port``, exit 0) on commit
+``719f4b9``. The project's own checks read that partition as follows (the
+sign-off command did not run on it):
 
-Not run yet: the partition's hold ECO on the clock ECO's database, its views,
-the top from synthesis to its threshold swaps, the sign-off command at each
-level and the project's own checks.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released partition (port-route-6)
+     - Rebuilt partition
+   * - setup slack at SS
+     - +6.9 ps
+     - +11.09 ps
+   * - hold slack at SS / TT / FF
+     - +11.8 / +5.8 / +0.2 ps
+     - +19.07 / +11.99 / +7.09 ps
+   * - clk_link skew with SRAM pins at SS (FF)
+     - 133.2 ps
+     - 104.83 ps (72.94 ps)
+   * - SRAM leads at SS, FF
+     - 46.5 and 63.5 ps
+     - 54.80 and 56.77 ps, 25.28 ps at FF for the odd SRAM
+   * - utilization, hold cells, SLVT share
+     - 52.3%, 2.85%, 23.9%
+     - 52.40%, 3.12%, 23.76%
+
+The top had not started when the machine that held ``build/`` was replaced,
+and its build folder went with it, so this run ended with the partition.
+Its threshold ECO still took its margin in seconds (about 0 ps, one round
+from -21.66 to +6.93 ps). The next clean run, with the repairs of commit
+``4a3309d``, is ``runs/clean-2.rst``.

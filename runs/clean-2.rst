@@ -1,0 +1,75 @@
+clean-2: both levels from a clean checkout, with the RTL repairs
+================================================================
+
+``make signoff`` runs in a fresh clone with an empty ``build/``, from commit
+``4a3309d``: the shadow copy's pointers wrap at PENDING_DEPTH, the flit
+builder resets to an init request, the APB bridge holds its read data
+through a clk_link reset, and the partition's threshold ECO takes its margin
+in ps. Every stage keeps its database, so a stopped run continues from the
+first stage whose result is missing. Where the run stopped on a fault of the
+flow, the fix was committed, pulled into the clone, and ``make signoff``
+started again. Each restart repeated nothing that had finished.
+
+Partition to routing
+--------------------
+
+Synthesis gave 37,559 cells (34,739 without buffers, ties and macros), 16
+more than the released RTL. The stages ran at 8 threads, unattended::
+
+   1_2_yosys         1 min 16 s
+   3_3_place_gp      2 min 6 s
+   4_1_cts          13 min 4 s    worst slack max 5.42, min 6.00
+   5_1_grt           4 min 50 s   overflow 0, 385,684 um
+   5_2_route        41 min 55 s   violations 15,550 / 2,021 / 1,467 / 41 / 5 / 5 / 0
+
+Threshold ECO
+-------------
+
+With the margin in ps the threshold ECO works as its setting says. Routing
+took setup at SS to -35.2 ps, and one round moved 82 cells to SLVT::
+
+   worst slack max -35.16
+   worst slack min 2.57
+   Threshold ECO: round 1, 82 cells to SLVT
+   worst slack max 16.03
+
+All paths then had more than the 15 ps margin, so no second round ran.
+
+Clock ECO
+---------
+
+The first start stopped::
+
+   Clock ECO: clock_eco_buffer_0 on clknet_3_7__leaf_clk_link_regs through BUFx12f_ASAP7_75t_L, registers spread over 71.6 ps (estimated)
+   Error: eco_clock.tcl, 306 Clock ECO: no tap for clock_eco_buffer_1 without the tree's double spacing
+
+Nine leaves stood 34 to 43 ps after the registers' mean at SS (limit 30 ps).
+Six of them, 153 registers on the east edge, hang on ``port_clock_buffer_1``,
+which the tree stage's port balance had placed on ``clknet_2_3_0``. The tap
+search walked up only through the tree's own ``clkbuf_`` drivers, so it found
+nothing above the port balance's buffer. Since commit ``18d08c6`` a port
+balance buffer that drives only late leaves is sized and hung on the best tap
+above it, and a branch with no tap is reported and left as built. The second
+start::
+
+   Clock ECO: port_clock_buffer_1 drives only late leaves, so it is sized and re-tapped in place of a new driver
+   Clock ECO: clock_eco_buffer_0 on clknet_2_3_0_clk_link_regs through BUFx12f_ASAP7_75t_L, registers spread over 68.3 ps (estimated)
+   Clock ECO: port_clock_buffer_1 on clknet_2_3_0_clk_link_regs through BUFx12f_ASAP7_75t_L, registers spread over 59.2 ps (estimated)
+   Clock ECO: sram_clock_tap_0 takes BUFx4f_ASAP7_75t_L, lead 50.3 ps SS, 33.0 ps FF
+   Clock ECO: sram_clock_tap_1 takes BUFx2_ASAP7_75t_L, lead 53.2 ps SS, 34.5 ps FF
+
+Its detailed route ended with no violation (447, 395, 395, 5, 0).
+
+Hold ECO
+--------
+
+The hold ECO started from +14.17 ps of setup and +2.86 ps of hold and added
+82 hold buffers. Its detailed route, with only the touched nets unrouted,
+stopped in its second optimization pass::
+
+   [ERROR DRT-1231] Pin u_tx/u_ingress/g_delay\[2\].data\[56\]$_DFF_P_/D does not have access point
+   Error: eco_hold.tcl, 160 DRT-1231
+
+That net was not touched by the ECO, as on top-route-5's ECO. Since commit
+``8d608dd`` the partition's hold ECO takes up every signal wire and routes
+from the guides (``ECO_REROUTE_ALL``), as the top's does.

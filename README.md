@@ -23,38 +23,51 @@ swaps change no shape that the picture shows), drawn by
 
 ## Status
 
-This is release 1.0 (tag `v1.0`). Both levels are **signed off**:
-`signoff run --release` gives SIGNOFF PASS at each level on its final
-database (`runs/release-1.0.rst`), run at commit `ece4d14`, from which the
-tagged commit differs only in its records and documents. `lnk_port` is the database of
-port-route-6 (flow of commit `745d013`); `lnk_top` is top-route-5 after its
-two routed ECO passes and its threshold swaps (`make eco3-lnk_top`, flow of
-commit `2acb377`). `make signoff` from a clean checkout has not been run for
-the release (see below).
+The design is **not signed off**. It is signed off when one `make signoff`
+run from a clean checkout gives SIGNOFF PASS at both levels and the
+project's own checks pass, and no such run has finished.
 
-Since the release, the flow gives the routed partition a clock ECO between
-its threshold and hold ECOs (`flow/scripts/eco_clock.tcl`,
-`runs/port-clock-eco-1.rst`), the testbench catches partition mutant 29, and
-`make formal` proves three of the other survivors equivalent. No signed-off
-database carries the clock ECO yet: the released databases above stand, and
-the ECO's figures come from a copy of port-route-6's database. A rebuild of
-both levels from a clean checkout with this flow has started
-(`runs/clean-1.rst`).
+Release 1.0 (tag `v1.0`) gave SIGNOFF PASS at each level with
+`signoff run --release` at commit `ece4d14` (`runs/release-1.0.rst`). Its
+databases were built stage by stage with the flow's make targets:
+`lnk_port` is port-route-6 (flow of commit `745d013`), `lnk_top` is
+top-route-5 after its two routed ECO passes and its threshold swaps (flow of
+commit `2acb377`). On them the project's own checks miss three targets, the
+flat clk_link tree at the top, the partition's own clk_link spread and SRAM
+leads, and the partition's utilization (figures in the table and under
+"What is open").
+
+Since the release the RTL has three repairs (commit `4a3309d`): the shadow
+copy's ring pointers wrap at PENDING_DEPTH, so that a depth that is not a
+power of two keeps every install; the flit builder resets to an init request,
+so that the first flit with a good CRC after `rst_link_n` is one; and the APB
+bridge holds its read data and error through a clk_link reset and lets the
+reset status override an acknowledge, so that a read cut by `rst_link_n` ends
+with PSLVERR or with the register's value. The partition's threshold ECO now
+takes its 15 ps margin in ps. No database of this RTL exists yet at either
+level: `make signoff` from a clean checkout of commit `4a3309d` has started
+(`runs/clean-2.rst`), and the figures of the release's databases below carry
+the RTL and flow from before the repairs.
 
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
-at most 229,000), derived in `doc/floorplan.rst`. The RTL is frozen at
-commit `2017e87` (`runs/rtl-freeze.rst`).
+at most 229,000), derived in `doc/floorplan.rst`. The RTL was frozen at
+commit `2017e87` (`runs/rtl-freeze.rst`), and the repairs above are the only
+RTL changes since.
 
 In the table, "release" is `signoff run --release` at commit `ece4d14` on
-the final databases, and "final top" is the top's final database, read by
-the project's own checks at the commit named.
+the release's databases, "final top" is the release's top database read by
+the project's own checks at the commit named, and "RTL" is the testbench on
+the repaired RTL. Layout figures of the release come from the RTL and flow
+before the repairs.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL, release |
-| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL, release |
-| network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL, release |
+| link throughput (`link_gbps`) | at least 212.5 Gb/s | 212.62 | testbench `workload`, RTL, `71cee59` |
+| lookups that win their bank (`lookup_win_pct`) | at least 50% | 80.49 | testbench `workload`, RTL, `71cee59` |
+| network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL, `71cee59` |
+| good flit out of the elastic buffer to the first lookup with its commit (`commit_lookup_max`) | at most 6 cycles | 4 (an upper bound, on every port, 32 flits a run) | the commit probe at the end of every testbench run, RTL, `71cee59` |
+| every word delivered unchanged at PENDING_DEPTH 24, 72 installs in one session | all pass | passes | `make test-depth` (testbench `directed`), RTL, `71cee59` |
 | `lnk_port` outline | at most 18,750 um2 | 18,732 um2 | release, port-route-6 |
 | `lnk_port` setup slack, routed, SS | 0 ps or more | +6.9 ps | release, port-route-6 |
 | `lnk_port` hold slack, SS / TT / FF | 0 ps or more | +11.8 / +5.8 / +0.2 ps | `make hold-reports`, port-route-6, `2acb377` |
@@ -75,71 +88,59 @@ the project's own checks at the commit named.
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS (over); SRAM leads 42.7 to 137.8 ps at SS (50 to 58), 8.8 ps at FF (27) | `scripts/checks/clock_tree.tcl`, final top, `2acb377` |
 | `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
-| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants` on the testbench of `54bb0f6`; `make test` at `719f4b9` leaves the same survivors |
-| mutant miters (`make formal`) | every miter as its table says | 4 of 7: three survivors proved equivalent and the visible change fails; 3 undecided at 25 minutes | `formal/run_miter.py`, one miter a run, on the files of `54bb0f6` |
-| line and branch coverage | 90% | partition 99.8% and 99.4%; top 99.8% and 99.3% | release |
+| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
+| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 and top 13 undecided at 25 minutes | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, the three undecided on the files of `54bb0f6` |
+| line and branch coverage | 90% | partition 99.76% and 99.35%; top 99.82% and 99.27% | RTL, `71cee59` |
 | scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final`, final top, `2acb377` |
-| two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, `ece4d14` |
-| `lnk_port` cells after synthesis | 23,000 estimated | 37,543 at PENDING_DEPTH 8 | release |
+| two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, RTL, `71cee59` |
+| `lnk_port` cells after synthesis | 23,000 estimated | 37,559 at PENDING_DEPTH 8 | clean-2, `4a3309d` |
 
 What is closed:
 
 - Specification, interface, constraints, floorplan, review tables (including
   the review of the top's clock trunk) and protocol models (`doc/`), and the
   chip integration guide (`doc/integration.rst`).
-- Lock, design, bench, coverage and mutants pass at both levels, and run in
-  CI, with the two-die link runs (`tb/lnk_pair_tb.sv`), which reproduce the
-  protocol models' counterexamples 1 and 2 and each die's reset alone.
-- RTL freeze (`runs/rtl-freeze.rst`).
-- The partition on the 52% outline from RTL to GDS and its views, with a
-  threshold ECO and a hold ECO on the routed database (`make views-lnk_port`
-  of the release's flow), signed off with SIGNOFF PASS.
-- The top on the same outline from its floorplan to GDS, with two routed ECO
-  passes and its threshold swaps (`make eco3-lnk_top`), signed off with
-  SIGNOFF PASS (`runs/top-route-5.rst`).
-- Flat timing across the hierarchy passes setup at SS and hold at SS, TT and
-  FF on the final top.
-- Hand-off views and their read-back (`make handoff`, `make handoff-check`),
-  per-corner hold reports at both levels and flat (`make hold-reports`), the
-  top's scan simulation, the four-state reset simulations of both levels
-  (`make xprop-lnk_port xprop-lnk_top`) and the unit table
-  (`doc/unit_area.rst`), all from the final databases.
+- Lock, design, bench, coverage and mutants pass at both levels on the
+  repaired RTL, and run in CI, with the two-die link runs
+  (`tb/lnk_pair_tb.sv`), which reproduce the protocol models' counterexamples
+  1 and 2 and each die's reset alone, and the run at PENDING_DEPTH 24
+  (`make test-depth`). Each repair has a testbench check that fails on the
+  RTL before it.
+- RTL freeze (`runs/rtl-freeze.rst`) and the three repairs since.
+- Release 1.0: both levels to GDS on the 52% outline, SIGNOFF PASS at each
+  level with `signoff run --release`, flat timing across the hierarchy at
+  SS, TT and FF, hand-off views and their read-back (`make handoff`,
+  `make handoff-check`), per-corner hold reports (`make hold-reports`), the
+  scan and four-state reset simulations of both levels and the unit table
+  (`doc/unit_area.rst`), all from the release's databases.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
 
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- The top's clock: flat clk_link skew 215.5 ps and insertion 612.5 ps at SS,
-  SRAM leads 42.7 to 137.8 ps at SS and down to 8.8 ps at FF, on the final
-  top; the partitions' own 133 ps spread sets most of the skew.
-- The partition's own clk_link spread (133 ps with its SRAM pins, its
-  registers from 156.9 to 290.0 ps behind the pin at SS) and SRAM leads; its
-  utilization is 0.3 points over 52%. The clock ECO takes the spread to
-  104.6 ps and both SS leads into the window on a copy of that database,
-  and leaves the odd SRAM 1.7 ps short of its FF lead
-  (`runs/port-clock-eco-1.rst`). Area recovery gave 15.6 of the 54 um2
-  that 52% needs.
-- `make signoff` from a clean checkout has started (`runs/clean-1.rst`):
-  the partition's synthesis to routing repeated port-route-6's routed
-  database byte for byte, and the chain was in its hold ECO at the last
-  commit. The committed hold ECO repairs to its 8 ps margin, where the
-  released partition's repaired to 0 ps, so the rebuilt partition will
-  differ from the released one. It was not run for the release: the top alone took more than ten hours from its
-  sources in top-route-4, and top-route-5 added two routed ECO passes of
-  more than two hours each. The released databases were built stage by stage
-  with the flow's make targets, and top-route-5's grid and port buffers were
-  applied to its tree-stage database (`flow/scripts/top_regrid.tcl`,
-  `port_buffer_align_run.tcl`), not by a run from the floorplan.
-- Six mutants survive within the mutant bars: at the top 1, 7 and 13, at
-  the partition 5, 21 and 27. Miters prove top 1 (under an APB timing model),
-  top 7 and partition 21 equivalent to the RTL. The miters of partition 5
-  and 27 and of top 13 end undecided at their 25-minute time-out, so
-  `make formal` fails; the reasons that doc/plan.rst gives for them are not
-  proved.
-- The bench runs take 47 s together at the top and 43 s at the partition,
-  over the 40 s that the sign-off command advises for its gate and mutant
-  checks.
+- Sign-off itself: no `make signoff` run from a clean checkout has finished.
+  clean-2 (`runs/clean-2.rst`, from commit `4a3309d`) has built the partition
+  to routing and through its threshold and clock ECOs, and was in its hold
+  ECO's detailed route at this commit. The top, the sign-off command at both
+  levels and the own checks on the result remain. The top alone took more
+  than ten hours from its sources in top-route-4, plus its routed ECO passes.
+- The top's clock on the release's database: flat clk_link skew 215.5 ps
+  and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
+  to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
+- The partition's own clock on the release's database: 133.2 ps of
+  clk_link skew with its SRAM pins and SRAM leads of 46.5 and 63.5 ps at SS.
+  The routed clock ECO, now in the partition's flow, took a copy of that
+  database to 104.6 ps, both SS leads into the window, and left the odd SRAM
+  1.7 ps short of its FF lead (`runs/port-clock-eco-1.rst`).
+- The partition's utilization on the release's database: 52.3%, 0.3 points
+  over 52%. Area recovery gave 15.6 of the 54 um2 that 52% needs.
+- Three mutants without a test or a proof: partition 5 and 27 and top 13.
+  Their miters end undecided at the 25-minute time-out, so `make formal`
+  fails; the reasons that the test plan gives for them are not proved.
+- The testbench's runs take 31.6 s together at the top on a quiet machine
+  and 37.3 s while a flow run shared it, close to the 40 s that the sign-off
+  command advises for its gate and mutant checks.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
 - In the project's own OpenSTA sessions in shift mode, registers behind a
@@ -147,6 +148,14 @@ What is open (each miss of the project's own checks stands in
   hold reports free `scan_en` (`scan/README.rst`); `signoff` times them.
 - Every SS and FF figure on a path through an SRAM rests on the SRAMs'
   typical-only Liberty views (`doc/integration.rst`).
+
+Scripts of the release's ECOs that a run from the floorplan does not use
+stay in `flow/scripts`, outside the build and CI: `top_regrid.tcl` and
+`port_buffer_align_run.tcl` rebuilt top-route-5's grid and aligned its port
+buffers on its tree-stage database at commit `ac0bd80`. The threshold swaps of
+`make eco3-lnk_top` (`ECO_VT_SWAP` in `flow/lnk_top/config.mk`) name cells of
+top-route-5 and ran at commit `2acb377`; they are still in `make signoff`,
+and are kept, changed or dropped once the new top is routed.
 
 ## Tools
 
@@ -172,6 +181,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make eco3-lnk_top` | the threshold swaps of `ECO_VT_SWAP` on the second pass's routed database, then the final report and GDS again |
 | `make handoff`, `make handoff-check`, `make hold-reports` | the hand-off views of each level under `build/handoff/`, their read-back, and hold reports at SS, TT and FF |
 | `make test-pair`, `make test-pair-faults` | the two-die link runs and their fault cases |
+| `make test-depth` | the testbench's `directed` run at PENDING_DEPTH 24, built from a copy of the package |
 | `make final-lnk_top` | the top to GDS on the routed partition's views |
 | `make signoff` | both levels from the sources to GDS, `signoff run` at each, the own checks and the scan simulations |
 | `make check-physical`, `make scan-checks` | the project's own physical checks and the gate-level scan and reset simulations |
