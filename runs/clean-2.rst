@@ -73,3 +73,71 @@ stopped in its second optimization pass::
 That net was not touched by the ECO, as on top-route-5's ECO. Since commit
 ``8d608dd`` the partition's hold ECO takes up every signal wire and routes
 from the guides (``ECO_REROUTE_ALL``), as the top's does.
+
+The third start restarted after the saved clock ECO (``== ECO chain
+restarts after eco_clock``). The hold ECO added or resized 202 cells, took up
+the wires of all 41,273 routed signal nets, and its detailed route ended with
+no violation (15,559, 2,332, 1,596, 46, 8, 8, 0) in about 40 minutes, as a
+full route of the partition takes. The views were then written one corner a
+run, and the top started from synthesis on them::
+
+   Views: clk_link registers at SS, mean 234.2 ps from the pin
+   Views: clk_link registers at TT, mean 175.2 ps from the pin
+   Views: clk_link registers at FF, mean 142.3 ps from the pin
+
+Own checks on the partition
+---------------------------
+
+The project's own checks read the finished partition in the clean clone
+(``make check-timing check-clock-tree hold-reports-lnk_port TIMING_LEVEL=lnk_port``,
+and ``utilization.tcl``, ``hold_cells.tcl`` and ``slvt_share.tcl`` on its
+``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - port-route-6 (release)
+     - clean-2
+   * - setup slack at SS
+     - 0 ps or more
+     - +6.9 ps
+     - +9.04 ps
+   * - hold slack at SS / TT / FF
+     - 0 ps or more
+     - +11.8 / +5.8 / +0.2 ps
+     - +13.78 / +12.19 / +5.17 ps
+   * - clk_link skew with SRAM pins, SS / FF
+     - 100 ps
+     - 133.2 ps at SS
+     - 114.85 ps (over) / 83.57 ps
+   * - SRAM leads at SS
+     - 50 to 58 ps
+     - 46.5 and 63.5 ps
+     - 50.3 and 54.8 ps
+   * - SRAM leads at FF
+     - 27 ps or more
+     - not recorded
+     - 33.0 and 35.6 ps
+   * - clk_rx skew and insertion at SS
+     - 80 ps, 350 ps
+     - 12.3 ps, 207.6 ps
+     - 11.62 ps, 208.0 ps
+   * - utilization, routed
+     - at most 52%
+     - 52.3%
+     - 52.43% (over)
+   * - hold cells, SLVT share
+     - under 10%, at most 32%
+     - 2.85%, 23.9%
+     - 3.11%, 24.52%
+
+The threshold ECO's real margin added 82 SLVT cells, and the share stays
+well under its limit. The skew miss is one register: ``clk_link`` spans
+195.1 ps (the odd SRAM, which leads by design) to 310.0 ps at
+``u_tx/u_replay/read_odd_q``, 60 ps after the registers' mean of 249.9 ps.
+That register sits 58 um west of its leaf, ``clkbuf_leaf_42``, which the
+clock ECO hung with two other late leaves on ``clock_eco_buffer_0``. The
+ECO judges a leaf by the mean of its registers, so one register far from
+its leaf stays late.
