@@ -127,6 +127,22 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Routing took hold at SS from +6 ps at the tree stage to -1.8 ps
 # (port-route-6), so hold is repaired once more on the routed database.
 export ECO_HOLD_MARGIN_PS = 8
+# Slew, then setup (to the threshold ECO's margin), are repaired before hold,
+# and a register clock pin over CLOCK_SINK_SLEW_PS at SS gets a buffer of its
+# own (clock_sink_slew.tcl).
+# On the repaired RTL's partition (clean-2) a 94-load enable in u_rx/u_decomp
+# broke the 0.32 ns slew limit at 33 pins once routed, and
+# u_tx/u_replay/read_odd_q, 58 um from its leaf buffer, had 69.7 ps of clock
+# slew at SS and 62.6 ps at TT against 60 ps. Its slew at SS is barely above
+# that at TT, so the sink limit is taken below 60; every other register clock
+# pin stood under 39 ps at SS.
+export ECO_REPAIR_DESIGN      = 1
+export ECO_SLEW_MARGIN        = 25
+export ECO_REPAIR_SETUP       = 1
+export ECO_CLOCK_SINK_SLEW    = 1
+export CLOCK_SINK_SLEW_CLOCK  = clk_link
+export CLOCK_SINK_SLEW_PS     = 55
+export CLOCK_SINK_SLEW_BUFFER = BUFx2_ASAP7_75t_SL
 # Every signal net is routed again from its guide. With only the touched nets
 # unrouted, the detailed route of the repaired RTL's hold ECO stopped in its
 # third pass (DRT-1231, no access point on an ingress delay register's D, a
