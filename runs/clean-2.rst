@@ -141,3 +141,37 @@ That register sits 58 um west of its leaf, ``clkbuf_leaf_42``, which the
 clock ECO hung with two other late leaves on ``clock_eco_buffer_0``. The
 ECO judges a leaf by the mean of its registers, so one register far from
 its leaf stays late.
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/lnk_port.toml -j 4`` in the clean clone, on that
+partition::
+
+   FAIL  electrical   7 of 13 items passed
+   FAIL  clocks       14 of 16 items passed
+   FAIL  record       17 of 18 items passed
+   SIGNOFF FAIL lnk_port (not signed off): 25 passed; failed: clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every other group passed, DRC, LVS, IR, equivalence, gatesim, slack
+(setup +9.0 ps at SS, hold +5.2 ps at FF) and port skew (31.1 ps at SS)
+among them. The failures:
+
+* Signal slew at every corner: 33 pins over 0.32 ns at SS, all on one net,
+  ``u_rx/u_decomp/_02794_`` (94 loads, driven by an INVx11 in SLVT), worst
+  0.349 ns at SS and 0.362 ns at FF. The partition's hold ECO ran no slew
+  repair.
+* Clock slew at TT: ``u_tx/u_replay/read_odd_q``, 62.6 ps against 60 ps (1 of
+  8,437 pins), the register that also sets the skew. Its slew at SS is
+  69.7 ps, barely above TT, where every other register clock pin is under
+  39 ps.
+* Record: ``bench_commit_lookup_max`` is not yet in ``runs/signoff.csv``,
+  which only ``signoff run --record`` writes.
+
+Since commit ``f862932`` the partition's hold ECO repairs slew (25% margin)
+and setup (15 ps) before hold, and gives a register clock pin over 55 ps at
+SS a BUFx2 of its own, as the top's second routed pass does. The hold step's
+database of this run was moved aside, with its ECO stamp removed, so that
+``make signoff`` restarted the chain after its saved clock ECO. The restart
+stopped the top in its clock tree stage, and the top starts again from
+synthesis on the new views.

@@ -11,12 +11,14 @@ shared dictionary banks, the committed copies and the APB registers.
 
 ![Routed lnk_port](doc/images/lnk_port_routed.png)
 
-The picture shows `lnk_port` after routing in `runs/port-route-6`, drawn by
+The picture shows `lnk_port` of the repaired RTL after routing and its three
+ECOs, from `make signoff` in a clean checkout (`runs/clean-2.rst`), drawn by
 `make image-lnk_port-routed`: transmit cells in green along the northern half,
 receive cells in yellow along the southern half next to the band, the port
-registers in grey, and the two replay SRAMs at the east end. The same
-partition after placement on its former outline (`runs/port-place-3`) is in
-`doc/images/lnk_port_placed.png`, and the routed top of `runs/top-route-5` in
+registers in grey, and the two replay SRAMs at the east end. The partition
+of the frozen RTL after placement on its former outline (`runs/port-place-3`)
+is in `doc/images/lnk_port_placed.png`, and the release's routed top
+(`runs/top-route-5`) in
 `doc/images/lnk_top_routed.png` (after its first threshold swap; the later
 swaps change no shape that the picture shows), drawn by
 `flow/scripts/layout_image.tcl` as `make image-lnk_top-routed` does.
@@ -80,6 +82,7 @@ before the repairs.
 | `lnk_port` of the repaired RTL: setup at SS, hold at SS / TT / FF | 0 ps or more | +9.04 ps, +13.78 / +12.19 / +5.17 ps | `make check-timing hold-reports-lnk_port TIMING_LEVEL=lnk_port`, clean-2, flow of `8d608dd` |
 | `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 114.85 ps at SS (over; 83.57 ps at FF), 50.3 and 54.8 ps, 33.0 and 35.6 ps | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `8d608dd` |
 | `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.43% (over), 3.11%, 24.52% | `scripts/checks`, clean-2, `8d608dd` |
+| `lnk_port` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew (33 pins on one net, 0.349 ns at SS), clock slew (62.6 ps at TT, one pin), record (`bench_commit_lookup_max` not yet recorded); 25 groups pass, setup +9.0 ps at SS, hold +5.2 ps at FF | `signoff run signoff/lnk_port.toml`, clean-2, `8d608dd` |
 | `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
 | `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
@@ -124,11 +127,15 @@ What is open (each miss of the project's own checks stands in
 
 - Sign-off itself: no `make signoff` run from a clean checkout has finished.
   clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
-  `18d08c6` and `8d608dd` taken in on restarts) has built the partition with
-  its three ECOs and views, and the top had reached its clock tree at this
-  commit. The top's tree, routing and ECOs, the sign-off command at the top,
-  and the own checks across the hierarchy remain. The top alone took more
-  than ten hours from its sources in top-route-4, plus its routed ECO passes.
+  `18d08c6`, `8d608dd` and `f862932` taken in on restarts) built the
+  partition with its three ECOs and views. The sign-off command failed that
+  partition on signal slew (33 pins of one 94-load net, 0.349 ns at SS
+  against 0.32) and on clock slew (one register, 62.6 ps at TT against 60).
+  Its hold ECO, which now repairs both, was running again at this commit,
+  and the top starts again on its views. The top's tree, routing and ECOs,
+  the sign-off command at both levels and the own checks across the
+  hierarchy remain. The top alone took more than ten hours from its sources
+  in top-route-4, plus its routed ECO passes.
 - The top's clock on the release's database: flat clk_link skew 215.5 ps
   and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
   to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
