@@ -175,3 +175,44 @@ database of this run was moved aside, with its ECO stamp removed, so that
 ``make signoff`` restarted the chain after its saved clock ECO. The restart
 stopped the top in its clock tree stage, and the top starts again from
 synthesis on the new views.
+
+The fourth start restarted after the saved clock ECO again, with the new
+hold ECO::
+
+   Clock sink slew: u_tx/u_replay/read_odd_q$_SDFF_PN0_/CLK at 71.4 ps, buffer clock_sink_buffer_0 from clknet_leaf_42_clk_link_regs
+   Clock sink slew: u_tx/u_replay/read_odd_q$_SDFF_PN0_/CLK now 9.5 ps (its new net timed on its pins)
+   [INFO RSZ-0034] Found 40 slew violations.
+   [INFO RSZ-0038] Inserted 37 buffers in 37 nets.
+   worst slack max 18.99
+   Hold ECO: 246 cells added or resized
+
+Its detailed route of every net ended with no violation (15,643, 2,201,
+1,561, 40, 13, 13, 0), and the views were written again. The own checks on
+that partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first hold ECO (``8d608dd``)
+     - second hold ECO (``f862932``)
+   * - setup slack at SS
+     - +9.04 ps
+     - +12.29 ps
+   * - hold slack at SS / TT / FF
+     - +13.78 / +12.19 / +5.17 ps
+     - +15.97 / +12.05 / +5.01 ps
+   * - clk_link skew with SRAM pins at SS
+     - 114.85 ps
+     - 135.49 ps
+   * - SRAM leads at SS
+     - 50.3 and 54.8 ps
+     - 50.33 and 55.06 ps
+   * - utilization, hold cells, SLVT share
+     - 52.43%, 3.11%, 24.52%
+     - 52.47%, 3.10%, 24.52%
+
+The sink buffer clocks ``read_odd_q`` later still, so the skew grew by
+20.6 ps. The clock check stopped at its SS miss, so the FF figures of this
+partition were not read. Its sign-off run was still running when this record
+was written.

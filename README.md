@@ -79,10 +79,10 @@ before the repairs.
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
 | `lnk_port` clk_link skew with SRAM pins, SRAM leads, with the clock ECO | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 104.6 ps (over), 56.5 and 54.8 ps, 32.6 and 25.3 ps (under) | `scripts/checks/clock_tree.tcl`, port-clock-eco-1 on a copy of port-route-6, `719f4b9` |
 | `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
-| `lnk_port` of the repaired RTL: setup at SS, hold at SS / TT / FF | 0 ps or more | +9.04 ps, +13.78 / +12.19 / +5.17 ps | `make check-timing hold-reports-lnk_port TIMING_LEVEL=lnk_port`, clean-2, flow of `8d608dd` |
-| `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 114.85 ps at SS (over; 83.57 ps at FF), 50.3 and 54.8 ps, 33.0 and 35.6 ps | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `8d608dd` |
-| `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.43% (over), 3.11%, 24.52% | `scripts/checks`, clean-2, `8d608dd` |
-| `lnk_port` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF FAIL: slew (33 pins on one net, 0.349 ns at SS), clock slew (62.6 ps at TT, one pin), record (`bench_commit_lookup_max` not yet recorded); 25 groups pass, setup +9.0 ps at SS, hold +5.2 ps at FF | `signoff run signoff/lnk_port.toml`, clean-2, `8d608dd` |
+| `lnk_port` of the repaired RTL: setup at SS, hold at SS / TT / FF | 0 ps or more | +12.29 ps, +15.97 / +12.05 / +5.01 ps | `make check-timing hold-reports-lnk_port TIMING_LEVEL=lnk_port`, clean-2, flow of `f862932` |
+| `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 135.49 ps at SS (over), 50.33 and 55.06 ps at SS; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `f862932` |
+| `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.47% (over), 3.10%, 24.52% | `scripts/checks`, clean-2, `f862932` |
+| `lnk_port` of the repaired RTL: sign-off, first hold ECO | SIGNOFF PASS | SIGNOFF FAIL: slew (33 pins on one net, 0.349 ns at SS), clock slew (62.6 ps at TT, one pin), record (`bench_commit_lookup_max` not yet recorded); 25 groups pass, setup +9.0 ps at SS, hold +5.2 ps at FF | `signoff run signoff/lnk_port.toml`, clean-2, `8d608dd` |
 | `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
 | `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
@@ -131,20 +131,21 @@ What is open (each miss of the project's own checks stands in
   partition with its three ECOs and views. The sign-off command failed that
   partition on signal slew (33 pins of one 94-load net, 0.349 ns at SS
   against 0.32) and on clock slew (one register, 62.6 ps at TT against 60).
-  Its hold ECO, which now repairs both, was running again at this commit,
-  and the top starts again on its views. The top's tree, routing and ECOs,
+  Its hold ECO, which now repairs both, has run again, the views are
+  written, and the top had started again on them at this commit; the
+  partition's sign-off run on that database had not finished. The top's tree, routing and ECOs,
   the sign-off command at both levels and the own checks across the
   hierarchy remain. The top alone took more than ten hours from its sources
   in top-route-4, plus its routed ECO passes.
 - The top's clock on the release's database: flat clk_link skew 215.5 ps
   and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
   to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
-- The partition's own clock: 114.85 ps of clk_link skew at SS with its SRAM
+- The partition's own clock: 135.49 ps of clk_link skew at SS with its SRAM
   pins on clean-2's partition (133.2 ps on the release's). Its SRAM leads
-  now meet their window at SS and their floor at FF. The skew is one
-  register, `u_tx/u_replay/read_odd_q`, 58 um from its leaf and 60 ps after
-  the registers' mean.
-- The partition's utilization: 52.43% on clean-2's partition (52.3% on the
+  meet their window at SS. The skew is one register,
+  `u_tx/u_replay/read_odd_q`, 58 um from its leaf, 60 ps after the
+  registers' mean before its clock slew buffer and later after it.
+- The partition's utilization: 52.47% on clean-2's partition (52.3% on the
   release's), against 52%. Area recovery gave 15.6 of the 54 um2 that 52%
   needed on the release's partition.
 - Three mutants without a test or a proof: partition 5 and 27 and top 13.
@@ -185,7 +186,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 28 minutes from a clean clone with an empty HOME, at commit `71cee59`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 28 minutes from a clean clone with an empty HOME, at commit `772f03a`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold, clock and hold ECOs on its routed database (a stopped chain restarts after its last finished step), then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
