@@ -28,7 +28,15 @@ results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 .PHONY: test-flow check-floorplan power-sources-lnk_top
 
 # Synthesis, cell count and scan swap
+# ORFS reads the partition's Liberty views only from its corner lists, so no
+# stage of the top depends on them by date. Views newer than the top's
+# synthesis send the top back to its start instead, because its clock tree is
+# balanced against the views' clock latency.
 synth-lnk_port synth-lnk_top: synth-%:
+	if [ $* = lnk_top ] && [ $(views_stamp) -nt $(call results,lnk_top)/1_synth.odb ] && [ -e $(call results,lnk_top)/1_synth.odb ]; then \
+	  echo "== partition views newer than the top's synthesis, so the top starts again"; \
+	  rm -rf $(FLOW_BUILD)/lnk_top/results $(FLOW_BUILD)/lnk_top/logs $(FLOW_BUILD)/lnk_top/objects $(FLOW_BUILD)/lnk_top/reports; \
+	fi
 	$(call orfs,$*) synth
 	if [ ! $(call results,$*)/1_synth.scan -nt $(call results,$*)/1_synth.odb ]; then \
 	  $(call orfs_run,$*,cell_count.tcl) && \
