@@ -212,6 +212,16 @@ that partition:
      - 52.43%, 3.11%, 24.52%
      - 52.47%, 3.10%, 24.52%
 
+The top did not start again on the new views, as this record had assumed.
+ORFS reads the partition's Liberty views only from its corner lists, which
+no stage depends on by date, so make took the top's clock-tree database,
+built at 4 threads in 35 minutes on the first hold ECO's views, straight
+into global routing. Since commit ``2b01e4e`` the top's build is cleared
+when the partition's views are newer than its synthesis, and ``make
+signoff`` was started again::
+
+   == partition views newer than the top's synthesis, so the top starts again
+
 The sink buffer clocks ``read_odd_q`` later still, so the skew grew by
 20.6 ps. The clock check stopped at its SS miss, so the FF figures of this
 partition were not read. Its sign-off run was still running when this record

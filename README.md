@@ -127,13 +127,13 @@ What is open (each miss of the project's own checks stands in
 
 - Sign-off itself: no `make signoff` run from a clean checkout has finished.
   clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
-  `18d08c6`, `8d608dd` and `f862932` taken in on restarts) built the
+  `18d08c6`, `8d608dd`, `f862932` and `2b01e4e` taken in on restarts) built the
   partition with its three ECOs and views. The sign-off command failed that
   partition on signal slew (33 pins of one 94-load net, 0.349 ns at SS
   against 0.32) and on clock slew (one register, 62.6 ps at TT against 60).
   Its hold ECO, which now repairs both, has run again, the views are
-  written, and the top had started again on them at this commit; the
-  partition's sign-off run on that database had not finished. The top's tree, routing and ECOs,
+  written, and the top had started again from synthesis on them at this
+  commit; the partition's sign-off run on that database had not finished. The top's tree, routing and ECOs,
   the sign-off command at both levels and the own checks across the
   hierarchy remain. The top alone took more than ten hours from its sources
   in top-route-4, plus its routed ECO passes.
