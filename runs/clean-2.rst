@@ -224,5 +224,26 @@ signoff`` was started again::
 
 The sink buffer clocks ``read_odd_q`` later still, so the skew grew by
 20.6 ps. The clock check stopped at its SS miss, so the FF figures of this
-partition were not read. Its sign-off run was still running when this record
-was written.
+partition were not read.
+
+The sign-off run on that partition started in the clean checkout stopped
+when the session that ran it ended, after its routing group. It ran again
+from the checkout of commit ``34b7146``, whose RTL, flow and signoff
+configuration are those of the clean checkout, on the same database, as
+``signoff run signoff/lnk_port.toml -j 8 --record``::
+
+   PASS  clocks       16 of 16 items passed, 315 s
+   PASS  electrical   13 of 13 items passed, 80 s
+   PASS  slack        39 of 39 items passed, 82 s
+   PASS  drc          3 of 3 items passed, 531 s
+   PASS  mutants      2 of 2 items passed, 842 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6294.9 ... setup_slack_ns=0.01229 hold_slack_ns=0.005008 ...
+   SIGNOFF PASS lnk_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the partition's sign-off on the repaired RTL, and its figures are
+now the partition's rows of ``runs/signoff.csv``. The mutant survivors are
+partition 5, 21 and 27, as before. The project's own checks above still miss
+two targets on it, the clk_link skew with the SRAM pins (135.49 ps) and the
+utilization (52.47%); ``signoff`` judges the port skew and the clock slew,
+which pass, and neither of those two.

@@ -46,10 +46,10 @@ so that the first flit with a good CRC after `rst_link_n` is one; and the APB
 bridge holds its read data and error through a clk_link reset and lets the
 reset status override an acknowledge, so that a read cut by `rst_link_n` ends
 with PSLVERR or with the register's value. The partition's threshold ECO now
-takes its 15 ps margin in ps. No database of this RTL exists yet at either
-level: `make signoff` from a clean checkout of commit `4a3309d` has started
-(`runs/clean-2.rst`), and the figures of the release's databases below carry
-the RTL and flow from before the repairs.
+takes its 15 ps margin in ps. `make signoff` from a clean checkout of commit
+`4a3309d` (`runs/clean-2.rst`) has built the partition of this RTL, which
+gives SIGNOFF PASS; its top is not yet laid out, so the top's figures below
+are the release's and carry the RTL and flow from before the repairs.
 
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
@@ -82,7 +82,7 @@ before the repairs.
 | `lnk_port` of the repaired RTL: setup at SS, hold at SS / TT / FF | 0 ps or more | +12.29 ps, +15.97 / +12.05 / +5.01 ps | `make check-timing hold-reports-lnk_port TIMING_LEVEL=lnk_port`, clean-2, flow of `f862932` |
 | `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 135.49 ps at SS (over), 50.33 and 55.06 ps at SS; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `f862932` |
 | `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.47% (over), 3.10%, 24.52% | `scripts/checks`, clean-2, `f862932` |
-| `lnk_port` of the repaired RTL: sign-off, first hold ECO | SIGNOFF PASS | SIGNOFF FAIL: slew (33 pins on one net, 0.349 ns at SS), clock slew (62.6 ps at TT, one pin), record (`bench_commit_lookup_max` not yet recorded); 25 groups pass, setup +9.0 ps at SS, hold +5.2 ps at FF | `signoff run signoff/lnk_port.toml`, clean-2, `8d608dd` |
+| `lnk_port` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; setup +12.3 ps at SS, hold +5.0 ps at FF, cell area 6,294.9 um2; the figures are `runs/signoff.csv` | `signoff run signoff/lnk_port.toml --record`, clean-2's partition (flow of `f862932`), at `34b7146` |
 | `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
 | `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
@@ -128,15 +128,11 @@ What is open (each miss of the project's own checks stands in
 - Sign-off itself: no `make signoff` run from a clean checkout has finished.
   clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
   `18d08c6`, `8d608dd`, `f862932` and `2b01e4e` taken in on restarts) built the
-  partition with its three ECOs and views. The sign-off command failed that
-  partition on signal slew (33 pins of one 94-load net, 0.349 ns at SS
-  against 0.32) and on clock slew (one register, 62.6 ps at TT against 60).
-  Its hold ECO, which now repairs both, has run again, the views are
-  written, and the top had started again from synthesis on them at this
-  commit; the partition's sign-off run on that database had not finished. The top's tree, routing and ECOs,
-  the sign-off command at both levels and the own checks across the
-  hierarchy remain. The top alone took more than ten hours from its sources
-  in top-route-4, plus its routed ECO passes.
+  partition with its three ECOs and views, and the sign-off command gives
+  that partition SIGNOFF PASS. The top was started again from synthesis on
+  the partition's views; its routing and ECOs, its sign-off run and the own
+  checks across the hierarchy remain. The top alone took more than ten hours
+  from its sources in top-route-4, plus its routed ECO passes.
 - The top's clock on the release's database: flat clk_link skew 215.5 ps
   and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
   to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
