@@ -247,3 +247,14 @@ partition 5, 21 and 27, as before. The project's own checks above still miss
 two targets on it, the clk_link skew with the SRAM pins (135.49 ps) and the
 utilization (52.47%); ``signoff`` judges the port skew and the clock slew,
 which pass, and neither of those two.
+
+The project's gate-level checks on the same partition, in the clean checkout
+(``make -k scan-sim-lnk_port xprop-lnk_port hold-reports-lnk_port
+SCAN_STAGE=6_final``)::
+
+   SCAN PASS lnk_port: 4 chains
+   XPROP PASS lnk_port: 7 control outputs known in 600 clk_link cycles after reset
+   hold_SS: PASS   (hold WNS 16.0 ps)
+   hold_TT: PASS
+   hold_FF: PASS   (hold WNS 5.0 ps, u_tx/u_ingress g_delay[1] -> g_delay[2])
+   hold_cells: PASS
