@@ -755,20 +755,30 @@ both must fail.
        and none in which a word ends while 8 words are reserved), ``scan_en``
        low
      - partition 27
-     - undecided at the 25-minute time-out
+     - undecided at a 90-minute time-out
    * - ``rollback_window_end``
      - ``lnk_tx_ingress``, ``lnk_pending_table``, ``lnk_tx_compress`` and
        ``lnk_replay_store``
      - rollback window closed in the first cycle of the replay
      - the packer's and flit builder's signals free, ``scan_en`` low
      - partition 5
-     - undecided at the 25-minute time-out
+     - undecided at a 90-minute time-out
    * - ``packer_next_gate``
      - ``lnk_tx``
      - the packer's second word register loaded in every cycle
      - none
      - top 13
-     - undecided at the 25-minute time-out
+     - fails: the counterexample holds ``scan_en`` high in functional
+       cycles and changes inputs while ``clk`` is high
+   * - ``packer_next_gate_func``
+     - ``lnk_tx`` in ``transmit_path``
+     - as ``packer_next_gate``
+     - ``scan_en`` low; every input changes only at a rising edge of
+       ``clk``, and the reset falls at any time and rises at an edge, as
+       it leaves ``lnk_reset_sync``
+     - top 13
+     - fails: the only difference is on the replay SRAMs' write data,
+       from the moment the reset falls between two edges
    * - ``apb_port_select_hold``
      - ``lnk_apb``
      - bit 7 of ``port_select`` inverted at the start of a top-page or
@@ -783,9 +793,14 @@ both must fail.
      - none
      - fails, as it must
 
-The three undecided miters make ``make formal`` fail, and they stay in the
-table as misses. Reading the RTL gives a reason for each, but none of these
-reasons is proved:
+Four miters end otherwise than the table's first column expects, and each
+makes ``make formal`` fail: the two undecided ones and both miters of top
+13. They stay in the table as misses. The miter compares the SRAM pins at
+every step, not only at the edge at which an SRAM samples them, so a
+difference on the write data between two edges is not shown to reach an
+SRAM. Neither counterexample of top 13 therefore shows that the mutant can
+be seen at the port, and neither proves the reason below. Reading the RTL
+gives a reason for each of the three, but none of these reasons is proved:
 
 * Slot 1 is reloaded only while it is the next free slot. It can then hold a
   word only with all eight slots full and the output register empty, which

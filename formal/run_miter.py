@@ -57,6 +57,13 @@ MITERS = {
         "new": "assign replay_done = replaying & ~nak_start;",
         "expect": "PASS",
     },
+    "packer_next_gate_func": {
+        "top": "transmit_path", "rtl": TX, "extra": ["transmit_path.sv"], "boxes": ["lnk_ram_64x256"],
+        "file": "port/lnk_tx_packer.sv",
+        "old": ".enable  (next_load),",
+        "new": ".enable  (1'b1),",
+        "expect": "PASS",
+    },
     "apb_port_select_hold": {
         "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
         "file": "top/lnk_apb.sv",
