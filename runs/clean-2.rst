@@ -258,3 +258,50 @@ SCAN_STAGE=6_final``)::
    hold_TT: PASS
    hold_FF: PASS   (hold WNS 5.0 ps, u_tx/u_ingress g_delay[1] -> g_delay[2])
    hold_cells: PASS
+
+The top
+-------
+
+The top started again from synthesis on the partition's second views at
+20:40 and ran at 4 threads to the tree and 8 for routing (``make
+final-lnk_top``), with the flow of commit ``2b01e4e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis
+     - 26,560 cells (23,672 without buffers, ties and SRAMs)
+   * - placement (``placed_timing``)
+     - setup -190.0 ps at SS on the crossbar's port_maint fan-out into
+       the banks, hold -19.9 ps at FF, on placement estimates
+   * - tree (4_1_cts, 47 min)
+     - worst slack -12.61 ps (setup) and +15.00 ps (hold) after the
+       tree's own repair, 3,566 hold buffers
+   * - global route (17 min)
+     - no overflow on any layer (M2 13.7%, M3 19.5%), 975,566 um
+   * - detailed route (59 min, 18.8 GB)
+     - 10,053 violations after the first pass, 0 after the sixth
+
+The project's own checks on that routed top, before its ECOs::
+
+   setup WNS at slow                                 10.17 ps  at least 0  ok     (flat)
+   hold WNS at slow                                   9.96 ps  at least 0  ok     (flat)
+   hold WNS at fast                                 -13.78 ps  at least 0  FAIL   (flat)
+   hold WNS at TT                                     2.19 ps               ok    (flat)
+   hold WNS at FF                                    -9.35 ps  at least 0  FAIL   (top, partition views)
+   clk_link skew at slow                            202.80 ps  at most 100  FAIL  (flat)
+   clk_link insertion delay at slow                 623.00 ps  at most 600  FAIL  (flat)
+   hold cells, share of standard-cell area            6.18 %   under 10  ok
+   SLVT instances, share of standard cells           16.54 %   at most 32  ok
+   channels                                          pass (at most 9.72 um)
+
+The flat FF misses are the APB bridge's request and write registers into
+port 0's register unit (-13.8 and -12.0 ps) and one crossbar grant
+(-2.5 ps); the partitions' own worst hold, +5.0 ps at FF in
+``u_tx/u_ingress``, reads the same flat as alone. The partition views give
+the bridge's path 4.5 ps more than flat timing does. The flat clock misses
+are those of the release: the partitions' own spread (135.5 ps in each copy,
+from the one late register) and the band's SRAMs, 420.2 ps against registers
+up to 623.0 ps.

@@ -95,7 +95,7 @@ before the repairs.
 | `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
 | mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
-| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 and top 13 undecided at 25 minutes | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, the three undecided on the files of `54bb0f6` |
+| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 undecided at 90 minutes; both miters of top 13 fail on replay SRAM write data that no clock edge is shown to sample | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, the others on the repaired RTL at `04d7613` (`runs/formal-1.rst`) |
 | line and branch coverage | 90% | partition 99.76% and 99.35%; top 99.82% and 99.27% | RTL, `71cee59` |
 | scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final`, final top, `2acb377` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, RTL, `71cee59` |
@@ -145,8 +145,12 @@ What is open (each miss of the project's own checks stands in
   release's), against 52%. Area recovery gave 15.6 of the 54 um2 that 52%
   needed on the release's partition.
 - Three mutants without a test or a proof: partition 5 and 27 and top 13.
-  Their miters end undecided at the 25-minute time-out, so `make formal`
-  fails; the reasons that the test plan gives for them are not proved.
+  The miters of the first two end undecided at a 90-minute time-out. Both
+  miters of top 13 fail, the functional-mode one only on the replay SRAMs'
+  write data from the moment the reset falls, which the miter compares at
+  every step rather than at the SRAMs' clock edge, so neither shows the
+  mutant at the port (`runs/formal-1.rst`). `make formal` fails on these
+  four; the reasons that the test plan gives are not proved.
 - The testbench's runs take 31.6 s together at the top on a quiet machine
   and 37.3 s while a flow run shared it, close to the 40 s that the sign-off
   command advises for its gate and mutant checks.
