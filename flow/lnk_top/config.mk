@@ -197,26 +197,14 @@ export CLOCK_SINK_SLEW_PS       = 70
 export CLOCK_SINK_SLEW_BUFFER   = BUFx2_ASAP7_75t_SL
 # Threshold swaps on the second pass's routed database (eco3-lnk_top in
 # flow/flow.mk, flow/scripts/eco_vt_swap.tcl), as instance:master pairs.
-# u_band/u_copy5/rd_frame[1], a scan-out register and so a port register,
-# stood 48.7 ps behind the mean of the clk_link registers at SS after the
-# second pass (limit 45.15 ps): the clock sink buffer that it got for its
-# slew added more delay on the routed wires than the ECO estimated. Its copy's
-# frame clock gate in SLVT in place of RVT puts it 18.4 ps behind at SS and
-# 22.1 ps at FF (timed on the routed parasitics), with setup and hold
-# slack unchanged (+16.0 and +6.9 ps).
-# Flat timing across the hierarchy then missed hold on two boundary paths
-# that have no top cell to delay: u_port3's lookup request set into the
-# crossbar's port_row[1] (-2.84 ps at SS) and u_port5's cpy_wr_frame[25]
-# into u_copy5's access register (-0.43 ps at FF, already behind three RVT
-# hold buffers). Their capture clocks are moved earlier instead: the leaf
-# buffer and the clock gate in SLVT on each branch. Flat hold becomes +9.2 ps
-# at SS and +0.6 ps at FF with setup unchanged (+2.2 ps at SS); the paths
-# launched from these registers keep at least 14.7 ps of hold at FF.
-export ECO_VT_SWAP = u_band/u_copy5/u_frame_icg/u_cell:ICGx1_ASAP7_75t_SL \
-  u_band/u_copy5/u_access_icg/u_cell:ICGx1_ASAP7_75t_SL \
-  clkbuf_2_0__f_u_band/u_copy5/access_clk:BUFx12f_ASAP7_75t_SL \
-  u_band/u_xbar/g_port[3].u_icg/u_cell:ICGx1_ASAP7_75t_SL \
-  clock_leaf_buffer_37:BUFx12f_ASAP7_75t_SL
+# None is named: the swaps of release 1.0 (top-route-5, commit 2acb377) moved
+# the capture clocks of two flat hold misses that this layout does not have.
+# On clean-2's second pass, flat timing across the hierarchy misses setup by
+# 3.46 ps at SS (u_band/u_bank7/rsp_way[1] into u_port7's check_way[1]) and
+# hold by 1.53 and 0.78 ps at SS (u_port5's lookup way and permission into
+# the crossbar's g_port[5] registers), with hold +1.8 ps at FF and +4.0 ps at
+# TT; the cells that mend these are not chosen yet (runs/clean-2.rst).
+export ECO_VT_SWAP =
 # One thread for the ECO's timing (see eco_hold.tcl); routing keeps NUM_CORES
 export ECO_STA_THREADS          = 1
 # The ECO routes every signal net again from its guide (see eco_hold.tcl)

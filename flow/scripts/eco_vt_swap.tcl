@@ -4,7 +4,8 @@
 # routing, so a swap needs no placement or routing: only the final report,
 # the parasitics and the GDS are written again.
 #
-# ECO_VT_SWAP       pairs of instance:master, separated by spaces
+# ECO_VT_SWAP       pairs of instance:master, separated by spaces; where it
+#                   names none, the database is written unchanged
 # ECO_VT_SOURCE_DIR the results folder whose 6_final.odb is swapped; the
 #                   swapped database is written as this run's 6_1_fill.odb
 #                   (with its .sdc), for 'make do-6_report do-gds'
@@ -12,9 +13,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_VT_SOURCE_DIR)
 read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
-set swaps [regexp -all -inline {\S+} $::env(ECO_VT_SWAP)]
+set swaps [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_VT_SWAP)] ? $::env(ECO_VT_SWAP) : ""}]]
 if {![llength $swaps]} {
-  error "Vt swap: ECO_VT_SWAP names no cell"
+  puts "Vt swap: ECO_VT_SWAP names no cell, so the database is written unchanged"
 }
 foreach pair $swaps {
   if {![regexp {^([^:]+):([^:]+)$} $pair -> name master_name]} {
