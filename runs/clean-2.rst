@@ -305,3 +305,48 @@ the bridge's path 4.5 ps more than flat timing does. The flat clock misses
 are those of the release: the partitions' own spread (135.5 ps in each copy,
 from the one late register) and the band's SRAMs, 420.2 ps against registers
 up to 623.0 ps.
+
+``make eco-lnk_top`` (first routed pass, 23:32 to 00:47), as read in its log::
+
+   worst slack max 10.17
+   worst slack min -9.35
+   Clock gate balance: 6 of 40 gates delayed
+   Port balance: balanced, slow corner, mean 526.4 ps, farthest -21.0 ps at u_apb/reg_req[0]$_SDFF_PP0_/CLK
+   [INFO RSZ-0038] Inserted 133 buffers in 139 nets.
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   Hold ECO: 208 cells added or resized
+   Hold ECO: wires of all 50568 routed signal nets taken up, to route again from their guides
+
+Its detailed route ended with no violation. ``make eco2-lnk_top`` (second
+pass, 00:52 to 02:10) read the first pass's routed wires and found hold at
+-6.81 ps again (the first pass times its new cells on estimated wires)::
+
+   worst slack max 6.90
+   worst slack min -6.81
+   Clock sink slew: 4150 register and macro clock pins on clk_link, worst 79.4 ps at u_band/u_xbar/g_port[1].port_way[0]$_DFF_P_/CLK, 9 over 70.0 ps at the slow corner
+   [INFO RSZ-0038] Inserted 17 buffers in 45 nets.
+   worst slack max 10.50
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   Hold ECO: 37 cells added or resized
+
+The nine pins over the limit are the crossbar's port 1 registers, each
+given a buffer of its own. Its detailed route ended with no violation. The
+project's flat timing across the hierarchy on it (``make check-timing``, and
+``scripts/checks/timing.tcl`` at TT and FF)::
+
+   setup WNS at slow                                 -3.46 ps  at least 0  FAIL
+   hold WNS at slow                                  -1.53 ps  at least 0  FAIL
+   setup WNS at fast                                249.87 ps  at least 0  ok
+   hold WNS at fast                                   1.80 ps  at least 0  ok
+   hold WNS at typical                                3.99 ps  at least 0  ok
+
+   -3.5  lnk_top  u_port7  u_band/u_bank7/rsp_way[1]$_DFF_P_/QN -> u_port7/u_tx/u_compress/check_way[1]$_SDFF_PN0_/D
+   -1.5  u_port5  lnk_top  u_port5/u_tx/u_ingress/lkup_req_way[0]$_SDFF_PN0_/QN -> u_band/u_xbar/g_port[5].port_way[0]$_DFF_P_/D
+   -0.8  u_port5  lnk_top  u_port5/u_tx/u_ingress/lkup_req_perm$_SDFF_PN0_/QN -> u_band/u_xbar/g_port[5].port_perm$_DFF_P_/D
+
+The three paths cross a partition's edge, where the partitions' views read
+them a few ps better than flat timing does. The release's threshold swaps
+(``ECO_VT_SWAP``) were written for two other flat misses of top-route-5, so
+since commit ``e3e6758`` the list is empty and ``make eco3-lnk_top`` writes
+the second pass's database unchanged. The cells that would mend these three
+paths are not chosen yet.
