@@ -48,8 +48,10 @@ reset status override an acknowledge, so that a read cut by `rst_link_n` ends
 with PSLVERR or with the register's value. The partition's threshold ECO now
 takes its 15 ps margin in ps. `make signoff` from a clean checkout of commit
 `4a3309d` (`runs/clean-2.rst`) has built the partition of this RTL, which
-gives SIGNOFF PASS; its top is not yet laid out, so the top's figures below
-are the release's and carry the RTL and flow from before the repairs.
+gives SIGNOFF PASS, and laid out its top through both routed ECO passes; the
+sign-off command has not yet read that top, so the top's figures in the
+table are the release's, from the RTL and flow before the repairs, with
+clean-2's own-check figures in rows of their own.
 
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
@@ -92,6 +94,8 @@ before the repairs.
 | `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | release, final top |
 | flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / +9.17, +7.11, +0.59 ps | `make check-timing`, final top, `2acb377` |
 | flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS (over); SRAM leads 42.7 to 137.8 ps at SS (50 to 58), 8.8 ps at FF (27) | `scripts/checks/clock_tree.tcl`, final top, `2acb377` |
+| clean-2's top of the repaired RTL, after its second routed ECO pass: flat setup at SS / hold at SS, TT, FF | 0 ps or more | -3.46 ps / -1.53, +3.99, +1.80 ps (SS misses on three paths across a partition's edge) | `make check-timing` and `scripts/checks/timing.tcl`, clean-2, flow of `2b01e4e` |
+| clean-2's top before its ECOs: flat clk_link skew and insertion | 100 ps, 600 ps | 202.8 ps, 623.0 ps at SS (over) | `scripts/checks/clock_tree.tcl`, clean-2, `2b01e4e` |
 | `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
 | top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
 | mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
@@ -129,10 +133,13 @@ What is open (each miss of the project's own checks stands in
   clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
   `18d08c6`, `8d608dd`, `f862932` and `2b01e4e` taken in on restarts) built the
   partition with its three ECOs and views, and the sign-off command gives
-  that partition SIGNOFF PASS. The top was started again from synthesis on
-  the partition's views; its routing and ECOs, its sign-off run and the own
-  checks across the hierarchy remain. The top alone took more than ten hours
-  from its sources in top-route-4, plus its routed ECO passes.
+  that partition SIGNOFF PASS. The top was built again from synthesis on
+  those views and routed with no violation in 59 minutes, then through both
+  routed ECO passes, each again with no violation. On that top, flat timing
+  across the hierarchy misses setup by 3.46 ps and hold by 1.53 ps at SS on
+  three paths across a partition's edge (FF and TT pass), and the threshold
+  swaps that would mend them are not chosen, so `ECO_VT_SWAP` is empty. The
+  sign-off command had not read this top at this commit.
 - The top's clock on the release's database: flat clk_link skew 215.5 ps
   and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
   to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
@@ -166,9 +173,9 @@ Scripts of the release's ECOs that a run from the floorplan does not use
 stay in `flow/scripts`, outside the build and CI: `top_regrid.tcl` and
 `port_buffer_align_run.tcl` rebuilt top-route-5's grid and aligned its port
 buffers on its tree-stage database at commit `ac0bd80`. The threshold swaps of
-`make eco3-lnk_top` (`ECO_VT_SWAP` in `flow/lnk_top/config.mk`) name cells of
-top-route-5 and ran at commit `2acb377`; they are still in `make signoff`,
-and are kept, changed or dropped once the new top is routed.
+release 1.0 (`ECO_VT_SWAP` in `flow/lnk_top/config.mk` at commit `2acb377`)
+named cells of top-route-5; the list is empty since commit `e3e6758`, and
+`make eco3-lnk_top` then writes the second pass's database unchanged.
 
 ## Tools
 
