@@ -193,7 +193,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 28 minutes from a clean clone with an empty HOME, at commit `772f03a`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 25 minutes from a clean clone with an empty HOME, at commit `04d7613`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold, clock and hold ECOs on its routed database (a stopped chain restarts after its last finished step), then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
