@@ -350,3 +350,36 @@ them a few ps better than flat timing does. The release's threshold swaps
 since commit ``e3e6758`` the list is empty and ``make eco3-lnk_top`` writes
 the second pass's database unchanged. The cells that would mend these three
 paths are not chosen yet.
+
+A probe of two threshold swaps for these three paths, in the flat timing
+session of the own checks (OpenSTA ``replace_cell`` on the second pass's
+netlist and parasitics, at SS and FF; no flow step, TT not read): the
+crossbar's ``u_band/u_xbar/_8604_`` (AO22x1, on the setup path) from RVT to
+SLVT, and port 5's clock gate ``u_band/u_xbar/g_port[5].u_icg/u_cell``
+(ICGx1, ahead of the two hold endpoints) from RVT to SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - second pass
+     - with the two swaps
+   * - setup / hold, worst at SS
+     - -3.46 / -1.53 ps
+     - +10.90 / +10.02 ps
+   * - setup into u_port7's check_way[1] at SS
+     - -3.46 ps
+     - +19.07 ps
+   * - hold into g_port[5].port_way[0] and port_perm, SS / FF
+     - -1.53 and -0.83 / +3.81 and +2.54 ps
+     - +21.34 and +22.05 / +10.64 and +9.36 ps
+   * - worst hold from the g_port[5] registers, SS / FF
+     - +40.58 / +14.17 ps
+     - unchanged
+   * - hold, worst at FF
+     - +1.80 ps
+     - +1.80 ps (elsewhere)
+
+``ECO_VT_SWAP`` stays empty at this commit, since the top's sign-off run
+was reading the unswapped database; the two swaps go into ``make
+eco3-lnk_top`` once that run has ended.
