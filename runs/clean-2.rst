@@ -383,3 +383,27 @@ SLVT, and port 5's clock gate ``u_band/u_xbar/g_port[5].u_icg/u_cell``
 ``ECO_VT_SWAP`` stays empty at this commit, since the top's sign-off run
 was reading the unswapped database; the two swaps go into ``make
 eco3-lnk_top`` once that run has ended.
+
+The top's sign-off run on that database (``signoff run signoff/lnk_top.toml
+-j 12 --record``, from the checkout of commit ``4ac5e86``, 02:45 to 03:31)::
+
+   PASS  drc          3 of 3 items passed, 2271 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lnk_port: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... cell_area_um2=5212.4 ... power_mw=128.21 period_ns=0.903 setup_slack_ns=0.009023 hold_slack_ns=0.007314 ...
+   SIGNOFF FAIL lnk_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed, slack, clocks, electrical, lvs and ir among them.
+The partition's GDS had been merged again, from the same database, by each
+later ``make`` of the top (its ``finish`` target), at 23:32 and at 02:35, so
+the file that the partition's own sign-off run had judged was no
+longer the one the top read. The top's power figure (128.2 mW, against
+420.8 mW in release 1.0) leaves out the partitions' copies, whose own run
+the check did not find. The partition's sign-off ran again on the present
+GDS, and the top's after it.
+
+The partition's run on the present GDS (``signoff run signoff/lnk_port.toml
+-j 12``, 03:32 to 03:47)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lnk_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
