@@ -84,9 +84,17 @@ cts-resume-lnk_port cts-resume-lnk_top: cts-resume-%:
 route-lnk_port route-lnk_top: route-%: cts-%
 	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) route
 
-# Fill, final report and GDS
+# Fill, final report and GDS. Once the level's ECOs stand on its routed
+# database they write its final report and GDS themselves, so ORFS's finish
+# is left out then: its merged GDS depends on the phony check-klayout and was
+# written again by every make, so that the partition's GDS was no longer the
+# one its own sign-off run had judged (runs/clean-2.rst).
 final-lnk_port final-lnk_top: final-%: route-%
-	$(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) finish
+	if [ $(call eco_stamp,$*) -nt $(call results,$*)/5_route.odb ]; then \
+	  echo "== $* has its ECOs on the routed database, which wrote its final report and GDS"; \
+	else \
+	  $(call orfs,$*) NUM_CORES=$(FLOW_ROUTE_CORES) finish; \
+	fi
 
 # Threshold, clock and hold ECOs on the routed partition, each followed by
 # the final report, then the GDS again. Each step writes 6_1_fill.odb over
