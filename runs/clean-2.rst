@@ -407,3 +407,16 @@ The partition's run on the present GDS (``signoff run signoff/lnk_port.toml
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lnk_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run again, after the partition's (``signoff run
+signoff/lnk_top.toml -j 14 --record``, from the checkout of commit
+``6c6ee3c``, 03:47 to 04:26)::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cell_area_um2=5212.4 wire_length_um=8.8877e+05 power_mw=423.29 period_ns=0.903 setup_slack_ns=0.009023 hold_slack_ns=0.007314 ...
+   SIGNOFF PASS lnk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels of the repaired RTL now give SIGNOFF PASS on the databases of
+this run, and their figures are the rows of ``runs/signoff.csv``. The flow
+of commit ``f83309c`` leaves ORFS's finish out once a level's ECOs stand, so
+that a later make keeps the GDS that the partition's run judged.

@@ -28,4 +28,4 @@ port-clock-eco-1,lnk_port,6_final (clock ECO on a copy of port-route-6; no hold 
 clean-2,lnk_port,6_final (threshold clock and hold ECOs; SIGNOFF FAIL on slew and clock slew),9.0,0.0,5.2,0,0,6289
 clean-2,lnk_port,6_final (second hold ECO with slew and clock slew repair; SIGNOFF PASS),12.3,0.0,5.0,0,0,6295
 clean-2,lnk_top,6_final routed (before its ECOs; top timing on the partition views),10.2,0.0,-9.4,0,0,-
-clean-2,lnk_top,6_final (second routed ECO pass; flat timing: setup -3.46 and hold -1.53 at SS),-3.5,-3.5,-1.5,0,0,-
+clean-2,lnk_top,6_final (second routed ECO pass; SIGNOFF PASS; flat timing: setup -3.46 and hold -1.53 at SS),9.0,0.0,7.3,0,0,5212

@@ -16,20 +16,21 @@ lnk_port,setup_slack_ns,0.01229
 lnk_port,synth_cells,37557
 lnk_port,timed_endpoints,35538
 lnk_port,wire_length_um,310715
+lnk_top,bench_commit_lookup_max,4
 lnk_top,bench_link_gbps,212.625
 lnk_top,bench_lookup_win_pct,80.49
 lnk_top,bench_tx_latency_max,13
-lnk_top,cell_area_um2,5185.92
+lnk_top,cell_area_um2,5212.41
 lnk_top,core_area_um2,224544
 lnk_top,die_area_um2,227037
 lnk_top,excepted_endpoints,748
 lnk_top,exceptions,17
-lnk_top,hold_slack_ns,0.006846
+lnk_top,hold_slack_ns,0.007314
 lnk_top,max_delays_ns,1.353
 lnk_top,multicycles,3
 lnk_top,period_ns,0.903
-lnk_top,power_mw,420.809
-lnk_top,setup_slack_ns,0.016028
-lnk_top,synth_cells,26491
+lnk_top,power_mw,423.294
+lnk_top,setup_slack_ns,0.009023
+lnk_top,synth_cells,26536
 lnk_top,timed_endpoints,35375
-lnk_top,wire_length_um,961129
+lnk_top,wire_length_um,888774

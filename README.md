@@ -47,11 +47,12 @@ bridge holds its read data and error through a clk_link reset and lets the
 reset status override an acknowledge, so that a read cut by `rst_link_n` ends
 with PSLVERR or with the register's value. The partition's threshold ECO now
 takes its 15 ps margin in ps. `make signoff` from a clean checkout of commit
-`4a3309d` (`runs/clean-2.rst`) has built the partition of this RTL, which
-gives SIGNOFF PASS, and laid out its top through both routed ECO passes; the
-sign-off command has not yet read that top, so the top's figures in the
-table are the release's, from the RTL and flow before the repairs, with
-clean-2's own-check figures in rows of their own.
+`4a3309d` (`runs/clean-2.rst`) has built both levels of this RTL, and the
+sign-off command gives each SIGNOFF PASS (the top at the checkout of commit
+`6c6ee3c`). The project's own checks still miss on them (flat timing at SS,
+the flat clock tree, the partition's own skew and its utilization), so the
+design is not signed off. The table's other top rows are the release's, from
+the RTL and flow before the repairs.
 
 The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
@@ -85,6 +86,7 @@ before the repairs.
 | `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 135.49 ps at SS (over), 50.33 and 55.06 ps at SS; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `f862932` |
 | `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.47% (over), 3.10%, 24.52% | `scripts/checks`, clean-2, `f862932` |
 | `lnk_port` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; setup +12.3 ps at SS, hold +5.0 ps at FF, cell area 6,294.9 um2; the figures are `runs/signoff.csv` | `signoff run signoff/lnk_port.toml --record`, clean-2's partition (flow of `f862932`), at `34b7146` |
+| `lnk_top` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; setup +9.0 ps, hold +7.3 ps, power 423.3 mW (TT); the figures are `runs/signoff.csv` | `signoff run signoff/lnk_top.toml --record`, clean-2's top after its second routed ECO pass (flow of `2b01e4e`, no threshold swap), at `6c6ee3c` |
 | `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
 | `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
 | `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
@@ -137,9 +139,9 @@ What is open (each miss of the project's own checks stands in
   those views and routed with no violation in 59 minutes, then through both
   routed ECO passes, each again with no violation. On that top, flat timing
   across the hierarchy misses setup by 3.46 ps and hold by 1.53 ps at SS on
-  three paths across a partition's edge (FF and TT pass), and the threshold
-  swaps that would mend them are not chosen, so `ECO_VT_SWAP` is empty. The
-  sign-off command had not read this top at this commit.
+  three paths across a partition's edge (FF and TT pass). Two threshold
+  swaps mend all three in an STA probe, but are not yet in `ECO_VT_SWAP`,
+  which is empty. The sign-off command gives this top SIGNOFF PASS.
 - The top's clock on the release's database: flat clk_link skew 215.5 ps
   and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
   to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
