@@ -27,7 +27,8 @@ swaps change no shape that the picture shows), drawn by
 
 The design is **not signed off**. It is signed off when one `make signoff`
 run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass, and no such run has finished.
+project's own checks pass. The run from a clean checkout of the repaired RTL
+(clean-2) gives SIGNOFF PASS at both levels, and the own checks miss on it.
 
 Release 1.0 (tag `v1.0`) gave SIGNOFF PASS at each level with
 `signoff run --release` at commit `ece4d14` (`runs/release-1.0.rst`). Its
@@ -131,7 +132,7 @@ What is closed:
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- Sign-off itself: no `make signoff` run from a clean checkout has finished.
+- Sign-off itself: the own checks miss on the run from a clean checkout.
   clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
   `18d08c6`, `8d608dd`, `f862932` and `2b01e4e` taken in on restarts) built the
   partition with its three ECOs and views, and the sign-off command gives
