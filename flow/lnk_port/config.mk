@@ -114,6 +114,16 @@ export ECO_SETUP_MARGIN_PS = 15
 # specification's least SRAM lead of 27 ps at FF.
 export ECO_CLOCK_LATE_PS    = 30
 export ECO_SRAM_FAST_MIN_PS = 29
+# The tree stage leaves every clk_link buffer at BUFx12f. Before the taps are
+# sized, each buffer takes the smallest size that holds its registers' clock
+# slew under 40 ps at SS and keeps them inside the registers' spread at SS and
+# FF (flow/scripts/clock_leaf_size.tcl). On clean-2's routed partition this
+# resized 587 of 623 buffers and saved 69.8 um2 of the 85 um2 by which the
+# partition stood over 52% utilization, with the spread unchanged.
+export ECO_CLOCK_LEAF_SIZES     = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_LEAF_SLEW_PS   = 40
+export ECO_CLOCK_LEAF_MAX_SINKS = 300
 
 # One thread for the ECOs' timing: the threshold ECO's arrival search
 # crashed at eight threads (ORD-2018 in ArrivalVisitor::enqueueRefPinInputDelays)
@@ -143,6 +153,17 @@ export ECO_CLOCK_SINK_SLEW    = 1
 export CLOCK_SINK_SLEW_CLOCK  = clk_link
 export CLOCK_SINK_SLEW_PS     = 55
 export CLOCK_SINK_SLEW_BUFFER = BUFx2_ASAP7_75t_SL
+# A buffer made u_tx/u_replay/read_odd_q later still (330.0 ps at SS against
+# 292.8 ps for the latest other register on clean-2), which set the
+# partition's skew at 135.49 ps, so such a pin first moves to a leaf of its
+# own branch within 15 um (one stood 4.8 um away). No leaf carries more than
+# 28 registers.
+export CLOCK_SINK_RETAP_UM      = 15
+export CLOCK_SINK_RETAP_FANOUT  = 30
+# Cell area on paths with setup slack is recovered before the setup and hold
+# repairs, for the last 15 um2 of the 52% utilization (a probe on
+# port-route-6 recovered 15.6 um2 for 3.4 ps of setup at SS).
+export ECO_RECOVER_AREA       = 1
 # Every signal net is routed again from its guide. With only the touched nets
 # unrouted, the detailed route of the repaired RTL's hold ECO stopped in its
 # third pass (DRT-1231, no access point on an ingress delay register's D, a

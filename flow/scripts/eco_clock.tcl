@@ -104,6 +104,11 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 
+# Size the tree's buffers to their loads where the level asks for it
+if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SIZES]} {
+  source $::env(FLOW_DIR)/scripts/clock_leaf_size.tcl
+}
+
 # SRAM taps
 # Each tap tries every size on its routed wires. A size whose SS lead lies
 # in the window wins if its FF lead is the largest; otherwise the smallest

@@ -70,6 +70,14 @@ if {[env_var_equals ECO_CLOCK_SINK_SLEW 1]} {
   report_worst_slack -min
 }
 
+# Recover cell area on paths with setup slack where the level asks for it;
+# the setup and hold repairs below then run on the smaller cells
+if {[env_var_equals ECO_RECOVER_AREA 1]} {
+  repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair slew and load where the level asks for it
 # Routed nets at the band's edges came out longer than their placed estimate
 # and broke the slew limit (top-route-3), so the drivers are sized or
