@@ -116,13 +116,15 @@ export ECO_CLOCK_LATE_PS    = 30
 export ECO_SRAM_FAST_MIN_PS = 29
 # The tree stage leaves every clk_link buffer at BUFx12f. Before the taps are
 # sized, each buffer takes the smallest size that holds its registers' clock
-# slew under 40 ps at SS and keeps them inside the registers' spread at SS and
-# FF (flow/scripts/clock_leaf_size.tcl). On clean-2's routed partition this
-# resized 587 of 623 buffers and saved 69.8 um2 of the 85 um2 by which the
-# partition stood over 52% utilization, with the spread unchanged.
+# slew under 40 ps at SS, keeps them inside the registers' spread and moves
+# none of them by more than the SRAM window's half-width at SS or FF
+# (flow/scripts/clock_leaf_size.tcl). Without that shift limit, on clean-2's
+# partition, 581 buffers took a smaller size for 68.6 um2, but the registers'
+# mean rose by 12.4 ps at SS and neither SRAM tap had a size in the window.
 export ECO_CLOCK_LEAF_SIZES     = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_LEAF_SLEW_PS   = 40
+export ECO_CLOCK_LEAF_SHIFT_PS  = $(SRAM_CLOCK_WINDOW_PS)
 export ECO_CLOCK_LEAF_MAX_SINKS = 300
 
 # One thread for the ECOs' timing: the threshold ECO's arrival search
@@ -161,8 +163,9 @@ export CLOCK_SINK_SLEW_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_SINK_RETAP_UM      = 15
 export CLOCK_SINK_RETAP_FANOUT  = 30
 # Cell area on paths with setup slack is recovered before the setup and hold
-# repairs, for the last 15 um2 of the 52% utilization (a probe on
-# port-route-6 recovered 15.6 um2 for 3.4 ps of setup at SS).
+# repairs, since the buffer sizing above leaves the partition over 52%
+# utilization (a probe on port-route-6 recovered 15.6 um2 for 3.4 ps of setup
+# at SS).
 export ECO_RECOVER_AREA       = 1
 # Every signal net is routed again from its guide. With only the touched nets
 # unrouted, the detailed route of the repaired RTL's hold ECO stopped in its
