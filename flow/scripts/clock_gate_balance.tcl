@@ -9,8 +9,14 @@
 # clock input is delayed by a counted chain of delay buffers until the mean
 # arrival of the registers behind it meets the mean of its unit's free
 # registers at SS (CLOCK_GATE_TOLERANCE_PS below that is left alone). A gate
-# whose registers already stand later than that keeps its branch, since a
-# branch cannot be made shorter here.
+# whose registers stand later than that by more than the tolerance is moved
+# up its own branch instead, one buffer at a time, while that brings its
+# registers nearer the unit's mean: on clean-2's top the registers behind
+# u_band/u_bank1/u_stage_icg stood 82 ps after the bank's free registers at
+# SS, behind two delay buffers of the tree builder's own, and set the flat
+# insertion delay at 623.1 ps. A buffer left without a load is removed, and
+# the table counts the buffers passed as negative stages. The climb stops
+# below the clock trunk, whose chains match the partition pins.
 #
 # Sourced after the tree (cts_post_repair.tcl) on placement parasitics, and by
 # the routed ECO, which keeps the parasitics of the routed wires and times the
@@ -85,11 +91,61 @@ foreach gate_pin [all_registers -clock clk_link -clock_pins] {
   dict lappend gate_free [gate_unit $gate_name] $gate_name
 }
 
+# Move a late gate's clock input up its branch past buffers, one at a time,
+# while its registers come nearer the target; returns minus the buffers passed
+proc gate_advance {gate sinks target} {
+  set block [ord::get_db_block]
+  set input [[$block findInst $gate] findITerm CLK]
+  set passed 0
+  set now [gate_mean $sinks slow]
+  while {1} {
+    set net [$input getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    if {[string match clock_trunk_* [$driver getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]]} break
+    set held [$upper isDoNotTouch]
+    $upper setDoNotTouch 0
+    $input disconnect
+    $input connect $upper
+    $upper setDoNotTouch $held
+    trunk_update
+    set next [gate_mean $sinks slow]
+    if {abs($next - $target) >= abs($now - $target)} {
+      $input disconnect
+      $input connect $net
+      trunk_update
+      break
+    }
+    dict set ::gate_balance_nets [$net getName] $net
+    dict set ::gate_balance_nets [$upper getName] $upper
+    incr passed
+    set now $next
+
+    # Remove a buffer that no longer drives anything
+    if {[llength [$net getITerms]] == 1} {
+      dict unset ::gate_balance_nets [$net getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      trunk_update
+    }
+  }
+  return [expr {-$passed}]
+}
+
+set ::gate_balance_nets {}
 set_propagated_clock [all_clocks]
 trunk_update
 puts "Clock gate balance: [dict size $gate_gates] gates"
 puts [format "  %-40s %6s %10s %10s %10s %7s" gate regs "gate (ps)" "regs (ps)" "unit (ps)" stages]
 set gate_balanced 0
+set gate_advanced 0
 dict for {gate_gate gate_sinks} $gate_gates {
   set gate_unit [gate_unit $gate_gate]
   if {![dict exists $gate_free $gate_unit]} {
@@ -116,8 +172,13 @@ dict for {gate_gate gate_sinks} $gate_gates {
       [expr {$gate_x / 1000.0 - 3.0}] [expr {$gate_y / 1000.0}]]
     set gate_stages [llength $gate_chain]
     incr gate_balanced
+  } elseif {$gate_before - $gate_target > $gate_tolerance} {
+    set gate_stages [gate_advance $gate_gate $gate_sinks $gate_target]
+    if {$gate_stages < 0} {
+      incr gate_advanced
+    }
   }
   puts [format "  %-40s %6d %10s %10s %10s %7d" $gate_gate [llength $gate_sinks] \
     [ps [trunk_arrival $gate_gate/CLK slow]] [ps [gate_mean $gate_sinks slow]] [ps $gate_target] $gate_stages]
 }
-puts "Clock gate balance: $gate_balanced of [dict size $gate_gates] gates delayed"
+puts "Clock gate balance: $gate_balanced of [dict size $gate_gates] gates delayed, $gate_advanced moved up their branch"

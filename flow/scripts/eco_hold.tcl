@@ -132,7 +132,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-foreach extra {::strap_trim_nets ::port_balance_nets ::clock_sink_slew_nets} {
+foreach extra {::strap_trim_nets ::gate_balance_nets ::port_balance_nets ::clock_sink_slew_nets} {
   if {[info exists $extra]} {
     dict for {name net} [set $extra] {
       dict set touched $name $net
