@@ -149,14 +149,15 @@ eco-lnk_top: final-lnk_top
 # estimated wires until they are routed, so on top-route-4 it left 13 setup
 # endpoints (-15.4 ps at SS) and 4 hold endpoints (-26.2 ps at FF) on the
 # routed parasitics. This pass repairs slew, setup and hold again on the
-# routed wires, without the gate balance and strap trim of the first, and
-# gives any register clock pin over the slew limit a buffer of its own.
+# routed wires, without the gate balance and strap trim of the first, sizes
+# the SRAM clock taps on the routed wires, and gives any register clock pin
+# over the slew limit a buffer of its own.
 eco2_stamp = $(call results,$(1))/6_eco2.stamp
 .PHONY: eco2-lnk_top
 eco2-lnk_top: eco-lnk_top
 	if [ ! $(call eco2_stamp,lnk_top) -nt $(call eco_stamp,lnk_top) ]; then \
 	  $(call orfs_run,lnk_top,eco_hold.tcl) NUM_CORES=$(FLOW_ROUTE_CORES) RUN_LOG_NAME_STEM=eco_hold_2 \
-	    ECO_GATE_BALANCE=0 ECO_STRAP_TRIM=0 ECO_CLOCK_SINK_SLEW=1 && \
+	    ECO_GATE_BALANCE=0 ECO_STRAP_TRIM=0 ECO_CLOCK_SINK_SLEW=1 ECO_SRAM_TAP_SIZE=1 && \
 	  $(call orfs,lnk_top) do-6_report do-gds && \
 	  touch $(call eco2_stamp,lnk_top); \
 	fi

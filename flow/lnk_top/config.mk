@@ -195,6 +195,14 @@ export ECO_CLOCK_SINK_SLEW      = 0
 export CLOCK_SINK_SLEW_CLOCK    = clk_link
 export CLOCK_SINK_SLEW_PS       = 70
 export CLOCK_SINK_SLEW_BUFFER   = BUFx2_ASAP7_75t_SL
+# The second pass (eco2-lnk_top in flow/flow.mk) tries each of these sizes on
+# every SRAM clock tap against the routed wires and keeps the one that brings
+# the SRAM's lead at SS into SRAM_CLOCK_OFFSET_PS +- SRAM_CLOCK_WINDOW_PS with
+# the most lead at FF (flow/scripts/sram_tap_size.tcl): on clean-2's top the
+# flat SRAM leads ran from 31.6 to 94.8 ps at SS and down to 2.7 ps at FF
+# (runs/clean-3.rst)
+export SRAM_TAP_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Threshold swaps on the second pass's routed database (eco3-lnk_top in
 # flow/flow.mk, flow/scripts/eco_vt_swap.tcl), as instance:master pairs.
 # None is named: the swaps of release 1.0 (top-route-5, commit 2acb377) moved

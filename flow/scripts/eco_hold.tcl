@@ -58,6 +58,14 @@ if {[env_var_equals ECO_PORT_BALANCE 1]} {
   report_worst_slack -min
 }
 
+# Size the SRAM taps on the routed wires where the level asks for it
+# (flow/scripts/sram_tap_size.tcl)
+if {[env_var_equals ECO_SRAM_TAP_SIZE 1]} {
+  source $::env(FLOW_DIR)/scripts/sram_tap_size.tcl
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Give each register clock pin whose routed slew breaks the limit a buffer
 # of its own where the level asks for it (flow/scripts/clock_sink_slew.tcl),
 # then read the port registers' arrivals again
