@@ -779,6 +779,14 @@ both must fail.
      - top 13
      - fails: the only difference is on the replay SRAMs' write data,
        from the moment the reset falls between two edges
+   * - ``packer_next_gate_sampled``
+     - ``lnk_tx`` in ``transmit_path``
+     - as ``packer_next_gate``
+     - as for ``packer_next_gate_func``, and the SRAM pins compared as each
+       SRAM samples them
+     - top 13
+     - fails: ``link_active`` falls with ``link_restart`` low while words
+       are on their way, so the packer takes a third word
    * - ``apb_port_select_hold``
      - ``lnk_apb``
      - bit 7 of ``port_select`` inverted at the start of a top-page or
@@ -793,13 +801,16 @@ both must fail.
      - none
      - fails, as it must
 
-Four miters end otherwise than the table's first column expects, and each
-makes ``make formal`` fail: the two undecided ones and both miters of top
-13. They stay in the table as misses. The miter compares the SRAM pins at
-every step, not only at the edge at which an SRAM samples them, so a
-difference on the write data between two edges is not shown to reach an
-SRAM. Neither counterexample of top 13 therefore shows that the mutant can
-be seen at the port, and neither proves the reason below. Reading the RTL
+Five miters end otherwise than the table's first column expects, and each
+makes ``make formal`` fail: the two undecided ones and the three miters of
+top 13. They stay in the table as misses. The first two miters of top 13
+compare the SRAM pins at every step, not only at the edge at which an SRAM
+samples them, so a difference on the write data between two edges is not
+shown to reach an SRAM. The third compares only what each SRAM samples, and
+its counterexample reaches ``phy_tx_data``, but only because ``link_active``
+falls with ``link_restart`` low, which ``lnk_link_ctrl`` never does. No
+counterexample of top 13 therefore shows that the mutant can be seen at the
+port, and none proves the reason below. Reading the RTL
 gives a reason for each of the three, but none of these reasons is proved:
 
 * Slot 1 is reloaded only while it is the next free slot. It can then hold a
@@ -810,7 +821,9 @@ gives a reason for each of the three, but none of these reasons is proved:
   ``net_tx_ready`` is low, so neither can happen.
 * The packer reads its second word register only while it holds two words,
   and it then holds the compress stage's last word in both copies, because
-  the ready rule never lets a third word arrive.
+  the ready rule never lets a third word arrive. The rule holds only because
+  ``link_active`` falls together with ``link_restart``, which empties the
+  packer.
 
 .. list-table:: Two-die runs
    :header-rows: 1

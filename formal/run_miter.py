@@ -64,6 +64,14 @@ MITERS = {
         "new": ".enable  (1'b1),",
         "expect": "PASS",
     },
+    "packer_next_gate_sampled": {
+        "top": "transmit_path", "rtl": TX, "extra": ["transmit_path.sv"],
+        "rams": "ram_sampled.sv", "boxes": ["lnk_ram_64x256_port"],
+        "file": "port/lnk_tx_packer.sv",
+        "old": ".enable  (next_load),",
+        "new": ".enable  (1'b1),",
+        "expect": "PASS",
+    },
     "apb_port_select_hold": {
         "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
         "file": "top/lnk_apb.sv",
@@ -91,7 +99,7 @@ MITERS = {
 def sources(miter, changed):
     files = [RTL / name for name in COMMON + miter["rtl"]]
     files = [changed if path == RTL / miter["file"] else path for path in files]
-    files += [FORMAL / "icg_model.sv", FORMAL / "ram_boxes.sv"]
+    files += [FORMAL / "icg_model.sv", FORMAL / miter.get("rams", "ram_boxes.sv")]
     files += [FORMAL / name for name in miter["extra"]]
     return " ".join(str(path) for path in files)
 
