@@ -167,8 +167,9 @@ export CLOCK_SINK_RETAP_FANOUT  = 30
 # utilization (a probe on port-route-6 recovered 15.6 um2 for 3.4 ps of setup
 # at SS).
 export ECO_RECOVER_AREA       = 1
-# Every signal net is routed again from its guide. With only the touched nets
-# unrouted, the detailed route of the repaired RTL's hold ECO stopped in its
-# third pass (DRT-1231, no access point on an ingress delay register's D, a
-# net that the ECO had not touched), as at the top (see eco_hold.tcl).
+# The clock and hold ECOs route every signal net again from its guide. With
+# only the touched nets unrouted, the detailed route of the repaired RTL's hold
+# ECO stopped in its third pass (DRT-1231, no access point on an ingress delay
+# register's D, a net that the ECO had not touched), as at the top, and the
+# clock ECO's of clean-3 on a scan enable (see eco_hold.tcl, eco_clock.tcl).
 export ECO_REROUTE_ALL = 1

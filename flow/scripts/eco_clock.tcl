@@ -451,6 +451,23 @@ dict for {name net} $touched {
 puts "Clock ECO: $cleared of the nets lose the tree's double-spacing rule"
 puts "Clock ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock.rpt
+
+# Where the level asks for it, every signal net is routed again from its
+# guide, as in the hold ECO. On clean-3 the detailed route with only the
+# touched nets unrouted stopped 3.5 minutes in (DRT-1231, no access point on
+# u_rx/u_ebuf/entries[2].data[133]'s scan enable, a net that was not touched).
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "Clock ECO: wires of all $rerouted routed signal nets taken up, to route again from their guides"
+}
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_clock.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
