@@ -787,6 +787,14 @@ both must fail.
      - top 13
      - fails: ``link_active`` falls with ``link_restart`` low while words
        are on their way, so the packer takes a third word
+   * - ``packer_next_gate_link``
+     - ``lnk_tx`` in ``transmit_path``
+     - as ``packer_next_gate``
+     - as for ``packer_next_gate_sampled``, and ``link_active`` falls only
+       with ``link_restart``, the rule of ``lnk_link_ctrl`` that ``make
+       formal-link-rule`` proves
+     - top 13
+     - undecided at a two-hour time-out
    * - ``apb_port_select_hold``
      - ``lnk_apb``
      - bit 7 of ``port_select`` inverted at the start of a top-page or
@@ -801,14 +809,15 @@ both must fail.
      - none
      - fails, as it must
 
-Five miters end otherwise than the table's first column expects, and each
-makes ``make formal`` fail: the two undecided ones and the three miters of
+Six miters end otherwise than the table's first column expects, and each
+makes ``make formal`` fail: the two undecided ones and the four miters of
 top 13. They stay in the table as misses. The first two miters of top 13
 compare the SRAM pins at every step, not only at the edge at which an SRAM
 samples them, so a difference on the write data between two edges is not
 shown to reach an SRAM. The third compares only what each SRAM samples, and
 its counterexample reaches ``phy_tx_data``, but only because ``link_active``
-falls with ``link_restart`` low, which ``lnk_link_ctrl`` never does. No
+falls with ``link_restart`` low, which ``lnk_link_ctrl`` never does. The
+fourth holds that rule and is undecided. No
 counterexample of top 13 therefore shows that the mutant can be seen at the
 port, and none proves the reason below. Reading the RTL
 gives a reason for each of the three, but none of these reasons is proved:

@@ -2,8 +2,27 @@
 
 FORMAL_BUILD ?= build/formal
 
-.PHONY: formal
+.PHONY: formal formal-link-rule formal-link-rule-bad
 
 # every miter, the one that must fail included
-formal:
+formal: formal-link-rule
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD)
+
+# Prove the link controller's restart rule, which packer_next_gate_link
+# assumes. sby reads the files from the project root.
+formal-link-rule:
+	mkdir -p $(FORMAL_BUILD)
+	sby -f -d $(FORMAL_BUILD)/link_rule formal/link_rule.sby
+
+# Run the same proof on a controller that leaves LINK_ACTIVE on an init
+# request without a restart, which must fail
+link_rule_bad := $(FORMAL_BUILD)/link_rule_bad
+formal-link-rule-bad:
+	rm -rf $(link_rule_bad) && mkdir -p $(link_rule_bad)
+	sed '/if (got_request) begin/,/link_restart <= 1/{/link_restart <= 1/d}' rtl/port/lnk_link_ctrl.sv > $(link_rule_bad)/lnk_link_ctrl.sv
+	sed 's|^rtl/port/lnk_link_ctrl.sv|$(link_rule_bad)/lnk_link_ctrl.sv|' formal/link_rule.sby > $(link_rule_bad)/link_rule.sby
+	if sby -f -d $(link_rule_bad)/run $(link_rule_bad)/link_rule.sby > $(link_rule_bad)/sby.log 2>&1; then \
+	  echo "NOT DETECTED: the proof passed a controller without the restart"; exit 1; \
+	fi
+	grep -q 'DONE (FAIL' $(link_rule_bad)/sby.log || { tail -5 $(link_rule_bad)/sby.log; echo "NOT DETECTED: the proof failed for another reason"; exit 1; }
+	echo "== failed as expected"

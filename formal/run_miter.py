@@ -72,6 +72,14 @@ MITERS = {
         "new": ".enable  (1'b1),",
         "expect": "PASS",
     },
+    "packer_next_gate_link": {
+        "top": "transmit_path", "rtl": TX, "extra": ["transmit_path.sv"], "defines": ["LINK_RULE"],
+        "rams": "ram_sampled.sv", "boxes": ["lnk_ram_64x256_port"],
+        "file": "port/lnk_tx_packer.sv",
+        "old": ".enable  (next_load),",
+        "new": ".enable  (1'b1),",
+        "expect": "PASS",
+    },
     "apb_port_select_hold": {
         "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
         "file": "top/lnk_apb.sv",
@@ -105,7 +113,8 @@ def sources(miter, changed):
 
 
 def design_script(miter, name, files):
-    lines = [f"read_slang --top {miter['top']} {files}"]
+    defines = "".join(f" -D {name}" for name in miter.get("defines", []))
+    lines = [f"read_slang{defines} --top {miter['top']} {files}"]
     lines += [
         f"hierarchy -top {miter['top']}",
         "proc",

@@ -84,7 +84,13 @@ module transmit_path
     lkup_rsp_way_q <= lkup_rsp_way;
     lkup_rsp_done_q <= lkup_rsp_done;
     link_restart_q <= link_restart;
+`ifdef LINK_RULE
+    // Hold lnk_link_ctrl's rule, which sets link_restart on every edge that
+    // leaves LINK_ACTIVE: once active, the link falls only with a restart.
+    link_active_q <= (link_active_q && !link_restart) ? 1'b1 : link_active;
+`else
     link_active_q <= link_active;
+`endif
     init_kind_q <= init_kind;
     conf_req_q <= conf_req;
     rx_ack_seq_q <= rx_ack_seq;

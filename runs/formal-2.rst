@@ -99,20 +99,45 @@ top 13 cannot be seen at the port. A test would then need the unmutated
 packer to overflow, and the testbench's order and delivery checks would
 already fail on the unmutated design.
 
+The link controller's rule
+--------------------------
+
+``formal/link_rule.sv`` wraps ``lnk_link_ctrl`` and asserts that whenever
+``link_active`` falls, ``link_restart`` is high in the same cycle. ``make
+formal-link-rule`` proves it in sby (abc pdr, under a second). On a copy of
+the controller without the restart on an init request, ``make
+formal-link-rule-bad`` fails as it must, with a counterexample at step 260.
+
+The miter ``packer_next_gate_link`` is ``packer_next_gate_sampled`` with
+that rule held in ``transmit_path`` (``LINK_RULE``): once ``link_active`` is
+high, the wrapper keeps it high unless ``link_restart`` rises at the same
+edge. It ran once at commit ``f849515``'s RTL with a two-hour time-out::
+
+   python3 formal/run_miter.py packer_next_gate_link --timeout 7200
+
+   summary: engine_0 (abc pdr) did not return a status
+   DONE (TIMEOUT, rc=8)
+
+It is undecided, so ``make formal`` fails on it as well. Whether top 13 can
+be seen at the port stays open.
+
 What was not done
 -----------------
 
-- No miter holds ``link_active`` to falling only with ``link_restart``, for
-  example by an assumption in ``transmit_path`` or by placing
-  ``lnk_link_ctrl`` in the wrapper. Whether top 13 then passes is open.
+- ``packer_next_gate_link`` was not run past two hours, and
+  ``lnk_link_ctrl`` itself was not placed in the wrapper.
 - The trace was not replayed in simulation from ``trace_tb.v``.
 - ``make formal`` and the other miters were not run again.
 
 What changed in the repository
 ------------------------------
 
-- ``formal/ram_sampled.sv`` and the miter ``packer_next_gate_sampled`` in
-  ``formal/run_miter.py``.
+- ``formal/ram_sampled.sv`` and the miters ``packer_next_gate_sampled`` and
+  ``packer_next_gate_link`` in ``formal/run_miter.py``, and the proof of
+  the link controller's rule (``formal/link_rule.sv``,
+  ``formal/link_rule.sby``, ``make formal-link-rule``), which ``make
+  formal`` runs first.
 - The miter table of ``doc/plan.rst`` has a row for
-  ``packer_next_gate_sampled``. ``make formal`` now fails on five miters,
-  the two undecided ones and the three miters of top 13.
+  ``packer_next_gate_sampled`` and one for ``packer_next_gate_link``.
+  ``make formal`` now fails on six miters, the two undecided ones and the
+  four miters of top 13.
