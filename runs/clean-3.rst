@@ -1,0 +1,203 @@
+clean-3: both levels again, with the clock and area changes to the ECOs
+======================================================================
+
+clean-2 (``runs/clean-2.rst``) gave SIGNOFF PASS at both levels, and on its
+final databases the project's own checks missed: flat timing at SS on three
+paths across a partition's edge, the flat clk_link tree at the top, the
+partition's own clk_link skew (135.49 ps, from one register) and its
+utilization (52.47%). clean-3 lays out both levels again from a clean
+checkout, with these changes to the flow:
+
+* ``dd5e34d``: the partition's clock ECO sizes every buffer of the register
+  tree to its loads (``flow/scripts/clock_leaf_size.tcl``, the sizes in
+  ``ECO_CLOCK_LEAF_SIZES``), and re-taps a register clock pin that stands
+  more than ``CLOCK_SINK_RETAP_UM`` from its leaf buffer on the nearest
+  leaf with room. The hold ECO recovers area ahead of its repair
+  (``ECO_RECOVER_AREA``: ``repair_timing -recover_power 100`` with the setup
+  margin of the level).
+* ``c9482fc``: the sizing moves no register by more than
+  ``ECO_CLOCK_LEAF_SHIFT_PS`` (the SRAM window's half-width, 4 ps), and the
+  SRAM pins' drift is held to the same amount, so that the SRAM leads stay
+  in their window.
+* ``d7c19e9``: the top's clock gate balance also moves a late gate up its
+  own branch, past buffers, while that brings its registers nearer their
+  unit's free registers, and the moved nets are routed again.
+
+Before: clean-2's final databases
+---------------------------------
+
+The project's own checks ran at commit ``c7ce4ff`` on copies of clean-2's
+final databases (the partition after its three ECOs, the top after its
+second routed ECO pass, which ``make eco3-lnk_top`` leaves unchanged). The
+flat figures come from ``scripts/checks/timing.tcl`` and
+``scripts/checks/clock_tree.tcl`` on both netlists and their parasitics::
+
+   setup WNS at slow                                 -3.46 ps  at least 0   FAIL  (flat)
+   hold WNS at slow                                  -1.53 ps  at least 0   FAIL  (flat)
+   setup WNS at fast                                249.87 ps  at least 0   ok    (flat)
+   hold WNS at fast                                   1.80 ps  at least 0   ok    (flat)
+   hold WNS at typical                                3.99 ps               ok    (flat)
+   clk_link skew at slow                            202.66 ps  at most 100  FAIL  (flat)
+   clk_link insertion delay at slow                 623.06 ps  at most 600  FAIL  (flat)
+   SRAM leads at slow                        31.59 to 94.77 ps  50 to 58    FAIL  (flat)
+   clk_link skew at fast                            139.27 ps  at most 100  FAIL  (flat)
+   clk_link insertion delay at fast                 402.63 ps               ok    (flat)
+   least SRAM lead at fast                            2.68 ps  at least 27  FAIL  (flat, u_bank5)
+   hold cells, share of standard-cell area            3.10 %   under 10     ok    (lnk_port)
+   hold cells, share of standard-cell area            6.23 %   under 10     ok    (lnk_top)
+   SLVT instances, share of standard cells           24.52 %   at most 32   ok    (lnk_port)
+   SLVT instances, share of standard cells           16.54 %   at most 32   ok    (lnk_top)
+   utilization, routed                               52.47 %   at most 52   FAIL  (lnk_port)
+
+The latest flat clk_link sink at SS is ``u_band/u_bank1/stage_frame[39]``
+at 623.1 ps, behind the bank's clock gate ``u_stage_icg`` and two of the
+tree builder's delay buffers; the earliest is ``u_copy1``'s SRAM clock pin
+at 420.4 ps. The top's own sinks run from 420.4 to 623.1 ps, port 0's from
+475.9 to 611.4 ps and the other ports' from about 446 to 599 ps.
+
+Hold reports (``make hold-reports``), worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - SS
+     - TT
+     - FF
+   * - lnk_port
+     - +15.97 ps
+     - +12.05 ps
+     - +5.01 ps
+   * - lnk_top (partition views)
+     - +11.53 ps
+     - +12.95 ps
+     - +7.31 ps
+   * - flat
+     - -1.53 ps
+     - +3.99 ps
+     - +1.80 ps
+
+Area of the final partition: 9,471.9 um2 of cells and macros on a core of
+about 18,052 um2, where 52% allows 9,387 um2. Of it, 3,073 um2 are scan
+flops (SDFHx1); BUFx2 are 4,381 cells, of them 2,680 hold buffers
+(195 um2), 529 output and 445 input port buffers; 627 BUFx12f take
+164.5 um2 and the tap cells 64.8 um2.
+
+Not run on clean-2's final databases: the scan shift and four-state reset
+simulations (``make scan-checks SCAN_STAGE=6_final``) and the hand-off
+read-back (``make handoff-check``). The run that was to give them stopped
+with its machine, and the copies of the databases went with it.
+
+Partition
+---------
+
+``make views-lnk_port`` ran in a fresh clone with an empty ``build/``, from
+commit ``d7c19e9``, at 8 threads. Synthesis gave 37,559 cells, as in
+clean-2, and the stages to routing took::
+
+   1_2_yosys         1 min 21 s
+   3_3_place_gp      2 min 58 s
+   4_1_cts          17 min 6 s
+   5_1_grt           7 min 45 s   no overflow, 385,684 um
+   5_2_route        62 min 3 s    0 violations after the fifth pass, 25.7 GB
+
+The wire length is clean-2's to the micron. The tree, global route and
+detailed route took 30 to 60% longer than clean-2's at the same thread
+count, beside a one-thread formal run. The cause was not looked into. The threshold
+ECO found setup at -39.75 ps at SS and moved 70 cells to SLVT in one round,
+which left +15.30 ps.
+
+The clock ECO sized the register tree's buffers to their loads::
+
+   Clock leaf size: 6689 registers on clk_link at 246.8 to 309.3 ps SS, 139.5 to 189.0 ps FF
+   Clock leaf size: 382 of 624 buffers resized, 41.6 um2 saved; registers at 247.0 to 309.3 ps SS, 139.5 to 189.0 ps FF, SRAM clock pins moved by 0.0 ps at most
+   Clock ECO: sram_clock_tap_0 takes BUFx4f_ASAP7_75t_L, lead 50.7 ps SS, 33.2 ps FF
+   Clock ECO: sram_clock_tap_1 takes BUFx2_ASAP7_75t_L, lead 53.6 ps SS, 34.6 ps FF
+   Clock ECO: port_clock_buffer_1 drives only late leaves, so it is sized and re-tapped in place of a new driver
+   Clock ECO: 385 cells added or resized
+   Clock ECO: 432 nets to route again
+
+Its detailed route, with only those 432 nets unrouted, stopped 3.5 minutes
+in::
+
+   [ERROR DRT-1231] Pin u_rx/u_ebuf/entries\[2\].data\[133\]$_DFF_P_/SE does not have access point
+
+The scan enable was not among the touched nets. The hold ECO had met the
+same fault on the repaired RTL and routes every signal net again from its
+guide (``ECO_REROUTE_ALL``). Since commit ``5c71c15`` the clock ECO does the
+same where the level sets it, and the partition sets it. That commit was
+pulled into the clone, and ``make views-lnk_port`` started again after the
+threshold ECO's saved database.
+
+The second start took the clock ECO from the threshold ECO's database again.
+Its sizing and taps came out as above, and its detailed route from the
+guides of all 40,799 signal nets ended with no violation, about 58 minutes
+after the start of the step. The partition's clock check on that database
+(``make check-clock-tree TIMING_LEVEL=lnk_port PORT_STAGE=6_eco_eco_clock``,
+on its own extraction)::
+
+   clk_link   6692 sinks (2 SRAM), earliest  195.5 ps at u_tx/u_replay/u_ram_odd/u_macro/clk
+                   latest  307.1 ps at u_tx/u_replay/read_odd_q$_SDFF_PN0_/CLK
+   clk_link skew at slow                            111.61 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 307.11 ps  at most 600  ok
+   clk_rx skew at slow                               10.99 ps  at most 80  ok
+   least SRAM clock offset at slow                   50.40 ps  at least 50  ok
+   greatest SRAM clock offset at slow                54.97 ps  at most 58  ok
+
+clean-2's partition had 114.85 ps at this point. The SRAM pins lead their
+launching registers (mean 250.5 ps) by design, so with them counted the
+skew limit leaves the registers about 45 ps above that mean, and the latest
+is still ``read_odd_q``, 58 um from its leaf. The fast corner was not read
+on this database, since the target stops at the first failing corner.
+
+The hold ECO then stopped in its repair, right after the area recovery::
+
+   worst slack max 11.81
+   worst slack min 1.37
+   Clock sink slew: u_tx/u_replay/read_odd_q$_SDFF_PN0_/CLK at 71.8 ps, moved from clknet_leaf_42_clk_link_regs to clknet_leaf_66_clk_link_regs, 4.8 um away, whose registers stand at 267.0 ps
+   worst slack max 6.13
+   worst slack min 9.14
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tx/u_packer/_8642_/Y' and net 'u_tx/u_packer/_4105_' at grid (104025, 50445): found route to 1 pins, expected 2
+
+The recovery had resized the net's driver, and ``repair_design`` read the
+net's global route, which no longer reached both pins. Since commit
+``8e19424`` the recovered cells are legalized with every unchanged cell
+locked, and the incremental global route is ended and started again before
+the repairs. That commit was pulled into the clone, and ``make
+views-lnk_port`` started a third time, after the clock ECO's saved database.
+
+The third start's area recovery was running when this record was written.
+The hold ECO, the partition's views, its sign-off run and the rest of its
+own checks had not run, and the top had not started, since it needs the
+views.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - clean-2, final
+     - clean-3, after the clock ECO
+   * - lnk_port clk_link skew at SS, SRAM pins counted
+     - 135.49 ps
+     - 111.61 ps
+   * - lnk_port SRAM leads at SS
+     - 50.33 and 55.06 ps
+     - 50.40 and 54.97 ps
+   * - lnk_port utilization
+     - 52.47%
+     - 52.12%
+   * - lnk_port hold cells, SLVT share
+     - 3.10%, 24.52%
+     - 2.90%, 24.62%
+   * - flat timing, flat clock tree, top hold cells and SLVT
+     - see above
+     - not run, no top
+
+The clock ECO figures come before the hold ECO, which adds hold buffers and
+recovers area, so they are not the partition's final figures. The
+partition's final skew and utilization, its sign-off, its hold reports at
+SS, TT and FF, its scan and four-state simulations, its hand-off and
+read-back, and every check of the top remain to be run on this flow.

@@ -11,61 +11,57 @@ shared dictionary banks, the committed copies and the APB registers.
 
 ![Routed lnk_port](doc/images/lnk_port_routed.png)
 
-The picture shows `lnk_port` of the repaired RTL after routing and its three
-ECOs, from `make signoff` in a clean checkout (`runs/clean-2.rst`), drawn by
-`make image-lnk_port-routed`: transmit cells in green along the northern half,
-receive cells in yellow along the southern half next to the band, the port
-registers in grey, and the two replay SRAMs at the east end. The partition
-of the frozen RTL after placement on its former outline (`runs/port-place-3`)
-is in `doc/images/lnk_port_placed.png`, and the release's routed top
-(`runs/top-route-5`) in
-`doc/images/lnk_top_routed.png` (after its first threshold swap; the later
-swaps change no shape that the picture shows), drawn by
-`flow/scripts/layout_image.tcl` as `make image-lnk_top-routed` does.
+The picture shows `lnk_port` of the present flow after routing and its
+threshold and clock ECOs, before its hold ECO (clean-3, `runs/clean-3.rst`),
+drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_port-routed`
+does: transmit cells in green along the northern half, receive cells in
+yellow along the southern half next to the band, the port registers in
+grey, and the two replay SRAMs at the east end. The other pictures in
+`doc/images/` are of earlier layouts, named in their run records.
 
 ## Status
 
 The design is **not signed off**. It is signed off when one `make signoff`
 run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. The run from a clean checkout of the repaired RTL
-(clean-2) gives SIGNOFF PASS at both levels, and the own checks miss on it.
+project's own checks pass. At this commit only the partition has been built
+with the present flow.
 
-Release 1.0 (tag `v1.0`) gave SIGNOFF PASS at each level with
-`signoff run --release` at commit `ece4d14` (`runs/release-1.0.rst`). Its
-databases were built stage by stage with the flow's make targets:
-`lnk_port` is port-route-6 (flow of commit `745d013`), `lnk_top` is
-top-route-5 after its two routed ECO passes and its threshold swaps (flow of
-commit `2acb377`). On them the project's own checks miss three targets, the
-flat clk_link tree at the top, the partition's own clk_link spread and SRAM
-leads, and the partition's utilization (figures in the table and under
-"What is open").
+- `lnk_port` was built from a clean checkout by `make views-lnk_port`, with
+  the flow of commit `5c71c15` (clean-3, `runs/clean-3.rst`). Its chain had
+  finished routing and the threshold and clock ECOs, and was in its hold ECO
+  when this commit was made, so this commit has no final partition database,
+  no partition views and no sign-off run. The own checks on the clock ECO's
+  database give 111.61 ps of clk_link skew at SS with the SRAM pins counted
+  (135.49 ps on clean-2's final partition) and 52.12% utilization (52.47%),
+  both still over their limits, before the hold ECO's area recovery and hold
+  buffers.
+- `lnk_top` has not been built with the present flow, since it starts from
+  the partition's views, which clean-3 had not yet written. The top's
+  sign-off, flat timing across the hierarchy, the flat clk_link tree,
+  the top's and the flat hold reports, its hold-cell and SLVT shares, its
+  scan shift and four-state reset simulations, and its hand-off and
+  read-back have not been run on a database that this commit builds.
+- The last top, clean-2's (flow of commit `2b01e4e`, `runs/clean-2.rst`),
+  gave SIGNOFF PASS and missed four of the own checks. Flat setup was
+  -3.46 ps and flat hold -1.53 ps at SS, on three paths across a partition's
+  edge. The flat clk_link tree had 202.66 ps of skew and 623.06 ps of
+  insertion delay at SS, with SRAM leads of 31.59 to 94.77 ps at SS and down
+  to 2.68 ps at FF. The partition under it had 135.49 ps of skew and 52.47%
+  utilization (`runs/clean-3.rst`). Its scan and four-state simulations and
+  its hand-off read-back were not run.
 
-Since the release the RTL has three repairs (commit `4a3309d`): the shadow
-copy's ring pointers wrap at PENDING_DEPTH, so that a depth that is not a
-power of two keeps every install; the flit builder resets to an init request,
-so that the first flit with a good CRC after `rst_link_n` is one; and the APB
-bridge holds its read data and error through a clk_link reset and lets the
-reset status override an acknowledge, so that a read cut by `rst_link_n` ends
-with PSLVERR or with the register's value. The partition's threshold ECO now
-takes its 15 ps margin in ps. `make signoff` from a clean checkout of commit
-`4a3309d` (`runs/clean-2.rst`) has built both levels of this RTL, and the
-sign-off command gives each SIGNOFF PASS (the top at the checkout of commit
-`6c6ee3c`). The project's own checks still miss on them (flat timing at SS,
-the flat clock tree, the partition's own skew and its utilization), so the
-design is not signed off. The table's other top rows are the release's, from
-the RTL and flow before the repairs.
-
-The outline follows the RTL freeze's limits: `lnk_port` is 237.6 x 78.84 um
+The RTL has three repairs since the freeze at commit `2017e87`
+(`runs/rtl-freeze.rst`), all in commit `4a3309d`. The shadow copy's ring
+pointers wrap at PENDING_DEPTH, the flit builder resets to an init request,
+and the APB bridge holds its read data and error through a clk_link reset.
+The outline follows the freeze's limits: `lnk_port` is 237.6 x 78.84 um
 (18,732 um2, at most 18,750) and `lnk_top` 250.56 x 906.12 um (227,035 um2,
-at most 229,000), derived in `doc/floorplan.rst`. The RTL was frozen at
-commit `2017e87` (`runs/rtl-freeze.rst`), and the repairs above are the only
-RTL changes since.
+at most 229,000), derived in `doc/floorplan.rst`. Release 1.0 (tag `v1.0`)
+was laid out from the RTL before the repairs, and its figures are in
+`runs/release-1.0.rst`.
 
-In the table, "release" is `signoff run --release` at commit `ece4d14` on
-the release's databases, "final top" is the release's top database read by
-the project's own checks at the commit named, and "RTL" is the testbench on
-the repaired RTL. Layout figures of the release come from the RTL and flow
-before the repairs.
+In the table, "RTL" is the testbench on the repaired RTL and "clean-3" the
+partition of the present flow.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -74,39 +70,18 @@ before the repairs.
 | network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL, `71cee59` |
 | good flit out of the elastic buffer to the first lookup with its commit (`commit_lookup_max`) | at most 6 cycles | 4 (an upper bound, on every port, 32 flits a run) | the commit probe at the end of every testbench run, RTL, `71cee59` |
 | every word delivered unchanged at PENDING_DEPTH 24, 72 installs in one session | all pass | passes | `make test-depth` (testbench `directed`), RTL, `71cee59` |
-| `lnk_port` outline | at most 18,750 um2 | 18,732 um2 | release, port-route-6 |
-| `lnk_port` setup slack, routed, SS | 0 ps or more | +6.9 ps | release, port-route-6 |
-| `lnk_port` hold slack, SS / TT / FF | 0 ps or more | +11.8 / +5.8 / +0.2 ps | `make hold-reports`, port-route-6, `2acb377` |
-| `lnk_port` static IR drop, power (TT) | 1.0% | passes, 0.52% VDD and 0.46% VSS, 36.5 mW | release, port-route-6 |
-| `lnk_port` utilization, routed | 52% | 52.3% (over by 0.3 points) | `scripts/checks/utilization.tcl`, port-route-6, `745d013` |
-| `lnk_port` SLVT share, hold cells | at most 32%, under 10% | 23.9%, 2.85% | `scripts/checks`, port-route-6, `2acb377` |
-| `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS | 133.2 ps, 46.5 and 63.5 ps (over) | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
-| `lnk_port` clk_link skew with SRAM pins, SRAM leads, with the clock ECO | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 104.6 ps (over), 56.5 and 54.8 ps, 32.6 and 25.3 ps (under) | `scripts/checks/clock_tree.tcl`, port-clock-eco-1 on a copy of port-route-6, `719f4b9` |
-| `lnk_port` clk_rx skew and insertion | 80 ps, 350 ps | 12.3 ps, 207.6 ps | `scripts/checks/clock_tree.tcl`, port-route-6, `745d013` |
-| `lnk_port` of the repaired RTL: setup at SS, hold at SS / TT / FF | 0 ps or more | +12.29 ps, +15.97 / +12.05 / +5.01 ps | `make check-timing hold-reports-lnk_port TIMING_LEVEL=lnk_port`, clean-2, flow of `f862932` |
-| `lnk_port` of the repaired RTL: clk_link skew with SRAM pins, SRAM leads | 100 ps, 50 to 58 ps at SS, at least 27 ps at FF | 135.49 ps at SS (over), 50.33 and 55.06 ps at SS; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port`, clean-2, `f862932` |
-| `lnk_port` of the repaired RTL: utilization, hold cells, SLVT share | 52%, under 10%, at most 32% | 52.47% (over), 3.10%, 24.52% | `scripts/checks`, clean-2, `f862932` |
-| `lnk_port` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; setup +12.3 ps at SS, hold +5.0 ps at FF, cell area 6,294.9 um2; the figures are `runs/signoff.csv` | `signoff run signoff/lnk_port.toml --record`, clean-2's partition (flow of `f862932`), at `34b7146` |
-| `lnk_top` of the repaired RTL: sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups; setup +9.0 ps, hold +7.3 ps, power 423.3 mW (TT); the figures are `runs/signoff.csv` | `signoff run signoff/lnk_top.toml --record`, clean-2's top after its second routed ECO pass (flow of `2b01e4e`, no threshold swap), at `6c6ee3c` |
-| `lnk_top` setup slack, routed | 0 ps or more | +16.0 ps at SS (passes at every corner and in both modes) | release, final top |
-| `lnk_top` hold slack, routed | 0 ps or more | +14.3 ps at SS, +12.9 ps at TT, +6.8 ps at FF | release, final top |
-| `lnk_top` port-register skew | 45.2 ps from the mean | 27.0 ps at SS, 21.0 ps at TT, 23.9 ps at FF | release, final top |
-| `lnk_top` signal slew, clock slew at the registers | at most 0.32 ns, 60 ps | pass (worst 0.310 ns at SS; 50.6 ps at TT at the registers) | release, final top |
-| `lnk_top` static IR drop | 1.5% | 1.16% VDD, 1.22% VSS | release, final top |
-| `lnk_top` LVS | no short, no open | passes | release, final top |
-| `lnk_top` DRC | no marker outside the rules that stock blocks break | passes (258 rules on 474 of 2,366 windows) | release, final top |
-| flat timing across the hierarchy, setup at SS / hold at SS, TT, FF | 0 ps or more | +2.23 ps / +9.17, +7.11, +0.59 ps | `make check-timing`, final top, `2acb377` |
-| flat clk_link skew and insertion | 100 ps, 600 ps | 215.5 ps, 612.5 ps at SS (over); SRAM leads 42.7 to 137.8 ps at SS (50 to 58), 8.8 ps at FF (27) | `scripts/checks/clock_tree.tcl`, final top, `2acb377` |
-| clean-2's top of the repaired RTL, after its second routed ECO pass: flat setup at SS / hold at SS, TT, FF | 0 ps or more | -3.46 ps / -1.53, +3.99, +1.80 ps (SS misses on three paths across a partition's edge) | `make check-timing` and `scripts/checks/timing.tcl`, clean-2, flow of `2b01e4e` |
-| clean-2's top before its ECOs: flat clk_link skew and insertion | 100 ps, 600 ps | 202.8 ps, 623.0 ps at SS (over) | `scripts/checks/clock_tree.tcl`, clean-2, `2b01e4e` |
-| `lnk_top` hold cells, SLVT share | under 10%, at most 32% | 3.88%, 16.42% | `make check-hold-cells check-slvt`, final top, `2acb377` |
-| top partition clock pins, window | 10 ps | 7.0 ps at SS, 7.1 ps at FF, tree stage estimate | `flow/scripts/clock_trunk.tcl` log, top-route-4, `3324d0c` |
 | mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
-| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 undecided at 90 minutes; both miters of top 13 fail on replay SRAM write data that no clock edge is shown to sample | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, the others on the repaired RTL at `04d7613` (`runs/formal-1.rst`) |
 | line and branch coverage | 90% | partition 99.76% and 99.35%; top 99.82% and 99.27% | RTL, `71cee59` |
-| scan shift, every chain, gate level | all pass | partition 4 of 4 (port-route-6); top chains 32 (4,116 flops) and 33 (82) on the final netlist, 1 ns clock-to-Q | `make scan-sim-lnk_port`, `make scan-sim-lnk_top SCAN_STAGE=6_final`, final top, `2acb377` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, RTL, `71cee59` |
-| `lnk_port` cells after synthesis | 23,000 estimated | 37,559 at PENDING_DEPTH 8 | clean-2, `4a3309d` |
+| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 undecided at 90 minutes; three miters of top 13 fail, and the fourth, which holds the link controller's proved restart rule, is undecided at two hours (`doc/plan.rst`) | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, partition 5 and 27 and the first two of top 13 at `04d7613` (`runs/formal-1.rst`), the last two of top 13 and `make formal-link-rule` at `f849515` and `5a0be7f` (`runs/formal-2.rst`) |
+| `lnk_port` cells after synthesis | 23,000 estimated | 37,559 at PENDING_DEPTH 8 | clean-3, `d7c19e9` |
+| `lnk_port` clk_link skew with SRAM pins, SRAM leads at SS | 100 ps, 50 to 58 ps | 111.61 ps (over), 50.40 and 54.97 ps; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port PORT_STAGE=6_eco_eco_clock`, clean-3 after its clock ECO, `5c71c15` |
+| `lnk_port` clk_rx skew and insertion at SS | 80 ps, 350 ps | 10.99 ps, 208.21 ps | the same run |
+| `lnk_port` clk_link insertion delay at SS | 600 ps | 307.11 ps | the same run |
+| `lnk_port` utilization, SLVT share, hold cells | 52%, at most 32%, under 10% | 52.12% (over), 24.62%, 2.90% | `scripts/checks` on the clock ECO's database, clean-3, `5c71c15` |
+| `lnk_port` routing | no violation | 0 after routing and after the clock ECO's full reroute | clean-3, `d7c19e9` and `5c71c15` |
+| `lnk_port` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run: the hold ECO had not ended | clean-3 |
+| `lnk_top` (every layout target) | as `doc/plan.rst` gives | not run: the top of the present flow has not been built | none |
 
 What is closed:
 
@@ -120,49 +95,39 @@ What is closed:
   (`make test-depth`). Each repair has a testbench check that fails on the
   RTL before it.
 - RTL freeze (`runs/rtl-freeze.rst`) and the three repairs since.
-- Release 1.0: both levels to GDS on the 52% outline, SIGNOFF PASS at each
-  level with `signoff run --release`, flat timing across the hierarchy at
-  SS, TT and FF, hand-off views and their read-back (`make handoff`,
-  `make handoff-check`), per-corner hold reports (`make hold-reports`), the
-  scan and four-state reset simulations of both levels and the unit table
-  (`doc/unit_area.rst`), all from the release's databases.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
+- The partition of the present flow to routing, with its threshold and
+  clock ECOs, from a clean checkout (clean-3).
 
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- Sign-off itself: the own checks miss on the run from a clean checkout.
-  clean-2 (`runs/clean-2.rst`, from commit `4a3309d`, with the flow fixes of
-  `18d08c6`, `8d608dd`, `f862932` and `2b01e4e` taken in on restarts) built the
-  partition with its three ECOs and views, and the sign-off command gives
-  that partition SIGNOFF PASS. The top was built again from synthesis on
-  those views and routed with no violation in 59 minutes, then through both
-  routed ECO passes, each again with no violation. On that top, flat timing
-  across the hierarchy misses setup by 3.46 ps and hold by 1.53 ps at SS on
-  three paths across a partition's edge (FF and TT pass). Two threshold
-  swaps mend all three in an STA probe, but are not yet in `ECO_VT_SWAP`,
-  which is empty. The sign-off command gives this top SIGNOFF PASS.
-- The top's clock on the release's database: flat clk_link skew 215.5 ps
-  and insertion 612.5 ps at SS, SRAM leads 42.7 to 137.8 ps at SS and down
-  to 8.8 ps at FF; the partitions' own 133 ps spread sets most of the skew.
-- The partition's own clock: 135.49 ps of clk_link skew at SS with its SRAM
-  pins on clean-2's partition (133.2 ps on the release's). Its SRAM leads
-  meet their window at SS. The skew is one register,
-  `u_tx/u_replay/read_odd_q`, 58 um from its leaf, 60 ps after the
-  registers' mean before its clock slew buffer and later after it.
-- The partition's utilization: 52.47% on clean-2's partition (52.3% on the
-  release's), against 52%. Area recovery gave 15.6 of the 54 um2 that 52%
-  needed on the release's partition.
+- The top of the present flow: not built, so none of its checks has run
+  (see above). Its flow now sizes the SRAM clock taps on the routed wires
+  (`flow/scripts/sram_tap_size.tcl`) and lets a late clock gate climb its
+  branch (`flow/scripts/clock_gate_balance.tcl`), neither yet run on a top.
+  The flat misses of clean-2's top were on paths across a partition's edge,
+  which the partitions' timing views read a few ps better than flat timing
+  does. Threshold swaps for them go into `ECO_VT_SWAP` (`make eco3-lnk_top`)
+  once flat timing has been read on the new top.
+- The partition of the present flow: its hold ECO, views, sign-off run,
+  hold reports, scan and four-state reset simulations and hand-off have not
+  run. After its clock ECO it misses 100 ps of clk_link skew (111.61 ps at
+  SS, set by `u_tx/u_replay/read_odd_q`, which the hold ECO moves to a nearer
+  leaf) and 52% utilization (52.12%). With the SRAM pins counted, the limit
+  leaves the registers about 45 ps above the mean of the SRAMs' launching
+  registers.
 - Three mutants without a test or a proof: partition 5 and 27 and top 13.
-  The miters of the first two end undecided at a 90-minute time-out. Both
-  miters of top 13 fail, the functional-mode one only on the replay SRAMs'
-  write data from the moment the reset falls, which the miter compares at
-  every step rather than at the SRAMs' clock edge, so neither shows the
-  mutant at the port (`runs/formal-1.rst`). `make formal` fails on these
-  four; the reasons that the test plan gives are not proved.
+  The miters of the first two end undecided at a 90-minute time-out. Three
+  miters of top 13 fail. The third compares the SRAM pins only as each SRAM
+  samples them, and its counterexample reaches `phy_tx_data` only by
+  lowering `link_active` without `link_restart`, which `lnk_link_ctrl` never
+  does (proved by `make formal-link-rule`). The fourth holds that rule and
+  is undecided at two hours (`runs/formal-2.rst`). `make formal` fails on
+  these six.
 - The testbench's runs take 31.6 s together at the top on a quiet machine
-  and 37.3 s while a flow run shared it, close to the 40 s that the sign-off
+  and up to 45 s beside a flow run, against the 40 s that the sign-off
   command advises for its gate and mutant checks.
 - The partition is 1.6 times its cell estimate at the smallest accepted
   PENDING_DEPTH (8). No function was cut to reach the estimate.
@@ -172,13 +137,14 @@ What is open (each miss of the project's own checks stands in
 - Every SS and FF figure on a path through an SRAM rests on the SRAMs'
   typical-only Liberty views (`doc/integration.rst`).
 
-Scripts of the release's ECOs that a run from the floorplan does not use
-stay in `flow/scripts`, outside the build and CI: `top_regrid.tcl` and
+Scripts of earlier ECOs that a run from the floorplan does not use stay in
+`flow/scripts`, outside the build and CI. `top_regrid.tcl` and
 `port_buffer_align_run.tcl` rebuilt top-route-5's grid and aligned its port
-buffers on its tree-stage database at commit `ac0bd80`. The threshold swaps of
-release 1.0 (`ECO_VT_SWAP` in `flow/lnk_top/config.mk` at commit `2acb377`)
-named cells of top-route-5; the list is empty since commit `e3e6758`, and
-`make eco3-lnk_top` then writes the second pass's database unchanged.
+buffers on its tree-stage database at commit `ac0bd80`. The threshold swaps
+of release 1.0 (`ECO_VT_SWAP` in `flow/lnk_top/config.mk` at commit
+`2acb377`) named cells of top-route-5. The list is empty since commit
+`e3e6758`, and `make eco3-lnk_top` then writes the second pass's database
+unchanged.
 
 ## Tools
 
@@ -196,11 +162,11 @@ The project needs the machine's tools and nothing it downloads at build time:
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 25 minutes from a clean clone with an empty HOME, at commit `04d7613`) |
+| `make test` | the test command of CI: reference model, lock, design, bench, coverage and mutants at both levels, the two-die link runs, placement of `lnk_port` with its checks, `signoff --early` at both levels, the drop breakdown's bad inputs and the testbench at PENDING_DEPTH 24 (passed in about 35 minutes from a clean clone with an empty HOME, at commit `fcfcc30`) |
 | `make place-lnk_port`, `make place-lnk_top` | synthesis, scan, floorplan and placement of a level under `build/flow/` |
 | `make final-lnk_port`, `make eco-lnk_port`, `make views-lnk_port` | the partition through clock tree, routing and GDS, the threshold, clock and hold ECOs on its routed database (a stopped chain restarts after its last finished step), then its LEF and Liberty per corner |
 | `make eco-lnk_top` | the top to GDS, then its routed hold ECO |
-| `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires, with a buffer for each register clock pin over the clock slew limit |
+| `make eco2-lnk_top` | a second routed pass of slew, setup and hold repair on the first ECO's routed wires, with the SRAM clock taps sized on the routed wires and a buffer for each register clock pin over the clock slew limit |
 | `make eco3-lnk_top` | the threshold swaps of `ECO_VT_SWAP` on the second pass's routed database, then the final report and GDS again |
 | `make handoff`, `make handoff-check`, `make hold-reports` | the hand-off views of each level under `build/handoff/`, their read-back, and hold reports at SS, TT and FF |
 | `make test-pair`, `make test-pair-faults` | the two-die link runs and their fault cases |
@@ -211,7 +177,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make cts-resume-lnk_top` | restarts the top's clock-tree stage from its saved tree when only the steps after it changed |
 | `make ir-breakdown-lnk_top`, `make test-ir-breakdown` | the static drop of each supply split by grid segment, from the last `signoff run`'s drop files, and its bad-input cases |
 | `make power-sources-lnk_top` | writes the top's bump feed points into `signoff/lnk_top.power.toml` |
-| `make formal` | the mutant miters of `doc/plan.rst` in sby (about 1.5 hours; fails while any miter is undecided) |
+| `make formal` | the proof of the link controller's restart rule, then the mutant miters of `doc/plan.rst` in sby (fails while any miter ends otherwise than its table says) |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
 | `make image-lnk_port`, `make image-lnk_port-routed`, `make image-lnk_top-routed` | the layout pictures, the partition placed and routed and the top routed |
