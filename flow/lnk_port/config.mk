@@ -162,11 +162,12 @@ export CLOCK_SINK_SLEW_BUFFER = BUFx2_ASAP7_75t_SL
 # 28 registers.
 export CLOCK_SINK_RETAP_UM      = 15
 export CLOCK_SINK_RETAP_FANOUT  = 30
-# Cell area on paths with setup slack is recovered before the setup and hold
-# repairs, since the buffer sizing above leaves the partition over 52%
-# utilization (a probe on port-route-6 recovered 15.6 um2 for 3.4 ps of setup
-# at SS).
-export ECO_RECOVER_AREA       = 1
+# Area recovery on paths with setup slack stays off. On clean-3 it took setup
+# at SS from +11.8 to +6.1 ps, and the repair_design after it then stopped
+# twice on a net of a resized cell whose global route no longer reached both
+# pins (RSZ-0074), the second time after the recovered cells had been
+# legalized and the incremental global route ended and started again.
+export ECO_RECOVER_AREA       = 0
 # The clock and hold ECOs route every signal net again from its guide. With
 # only the touched nets unrouted, the detailed route of the repaired RTL's hold
 # ECO stopped in its third pass (DRT-1231, no access point on an ingress delay

@@ -84,28 +84,6 @@ if {[env_var_equals ECO_RECOVER_AREA 1]} {
   repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
   report_worst_slack -max
   report_worst_slack -min
-
-  # Legalize the resized cells and route their nets globally before the
-  # repairs below. On clean-3, repair_design straight after the recovery
-  # stopped on a net of a resized cell whose global route no longer reached
-  # its pins (RSZ-0074).
-  set recover_locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend recover_locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $recover_locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  global_route -start_incremental
-  report_worst_slack -max
-  report_worst_slack -min
 }
 
 # Repair slew and load where the level asks for it
