@@ -22,6 +22,9 @@ checkout, with these changes to the flow:
 * ``d7c19e9``: the top's clock gate balance also moves a late gate up its
   own branch, past buffers, while that brings its registers nearer their
   unit's free registers, and the moved nets are routed again.
+* ``fcfcc30``: the top's second routed ECO pass sizes each SRAM clock tap on
+  the routed wires (``flow/scripts/sram_tap_size.tcl``).
+* ``5c71c15`` and ``e5b5475``: fixes made during this run, below.
 
 Before: clean-2's final databases
 ---------------------------------
@@ -166,10 +169,20 @@ locked, and the incremental global route is ended and started again before
 the repairs. That commit was pulled into the clone, and ``make
 views-lnk_port`` started a third time, after the clock ECO's saved database.
 
-The third start's area recovery was running when this record was written.
-The hold ECO, the partition's views, its sign-off run and the rest of its
-own checks had not run, and the top had not started, since it needs the
-views.
+The third start stopped in the same place::
+
+   worst slack max 6.13
+   worst slack min 9.14
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_tx/u_packer/_8642_/Y' and net 'u_tx/u_packer/_4105_' at grid (104025, 50445): found route to 1 pins, expected 2
+
+The legalization had run and the incremental global route had been ended
+and started again, so the stale route of ``_4105_`` is not mended that way.
+Commit ``e5b5475`` takes that step out again and turns the recovery off
+(``ECO_RECOVER_AREA = 0``), so that the hold ECO runs as in clean-2 with the
+clock sink re-tap. The area saved is then the clock ECO's 41.6 um2. The hold
+ECO with the recovery off, the partition's views, its sign-off run and the
+rest of its own checks have not run, and the top has not started, since it
+needs the views.
 
 Before and after
 ----------------
@@ -197,7 +210,7 @@ Before and after
      - not run, no top
 
 The clock ECO figures come before the hold ECO, which adds hold buffers and
-recovers area, so they are not the partition's final figures. The
+moves ``read_odd_q``, so they are not the partition's final figures. The
 partition's final skew and utilization, its sign-off, its hold reports at
 SS, TT and FF, its scan and four-state simulations, its hand-off and
 read-back, and every check of the top remain to be run on this flow.

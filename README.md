@@ -27,14 +27,14 @@ project's own checks pass. At this commit only the partition has been built
 with the present flow.
 
 - `lnk_port` was built from a clean checkout by `make views-lnk_port`, with
-  the flow of commit `5c71c15` (clean-3, `runs/clean-3.rst`). Its chain had
-  finished routing and the threshold and clock ECOs, and was in its hold ECO
-  when this commit was made, so this commit has no final partition database,
-  no partition views and no sign-off run. The own checks on the clock ECO's
+  the flow of commit `5c71c15` (clean-3, `runs/clean-3.rst`). It finished
+  routing and the threshold and clock ECOs. Its hold ECO stopped twice in
+  `repair_design` after the area recovery (RSZ-0074), and the recovery is
+  off since commit `e5b5475`, whose hold ECO has not run. So this commit has
+  no final partition database, no partition views and no sign-off run. The own checks on the clock ECO's
   database give 111.61 ps of clk_link skew at SS with the SRAM pins counted
   (135.49 ps on clean-2's final partition) and 52.12% utilization (52.47%),
-  both still over their limits, before the hold ECO's area recovery and hold
-  buffers.
+  both still over their limits, before the hold ECO.
 - `lnk_top` has not been built with the present flow, since it starts from
   the partition's views, which clean-3 had not yet written. The top's
   sign-off, flat timing across the hierarchy, the flat clk_link tree,
@@ -80,7 +80,7 @@ partition of the present flow.
 | `lnk_port` clk_link insertion delay at SS | 600 ps | 307.11 ps | the same run |
 | `lnk_port` utilization, SLVT share, hold cells | 52%, at most 32%, under 10% | 52.12% (over), 24.62%, 2.90% | `scripts/checks` on the clock ECO's database, clean-3, `5c71c15` |
 | `lnk_port` routing | no violation | 0 after routing and after the clock ECO's full reroute | clean-3, `d7c19e9` and `5c71c15` |
-| `lnk_port` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run: the hold ECO had not ended | clean-3 |
+| `lnk_port` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run: the hold ECO has not finished | clean-3 |
 | `lnk_top` (every layout target) | as `doc/plan.rst` gives | not run: the top of the present flow has not been built | none |
 
 What is closed:
@@ -111,7 +111,9 @@ What is open (each miss of the project's own checks stands in
   which the partitions' timing views read a few ps better than flat timing
   does. Threshold swaps for them go into `ECO_VT_SWAP` (`make eco3-lnk_top`)
   once flat timing has been read on the new top.
-- The partition of the present flow: its hold ECO, views, sign-off run,
+- The partition of the present flow: its hold ECO (with the area recovery
+  off, since the recovery left a stale global route that stopped
+  `repair_design`), views, sign-off run,
   hold reports, scan and four-state reset simulations and hand-off have not
   run. After its clock ECO it misses 100 ps of clk_link skew (111.61 ps at
   SS, set by `u_tx/u_replay/read_odd_q`, which the hold ECO moves to a nearer
