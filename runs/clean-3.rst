@@ -179,10 +179,85 @@ The legalization had run and the incremental global route had been ended
 and started again, so the stale route of ``_4105_`` is not mended that way.
 Commit ``e5b5475`` takes that step out again and turns the recovery off
 (``ECO_RECOVER_AREA = 0``), so that the hold ECO runs as in clean-2 with the
-clock sink re-tap. The area saved is then the clock ECO's 41.6 um2. The hold
-ECO with the recovery off, the partition's views, its sign-off run and the
-rest of its own checks have not run, and the top has not started, since it
-needs the views.
+clock sink re-tap. The area saved is then the clock ECO's 41.6 um2.
+
+Commit ``28815d7`` was pulled into the clone, and ``make views-lnk_port``
+started a fourth time, after the clock ECO's saved database. The hold ECO
+took 43 minutes::
+
+   worst slack max 11.81
+   worst slack min 1.37
+   Clock sink slew: u_tx/u_replay/read_odd_q$_SDFF_PN0_/CLK at 71.8 ps, moved from clknet_leaf_42_clk_link_regs to clknet_leaf_66_clk_link_regs, 4.8 um away, whose registers stand at 267.0 ps
+   [INFO RSZ-0039] Resized 5 instances.
+   [INFO RSZ-0038] Inserted 35 buffers in 33 nets.
+   worst slack max 25.97
+   [INFO RSZ-0046] Found 210 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 211 hold buffers.
+   Hold ECO: 251 cells added or resized
+   Hold ECO: wires of all 41216 routed signal nets taken up, to route again from their guides
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:24:01, elapsed time = 00:37:15, memory = 16054.41 (MB), peak = 18399.79 (MB)
+
+The final report, the GDS and the three timing views followed, each view in
+a session of its own, and the chain ended at 14:46.
+
+Partition sign-off and own checks
+---------------------------------
+
+The partition's sign-off ran from the checkout of commit ``28815d7`` on the
+clone's build folder (``signoff run signoff/lnk_port.toml -j 8 --record``,
+15:06 to 15:21)::
+
+   figures: bench_link_gbps=212.62 bench_lookup_win_pct=80.49 bench_tx_latency_max=13 bench_commit_lookup_max=4 synth_cells=37557 die_area_um2=18732 core_area_um2=18054 cell_area_um2=6252.7 wire_length_um=3.1045e+05 power_mw=36.66 period_ns=0.903 setup_slack_ns=0.016308 hold_slack_ns=0.006395 timed_endpoints=35538 exceptions=15 excepted_endpoints=816 max_delays_ns=1.353
+   SIGNOFF PASS lnk_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks ran on the same database from the same checkout
+(``make check-timing``, ``check-clock-tree`` and ``hold-reports-lnk_port``
+with ``TIMING_LEVEL=lnk_port``, ``check-utilization``, ``check-slvt``,
+``check-hold-cells``, ``scan-sim-lnk_port`` and ``xprop-lnk_port`` with
+``SCAN_STAGE=6_final``, ``handoff-check-lnk_port``)::
+
+   setup WNS at slow                                 16.03 ps  at least 0  ok
+   hold WNS at slow                                  19.90 ps  at least 0  ok
+   setup WNS at fast                                138.32 ps  at least 0  ok
+   hold WNS at fast                                   6.40 ps  at least 0  ok
+   hold WNS at typical                               12.09 ps  at least 0  ok
+   clk_link   6692 sinks (2 SRAM), earliest  195.0 ps at u_tx/u_replay/u_ram_odd/u_macro/clk
+                   latest  291.6 ps at u_tx/u_builder/flit_q[178]$_SDFF_PN0_/CLK
+   clk_link skew at slow                             96.57 ps  at most 100  ok
+   clk_link insertion delay at slow                 291.60 ps  at most 600  ok
+   clk_rx skew at slow                               12.23 ps  at most 80  ok
+   least SRAM clock offset at slow                   50.30 ps  at least 50  ok
+   greatest SRAM clock offset at slow                54.84 ps  at most 58  ok
+   clk_link skew at fast                             68.71 ps  at most 100  ok
+   least SRAM clock offset at fast                   33.02 ps  at least 27  ok
+   standard cells 6317.5 um2, macros 3112.2 um2
+   utilization, cells and macros over the core       52.23 %   at most 52  FAIL
+   SLVT instances, share of standard cells           24.49 %   at most 32  ok
+   hold cells, share of standard-cell area            3.13 %   under 10  ok
+   chain 0 flush: expected delay 1745, inverting; measured delay 1745, inverting: pass
+   chain 1 flush: expected delay 2228, non-inverting; measured delay 2228, non-inverting: pass
+   chain 2 flush: expected delay 2229, inverting; measured delay 2229, inverting: pass
+   chain 3 flush: expected delay 2229, inverting; measured delay 2229, inverting: pass
+   read-back of lnk_port: PASS
+
+Its 17 figures replaced the partition's rows of ``runs/signoff.csv``. The
+top's rows there are still those of clean-2's top.
+
+The four-state simulation ended with no unknown sample on any control
+output. The hold reports give the same worst slacks as the timing check
+(+19.90, +12.09 and +6.40 ps at SS, TT and FF).
+
+Moving ``read_odd_q`` took the partition's clk_link skew under its limit.
+The latest sink is now ``flit_q[178]`` at 291.6 ps, and the earliest is the
+odd SRAM's clock pin, which leads its launching registers by design.
+
+Utilization misses 52% by 0.23 points, which is 41.5 um2 on the
+18,053.5 um2 core, and it is the only own check that the final partition
+misses. The outline is the largest on the grid under the 18,750 um2 die
+limit (``runs/port-route-6.rst``), so the miss has to come out of the cells.
+The hold ECO's 246 buffers took the clock ECO's 52.12% to 52.23%, and scan
+flops are 3,073 um2, half of the standard-cell area.
 
 Before and after
 ----------------
@@ -193,24 +268,36 @@ Before and after
    * - Own check
      - clean-2, final
      - clean-3, after the clock ECO
+     - clean-3, final
    * - lnk_port clk_link skew at SS, SRAM pins counted
      - 135.49 ps
      - 111.61 ps
-   * - lnk_port SRAM leads at SS
-     - 50.33 and 55.06 ps
-     - 50.40 and 54.97 ps
+     - 96.57 ps
+   * - lnk_port SRAM leads at SS, least lead at FF
+     - 50.33 and 55.06 ps, not read
+     - 50.40 and 54.97 ps, not read
+     - 50.30 and 54.84 ps, 33.02 ps
    * - lnk_port utilization
      - 52.47%
      - 52.12%
+     - 52.23%
    * - lnk_port hold cells, SLVT share
      - 3.10%, 24.52%
      - 2.90%, 24.62%
+     - 3.13%, 24.49%
+   * - lnk_port hold WNS at SS, TT, FF
+     - +15.97, +12.05, +5.01 ps
+     - not read
+     - +19.90, +12.09, +6.40 ps
+   * - lnk_port scan flush, four-state reset, hand-off read-back
+     - not run
+     - not run
+     - pass, pass, PASS
    * - flat timing, flat clock tree, top hold cells and SLVT
      - see above
      - not run, no top
+     - not run, no top
 
-The clock ECO figures come before the hold ECO, which adds hold buffers and
-moves ``read_odd_q``, so they are not the partition's final figures. The
-partition's final skew and utilization, its sign-off, its hold reports at
-SS, TT and FF, its scan and four-state simulations, its hand-off and
-read-back, and every check of the top remain to be run on this flow.
+The partition's figures in the last column come from its final database, on
+which ``signoff run`` gave SIGNOFF PASS. Every check of the top remains to be
+run on this flow.

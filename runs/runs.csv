@@ -30,3 +30,4 @@ clean-2,lnk_port,6_final (second hold ECO with slew and clock slew repair; SIGNO
 clean-2,lnk_top,6_final routed (before its ECOs; top timing on the partition views),10.2,0.0,-9.4,0,0,-
 clean-2,lnk_top,6_final (second routed ECO pass; SIGNOFF PASS; flat timing: setup -3.46 and hold -1.53 at SS),9.0,0.0,7.3,0,0,5212
 clean-3,lnk_port,6_eco_eco_clock (threshold and clock ECOs; the hold ECO stopped on RSZ-0074),11.8,0.0,1.4,0,0,6298
+clean-3,lnk_port,6_final (threshold, clock and hold ECOs; SIGNOFF PASS),16.0,0.0,6.4,0,0,6318

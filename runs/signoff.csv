@@ -3,19 +3,19 @@ lnk_port,bench_commit_lookup_max,4
 lnk_port,bench_link_gbps,212.625
 lnk_port,bench_lookup_win_pct,80.49
 lnk_port,bench_tx_latency_max,13
-lnk_port,cell_area_um2,6294.9
+lnk_port,cell_area_um2,6252.72
 lnk_port,core_area_um2,18053.5
 lnk_port,die_area_um2,18732.4
 lnk_port,excepted_endpoints,816
 lnk_port,exceptions,15
-lnk_port,hold_slack_ns,0.005008
+lnk_port,hold_slack_ns,0.006395
 lnk_port,max_delays_ns,1.353
 lnk_port,period_ns,0.903
-lnk_port,power_mw,36.886
-lnk_port,setup_slack_ns,0.01229
+lnk_port,power_mw,36.6597
+lnk_port,setup_slack_ns,0.016308
 lnk_port,synth_cells,37557
 lnk_port,timed_endpoints,35538
-lnk_port,wire_length_um,310715
+lnk_port,wire_length_um,310445
 lnk_top,bench_commit_lookup_max,4
 lnk_top,bench_link_gbps,212.625
 lnk_top,bench_lookup_win_pct,80.49

@@ -11,9 +11,8 @@ shared dictionary banks, the committed copies and the APB registers.
 
 ![Routed lnk_port](doc/images/lnk_port_routed.png)
 
-The picture shows `lnk_port` of the present flow after routing and its
-threshold and clock ECOs, before its hold ECO (clean-3, `runs/clean-3.rst`),
-drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_port-routed`
+The picture shows the final `lnk_port` of the present flow, after routing
+and its threshold, clock and hold ECOs (clean-3, `runs/clean-3.rst`), drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_port-routed`
 does: transmit cells in green along the northern half, receive cells in
 yellow along the southern half next to the band, the port registers in
 grey, and the two replay SRAMs at the east end. The other pictures in
@@ -24,19 +23,18 @@ grey, and the two replay SRAMs at the east end. The other pictures in
 The design is **not signed off**. It is signed off when one `make signoff`
 run from a clean checkout gives SIGNOFF PASS at both levels and the
 project's own checks pass. At this commit only the partition has been built
-with the present flow.
+to its end with the present flow.
 
 - `lnk_port` was built from a clean checkout by `make views-lnk_port`, with
-  the flow of commit `5c71c15` (clean-3, `runs/clean-3.rst`). It finished
-  routing and the threshold and clock ECOs. Its hold ECO stopped twice in
-  `repair_design` after the area recovery (RSZ-0074), and the recovery is
-  off since commit `e5b5475`, whose hold ECO has not run. So this commit has
-  no final partition database, no partition views and no sign-off run. The own checks on the clock ECO's
-  database give 111.61 ps of clk_link skew at SS with the SRAM pins counted
-  (135.49 ps on clean-2's final partition) and 52.12% utilization (52.47%),
-  both still over their limits, before the hold ECO.
-- `lnk_top` has not been built with the present flow, since it starts from
-  the partition's views, which clean-3 had not yet written. The top's
+  the flow of commit `e5b5475` (clean-3, `runs/clean-3.rst`), and
+  `signoff run signoff/lnk_port.toml` gave SIGNOFF PASS on it at commit
+  `28815d7`. Of the project's own checks on that database it misses only
+  utilization: 52.23% against 52% (52.47% on clean-2's final partition and
+  52.3% on the release's). Its clk_link skew with the SRAM pins counted is
+  96.57 ps at SS (135.49 ps and 133.2 ps before), under the 100 ps limit.
+- `lnk_top` of the present flow was started from these views and had not
+  finished at this commit, so no top database of the present flow is
+  described here. The top's
   sign-off, flat timing across the hierarchy, the flat clk_link tree,
   the top's and the flat hold reports, its hold-cell and SLVT shares, its
   scan shift and four-state reset simulations, and its hand-off and
@@ -61,7 +59,7 @@ was laid out from the RTL before the repairs, and its figures are in
 `runs/release-1.0.rst`.
 
 In the table, "RTL" is the testbench on the repaired RTL and "clean-3" the
-partition of the present flow.
+partition of the present flow, built from a clean checkout.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -75,12 +73,14 @@ partition of the present flow.
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, RTL, `71cee59` |
 | mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 undecided at 90 minutes; three miters of top 13 fail, and the fourth, which holds the link controller's proved restart rule, is undecided at two hours (`doc/plan.rst`) | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, partition 5 and 27 and the first two of top 13 at `04d7613` (`runs/formal-1.rst`), the last two of top 13 and `make formal-link-rule` at `f849515` and `5a0be7f` (`runs/formal-2.rst`) |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,559 at PENDING_DEPTH 8 | clean-3, `d7c19e9` |
-| `lnk_port` clk_link skew with SRAM pins, SRAM leads at SS | 100 ps, 50 to 58 ps | 111.61 ps (over), 50.40 and 54.97 ps; FF not read | `make check-clock-tree TIMING_LEVEL=lnk_port PORT_STAGE=6_eco_eco_clock`, clean-3 after its clock ECO, `5c71c15` |
-| `lnk_port` clk_rx skew and insertion at SS | 80 ps, 350 ps | 10.99 ps, 208.21 ps | the same run |
-| `lnk_port` clk_link insertion delay at SS | 600 ps | 307.11 ps | the same run |
-| `lnk_port` utilization, SLVT share, hold cells | 52%, at most 32%, under 10% | 52.12% (over), 24.62%, 2.90% | `scripts/checks` on the clock ECO's database, clean-3, `5c71c15` |
-| `lnk_port` routing | no violation | 0 after routing and after the clock ECO's full reroute | clean-3, `d7c19e9` and `5c71c15` |
-| `lnk_port` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run: the hold ECO has not finished | clean-3 |
+| `lnk_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/lnk_port.toml -j 8 --record`, clean-3's final partition, `28815d7` |
+| `lnk_port` setup and hold WNS | at least 0 | setup +16.03 ps at SS, +138.32 ps at FF; hold +19.90, +12.09 and +6.40 ps at SS, TT and FF | `make check-timing` and `make hold-reports-lnk_port` with `TIMING_LEVEL=lnk_port`, the same database, `28815d7` |
+| `lnk_port` clk_link skew with SRAM pins, SRAM leads | 100 ps; 50 to 58 ps at SS, at least 27 ps at FF | 96.57 ps at SS (68.71 at FF); 50.30 and 54.84 ps at SS, 33.02 ps at FF | `make check-clock-tree TIMING_LEVEL=lnk_port`, the same database, `28815d7` |
+| `lnk_port` clk_rx skew and insertion at SS | 80 ps, 350 ps | 12.23 ps, 209.12 ps | the same run |
+| `lnk_port` clk_link insertion delay at SS | 600 ps | 291.60 ps | the same run |
+| `lnk_port` utilization, SLVT share, hold cells | 52%, at most 32%, under 10% | 52.23% (over), 24.49%, 3.13% | `make check-utilization check-slvt check-hold-cells`, the same database, `28815d7` |
+| `lnk_port` routing | no violation | 0 after routing and after each ECO's full reroute | clean-3, `d7c19e9` to `e5b5475` |
+| `lnk_port` scan flush, four-state reset, hand-off read-back | all pass | 4 of 4 chains, no unknown control output, read-back PASS | `make scan-sim-lnk_port xprop-lnk_port SCAN_STAGE=6_final handoff-check-lnk_port`, the same database, `28815d7` |
 | `lnk_top` (every layout target) | as `doc/plan.rst` gives | not run: the top of the present flow has not been built | none |
 
 What is closed:
@@ -97,8 +97,8 @@ What is closed:
 - RTL freeze (`runs/rtl-freeze.rst`) and the three repairs since.
 - The project's own checks (`scripts/checks`, `scan/`), each shown failing on
   a bad input.
-- The partition of the present flow to routing, with its threshold and
-  clock ECOs, from a clean checkout (clean-3).
+- The partition of the present flow, from a clean checkout (clean-3): SIGNOFF
+  PASS, and every own check but utilization passes on it.
 
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
@@ -111,15 +111,12 @@ What is open (each miss of the project's own checks stands in
   which the partitions' timing views read a few ps better than flat timing
   does. Threshold swaps for them go into `ECO_VT_SWAP` (`make eco3-lnk_top`)
   once flat timing has been read on the new top.
-- The partition of the present flow: its hold ECO (with the area recovery
-  off, since the recovery left a stale global route that stopped
-  `repair_design`), views, sign-off run,
-  hold reports, scan and four-state reset simulations and hand-off have not
-  run. After its clock ECO it misses 100 ps of clk_link skew (111.61 ps at
-  SS, set by `u_tx/u_replay/read_odd_q`, which the hold ECO moves to a nearer
-  leaf) and 52% utilization (52.12%). With the SRAM pins counted, the limit
-  leaves the registers about 45 ps above the mean of the SRAMs' launching
-  registers.
+- The partition's utilization: 52.23% against 52%, 41.5 um2 of cells
+  over. The outline is the largest on the grid under the die limit, scan
+  flops are half of the standard-cell area, and the hold ECO's 246 buffers
+  took the clock ECO's 52.12% to 52.23%. The hold ECO's area recovery is
+  off, since it left a stale global route that stopped `repair_design`
+  (RSZ-0074).
 - Three mutants without a test or a proof: partition 5 and 27 and top 13.
   The miters of the first two end undecided at a 90-minute time-out. Three
   miters of top 13 fail. The third compares the SRAM pins only as each SRAM
