@@ -259,6 +259,25 @@ limit (``runs/port-route-6.rst``), so the miss has to come out of the cells.
 The hold ECO's 246 buffers took the clock ECO's 52.12% to 52.23%, and scan
 flops are 3,073 um2, half of the standard-cell area.
 
+Area recovery as the last step, after hold repair, was tried on the final
+database as a probe that writes nothing back
+(``flow/scripts/probe_recover_area.tcl``, run by ORFS's ``run`` target at
+one thread on the final report's parasitics). Without an incremental global
+route, the first cell swap crashed in the router's callback (signal 11 in
+``GlobalRouter::addDirtyNet``), so the probe starts one. With it::
+
+   Recovery probe: before 9429.7 um2, 52.232 %
+   worst slack max 15.54
+   worst slack min 6.40
+   Recovery probe: after 9413.0 um2 (-16.7 um2), 52.139 %
+   worst slack max 7.82
+   worst slack min 6.40
+
+The recovery saves 40% of the 41.5 um2 needed and leaves setup 7.2 ps
+inside the 15 ps margin that it was given, before the cells are legalized
+and routed. It was not taken into the flow, and 52.23% is the partition's
+best figure.
+
 Before and after
 ----------------
 
