@@ -3,9 +3,11 @@
 FORMAL_BUILD ?= build/formal
 
 .PHONY: formal formal-link-rule formal-link-rule-bad
+.PHONY: formal-queue-rule formal-flush-rule
+.PHONY: formal-queue-rule-bad formal-flush-rule-bad
 
 # every miter, the one that must fail included
-formal: formal-link-rule
+formal: formal-link-rule formal-queue-rule formal-flush-rule
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD)
 
 # Prove the link controller's restart rule, which packer_next_gate_link
@@ -26,3 +28,19 @@ formal-link-rule-bad:
 	fi
 	grep -q 'DONE (FAIL' $(link_rule_bad)/sby.log || { tail -5 $(link_rule_bad)/sby.log; echo "NOT DETECTED: the proof failed for another reason"; exit 1; }
 	echo "== failed as expected"
+
+# Prove the rules that the other miters assume, each on the module as
+# written and on the changed copy
+formal-queue-rule:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule queue_rule
+
+formal-flush-rule:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule flush_rule
+
+# Run each of them on a bad input, which must fail: the queue without the
+# reservation rule, and a replay that starts before the flush ends
+formal-queue-rule-bad:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule queue_rule --bad
+
+formal-flush-rule-bad:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule flush_rule --bad

@@ -61,6 +61,9 @@ module transmit_control
   output logic          replay_busy,
   output logic          echo,
   output logic          store_room,
+`ifdef FLUSH_RULE
+  output logic          window_outside,
+`endif
   output logic          store_full
 );
 
@@ -243,5 +246,21 @@ module transmit_control
 
   // the flush ends when no accepted word is left before the packer
   assign flush_empty = ingress_empty & ~link_valid & packer_empty;
+
+`ifdef FLUSH_RULE
+  // The flush ends with the ingress empty, and ready stays low from the NAK to
+  // the end of the replay, so no word is looked up or installed while it runs.
+  always_comb begin
+`ifdef RULE_CHECK
+    assert (!replaying || ingress_empty);
+`else
+    assume (!replaying || ingress_empty);
+`endif
+  end
+
+  // Compare the rollback window outside the replay, which makes the miter
+  // inductive.
+  assign window_outside = u_pending.window & ~replaying;
+`endif
 
 endmodule
