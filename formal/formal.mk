@@ -3,11 +3,11 @@
 FORMAL_BUILD ?= build/formal
 
 .PHONY: formal formal-link-rule formal-link-rule-bad
-.PHONY: formal-queue-rule formal-flush-rule
-.PHONY: formal-queue-rule-bad formal-flush-rule-bad
+.PHONY: formal-queue-rule formal-flush-rule formal-packer-rule
+.PHONY: formal-queue-rule-bad formal-flush-rule-bad formal-packer-rule-bad
 
 # every miter, the one that must fail included
-formal: formal-link-rule formal-queue-rule formal-flush-rule
+formal: formal-link-rule formal-queue-rule formal-flush-rule formal-packer-rule
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD)
 
 # Prove the link controller's restart rule, which packer_next_gate_link
@@ -37,10 +37,17 @@ formal-queue-rule:
 formal-flush-rule:
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule flush_rule
 
+formal-packer-rule:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule packer_rule
+
 # Run each of them on a bad input, which must fail: the queue without the
-# reservation rule, and a replay that starts before the flush ends
+# reservation rule, a replay that starts before the flush ends, and ready
+# without the packer's byte check
 formal-queue-rule-bad:
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule queue_rule --bad
 
 formal-flush-rule-bad:
 	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule flush_rule --bad
+
+formal-packer-rule-bad:
+	$(PYTHON) formal/run_miter.py --build $(FORMAL_BUILD) --timeout 3600 --rule packer_rule --bad

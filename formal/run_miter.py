@@ -19,6 +19,10 @@ QUEUE = ["port/lnk_rx_unpacker.sv", "port/lnk_rx_decompress.sv"]
 CONTROL = ["port/lnk_tx_ingress.sv", "port/lnk_pending_table.sv", "port/lnk_tx_compress.sv", "port/lnk_replay_store.sv"]
 COPY = ["port/lnk_rx_decompress.sv", "top/lnk_copy_bank.sv"]
 
+# The CRC is a function of registers that such a miter compares, so it can
+# be cut out like the SRAMs, which spares the solver two XOR networks.
+TX_CUT = [name for name in TX if name != "port/lnk_crc32.sv"]
+
 # Each miter holds the module as written against a copy with one change.
 # The change names text that must occur exactly once in its file.
 MITERS = {
@@ -96,6 +100,16 @@ MITERS = {
         "new": ".enable  (1'b1),",
         "expect": "PASS",
     },
+    "packer_next_gate_count": {
+        "top": "transmit_path", "rtl": TX_CUT, "extra": ["crc_box.sv", "transmit_path.sv"],
+        "defines": ["LINK_RULE", "PACKER_RULE"], "rams": "ram_sampled.sv", "boxes": ["lnk_ram_64x256_port", "lnk_crc32"],
+        "registers": ["u_tx.u_packer.next_word", "u_tx.u_packer.next_short", "u_tx.u_packer.u_next_gate.*"],
+        "depth": 3,
+        "file": "port/lnk_tx_packer.sv",
+        "old": ".enable  (next_load),",
+        "new": ".enable  (1'b1),",
+        "expect": "PASS",
+    },
     "apb_port_select_hold": {
         "top": "lnk_apb", "rtl": ["top/lnk_apb.sv"], "extra": [], "boxes": [],
         "file": "top/lnk_apb.sv",
@@ -135,6 +149,14 @@ RULES = {
         "bad_file": "rtl/port/lnk_replay_store.sv",
         "bad_old": "          if (flush_empty) begin\n            state <= REPLAY_SEND;",
         "bad_new": "          if (1'b1) begin\n            state <= REPLAY_SEND;",
+    },
+    "packer_rule": {
+        "miter": "packer_next_gate_count",
+        "bad_file": "rtl/port/lnk_tx_ingress.sv",
+        "bad_old": "& ~confirm_wait & fits;",
+        "bad_new": "& ~confirm_wait;",
+        "depth": 3,
+        "bad_depth": 40,
     },
 }
 
