@@ -709,16 +709,16 @@ lookup, so at most one of the sixteen may go out uncompressed.
 
 Some mutants change no output of their module under any legal input. Each of
 them is proved with a miter of the module as written against a copy with the
-one change, in sby with ``abc pdr`` after signal correspondence. Both copies
-start from all zeros, every clock is a free input unless the table gives its
-timing, and each clock gate is simulated with its latch. The SRAMs are cut out,
-so both copies read the same data and the SRAM pins are compared like outputs.
-Where the module alone would take inputs that its neighbours never give, the
-miter holds them to the rule in the Constraints column. You run the miters with
-``make formal``, which fails unless each ends as the table says. A miter that
-times out or ends undecided fails too. ``copy_index_read`` changes the read
-index itself and ``apb_select_visible`` the port that an access waits for, so
-both must fail.
+one change, in sby with ``abc pdr`` after signal correspondence unless the
+table says otherwise. Both copies start from all zeros, every clock is a free
+input unless the table gives its timing, and each clock gate is simulated with
+its latch. The SRAMs are cut out, so both copies read the same data and the
+SRAM pins are compared like outputs. Where the module alone would take inputs
+that its neighbours never give, the miter holds them to the rule in the
+Constraints column. You run the miters with ``make formal``, which fails unless
+each ends as the table says. A miter that times out or ends undecided fails
+too. ``copy_index_read`` changes the read index itself and
+``apb_select_visible`` the port that an access waits for, so both must fail.
 
 .. list-table:: Mutant miters
    :header-rows: 1
@@ -763,6 +763,19 @@ both must fail.
      - the packer's and flit builder's signals free, ``scan_en`` low
      - partition 5
      - undecided at a 90-minute time-out
+   * - ``queue_slot_reload_full``
+     - ``lnk_rx_unpacker`` with ``lnk_rx_decompress``
+     - as ``queue_slot_reload``
+     - as for ``queue_slot_reload``, and ``queue_rule`` in both copies
+     - partition 27
+     - proved (smtbmc)
+   * - ``rollback_window_end_flush``
+     - ``lnk_tx_ingress``, ``lnk_pending_table``, ``lnk_tx_compress`` and
+       ``lnk_replay_store``
+     - as ``rollback_window_end``
+     - as for ``rollback_window_end``, and ``flush_rule`` in both copies
+     - partition 5
+     - proved (smtbmc)
    * - ``packer_next_gate``
      - ``lnk_tx``
      - the packer's second word register loaded in every cycle
@@ -795,6 +808,12 @@ both must fail.
        formal-link-rule`` proves
      - top 13
      - undecided at a two-hour time-out
+   * - ``packer_next_gate_count``
+     - ``lnk_tx`` in ``transmit_path``, CRC cut out
+     - as ``packer_next_gate``
+     - as for ``packer_next_gate_link``, and ``packer_rule`` in both copies
+     - top 13
+     - proved (smtbmc)
    * - ``apb_port_select_hold``
      - ``lnk_apb``
      - bit 7 of ``port_select`` inverted at the start of a top-page or
@@ -810,29 +829,88 @@ both must fail.
      - fails, as it must
 
 Six miters end otherwise than the table's first column expects, and each
-makes ``make formal`` fail: the two undecided ones and the four miters of
-top 13. They stay in the table as misses. The first two miters of top 13
+makes ``make formal`` fail: the two undecided ones and the four older miters
+of top 13. They stay in the table as misses. The first two miters of top 13
 compare the SRAM pins at every step, not only at the edge at which an SRAM
 samples them, so a difference on the write data between two edges is not
 shown to reach an SRAM. The third compares only what each SRAM samples, and
 its counterexample reaches ``phy_tx_data``, but only because ``link_active``
 falls with ``link_restart`` low, which ``lnk_link_ctrl`` never does. The
-fourth holds that rule and is undecided. No
-counterexample of top 13 therefore shows that the mutant can be seen at the
-port, and none proves the reason below. Reading the RTL
-gives a reason for each of the three, but none of these reasons is proved:
+fourth holds that rule and is undecided.
 
-* Slot 1 is reloaded only while it is the next free slot. It can then hold a
-  word only with all eight slots full and the output register empty, which
-  the 8-word reservation and the fixed 4-cycle copy read never allow.
-* The rollback window gates permissions and installs only. From the first
-  cycle of the replay to its end the flush has emptied the pipeline and
-  ``net_tx_ready`` is low, so neither can happen.
+The three miters that end in ``_full``, ``_flush`` and ``_count`` each hold
+a rule of the module that pdr could not find alone. Each rule is proved on
+the module as written and on the changed copy, in the miter's own wrapper,
+clock model and zero start, so holding it in both copies excludes no legal
+input. ``make formal`` proves the rules before it runs the miters, and each
+``make formal-NAME-rule-bad`` runs the same proof on a bad input, which must
+fail. With these rules partitions 5 and 27 and top 13 are proved invisible
+at the ports, so none of the three needs a test. The constraints that both
+miters of partition 27 take from the receive check are proved on
+``lnk_rx_check`` as ``check_rule``.
+
+.. list-table:: Rules held by the miters
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - Rule
+     - Make target
+     - Statement
+     - Engine
+   * - ``check_rule``
+     - ``formal-check-rule``
+     - ``lnk_rx_check`` accepts only a data flit outside a restart, and none
+       in which a word ends while 8 words are reserved.
+     - abc pdr
+   * - ``queue_rule``
+     - ``formal-queue-rule``
+     - When the slot at the write pointer holds a word, the head slot is the
+       write slot, its frame is in and the output register is empty, so the
+       head leaves at the next edge.
+     - abc pdr
+   * - ``flush_rule``
+     - ``formal-flush-rule``
+     - While the replay is sent, the ingress and its delay line are empty.
+     - abc pdr
+   * - ``packer_rule``
+     - ``formal-packer-rule``
+     - The packer never holds a third word, and while it holds two and no
+       link word arrives, its second word and length equal the compress
+       stage's link word and length.
+     - smtbmc, depth 3
+
+The rules rest on these facts of the RTL, and the proofs of the first and
+the third carry them as lemmas:
+
+* Slot 1 is reloaded only while it is the next free slot. It can then hold
+  a word only with all eight slots full. The 8-word reservation counts the
+  output register, so it is empty, and the head was taken at least seven
+  cycles before the last word, so the fixed 4-cycle copy read has filled
+  its frame.
+* The rollback window gates permissions and installs only. The flush waits
+  for an empty ingress, and ``net_tx_ready`` stays low from the NAK to the
+  end of the replay, so neither can happen while the replay is sent.
 * The packer reads its second word register only while it holds two words,
-  and it then holds the compress stage's last word in both copies, because
-  the ready rule never lets a third word arrive. The rule holds only because
-  ``link_active`` falls together with ``link_restart``, which empties the
-  packer.
+  and it then holds the compress stage's last word in both copies. The
+  ready check of a word bounds the bytes ahead of it in the packer by 42,
+  or 25 with a skip in its first four slots, and counts every word that is
+  still in the delay line as 26 bytes. A short word behind the head keeps
+  that 4-byte margin. A word that arrives while the packer holds two words
+  therefore finds at most 16 bytes left in the head, which the packer pops
+  in that slot, and none arrives in a skip slot while the packer holds two.
+  This holds only while the link stays up, no replay is sent and the
+  replay store has room for every data slot that the packer still needs,
+  and each of these is a lemma as well.
+  ``link_active`` falls only together with ``link_restart``, which empties
+  the packer (``make formal-link-rule``).
+
+These three miters compare every register and clock-gate latch of both
+copies except those that the change can leave different, and compare
+those only where the design reads them: slot 1 while it holds a word, the
+rollback window outside the replay, and the packer's second word while it
+holds two. That makes each miter inductive, so it runs as k-induction in
+smtbmc at depth 3. The miter of top 13 also cuts out the flit CRC, which is
+a function of registers that it compares, in the same way as the SRAMs.
 
 .. list-table:: Two-die runs
    :header-rows: 1
