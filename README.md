@@ -68,10 +68,10 @@ partition of the present flow, built from a clean checkout.
 | network word to PHY (`tx_latency_max`) | at most 13 cycles | 13 | testbench `workload`, RTL, `71cee59` |
 | good flit out of the elastic buffer to the first lookup with its commit (`commit_lookup_max`) | at most 6 cycles | 4 (an upper bound, on every port, 32 flits a run) | the commit probe at the end of every testbench run, RTL, `71cee59` |
 | every word delivered unchanged at PENDING_DEPTH 24, 72 installs in one session | all pass | passes | `make test-depth` (testbench `directed`), RTL, `71cee59` |
-| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (1 more proved equivalent) and 20 of 20; top 27 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
+| mutants caught | 26 of 30, 14 of 20 control | partition 27 of 30 (the other 3 proved equivalent) and 20 of 20; top 27 of 30 (the other 3 proved equivalent) and 20 of 20 | `signoff run --only design,bench,coverage,mutants`, RTL, `71cee59` |
 | line and branch coverage | 90% | partition 99.76% and 99.35%; top 99.82% and 99.27% | RTL, `71cee59` |
 | two-die link runs | all pass | 4 of 4, both fault cases rejected | `make test-pair test-pair-faults`, RTL, `71cee59` |
-| mutant miters (`make formal`) | every miter as its table says | top 6 and 8 and partition 21 proved equivalent, both visible changes fail; partition 5 and 27 undecided at 90 minutes; three miters of top 13 fail, and the fourth, which holds the link controller's proved restart rule, is undecided at two hours (`doc/plan.rst`) | `formal/run_miter.py`, one miter a run: the APB and copy-read miters at `71cee59`, partition 5 and 27 and the first two of top 13 at `04d7613` (`runs/formal-1.rst`), the last two of top 13 and `make formal-link-rule` at `f849515` and `5a0be7f` (`runs/formal-2.rst`) |
+| mutant miters (`make formal`) | every miter as its table says | top 6, 8 and 13 and partition 5, 21 and 27 proved equivalent, those of top 13 and partition 5 and 27 under proved rules of the unmutated modules; both visible changes fail; six older miters of these three mutants stay as misses (two undecided, four failing) (`doc/plan.rst`) | `make formal` at `4636d0c` (`runs/formal-3.rst`), after `runs/formal-1.rst` and `runs/formal-2.rst` |
 | `lnk_port` cells after synthesis | 23,000 estimated | 37,559 at PENDING_DEPTH 8 | clean-3, `d7c19e9` |
 | `lnk_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/lnk_port.toml -j 8 --record`, clean-3's final partition, `28815d7` |
 | `lnk_port` setup and hold WNS | at least 0 | setup +16.03 ps at SS, +138.32 ps at FF; hold +19.90, +12.09 and +6.40 ps at SS, TT and FF | `make check-timing` and `make hold-reports-lnk_port` with `TIMING_LEVEL=lnk_port`, the same database, `28815d7` |
@@ -117,14 +117,14 @@ What is open (each miss of the project's own checks stands in
   took the clock ECO's 52.12% to 52.23%. The hold ECO's area recovery is
   off, since it left a stale global route that stopped `repair_design`
   (RSZ-0074).
-- Three mutants without a test or a proof: partition 5 and 27 and top 13.
-  The miters of the first two end undecided at a 90-minute time-out. Three
-  miters of top 13 fail. The third compares the SRAM pins only as each SRAM
-  samples them, and its counterexample reaches `phy_tx_data` only by
-  lowering `link_active` without `link_restart`, which `lnk_link_ctrl` never
-  does (proved by `make formal-link-rule`). The fourth holds that rule and
-  is undecided at two hours (`runs/formal-2.rst`). `make formal` fails on
-  these six.
+- `make formal` fails on six older miters of partition 5 and 27 and top
+  13, which stay in as misses: two end undecided and four fail, each on a
+  difference that the newer miters exclude by a proved rule. The newer
+  miters prove the three mutants equivalent (`runs/formal-3.rst`). These
+  proofs hold for the wrappers' environments only, free inputs with the
+  listed constraints, and the proof of top 13 rests on the wrapper's form
+  of the link controller's restart rule. The transmit ready rule has no
+  margin to spare: the packer's proof fails with its 42-byte bound set to 41.
 - The testbench's runs take 31.6 s together at the top on a quiet machine
   and up to 45 s beside a flow run, against the 40 s that the sign-off
   command advises for its gate and mutant checks.
@@ -176,7 +176,7 @@ The project needs the machine's tools and nothing it downloads at build time:
 | `make cts-resume-lnk_top` | restarts the top's clock-tree stage from its saved tree when only the steps after it changed |
 | `make ir-breakdown-lnk_top`, `make test-ir-breakdown` | the static drop of each supply split by grid segment, from the last `signoff run`'s drop files, and its bad-input cases |
 | `make power-sources-lnk_top` | writes the top's bump feed points into `signoff/lnk_top.power.toml` |
-| `make formal` | the proof of the link controller's restart rule, then the mutant miters of `doc/plan.rst` in sby (fails while any miter ends otherwise than its table says) |
+| `make formal` | the proofs of the rules that the miters hold, then the mutant miters of `doc/plan.rst` in sby, about 2.5 hours (fails while any miter ends otherwise than its table says) |
 | `make model` | the Murphi models of the link protocol and the lookup pipeline |
 | `make model-faults` | the same models with each rule fix undone; every run must fail |
 | `make image-lnk_port`, `make image-lnk_port-routed`, `make image-lnk_top-routed` | the layout pictures, the partition placed and routed and the top routed |
