@@ -278,6 +278,116 @@ inside the 15 ps margin that it was given, before the cells are legalized
 and routed. It was not taken into the flow, and 52.23% is the partition's
 best figure.
 
+Top
+---
+
+The top started from the partition's views in the same clone at 14:46, as
+``make eco2-lnk_top`` at 4 threads to the tree and 8 for routing, and
+synthesis gave 26,560 cells, as in clean-2::
+
+   4_1_cts          57 min 40 s   18 of 40 gates delayed, 11 moved up their branch
+   5_1_grt          18 min 36 s   no overflow, 966,116 um, setup WNS +30.0 ps after repair
+   5_2_route        51 min 57 s   0 violations, 18.7 GB
+   eco_hold         56 min        213 hold and 75 slew buffers, 0 violations after the full reroute
+   eco_hold_2       about 55 min  16 SRAM taps sized, 46 hold and 7 slew buffers
+
+The clock gate balance moved 11 gates up their own branch at the tree
+stage and 2 more in the first routed pass, and it met no error. The second
+pass's tap sizing ran on a top for the first time::
+
+   SRAM tap size: u_band/u_copy1/u_ram/u_macro on sram_clock_tap_9: BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, lead 26.4 to 26.4 ps SS, -11.1 to -11.1 ps FF
+   SRAM tap size: u_band/u_copy6/u_ram/u_macro on sram_clock_tap_14: BUFx2_ASAP7_75t_L to BUFx4f_ASAP7_75t_L, lead 22.9 to 55.6 ps SS, 16.1 to 30.7 ps FF
+   SRAM tap size: 4 of 16 SRAMs in the window at SS with at least 30 ps of lead at FF
+
+Ten of the 16 taps changed size. The taps of ``u_bank0`` and ``u_copy1``
+to ``u_copy3`` already have the strongest size and still lead by only 26 to
+46 ps at SS, since they hang on branches that reach them late. Sizing cannot
+mend them, and the hook tries no other branch, unlike the partition's clock
+ECO.
+
+Flat timing after the first routed pass
+---------------------------------------
+
+The first routed pass's database was copied as it was written
+(``6_eco1.odb``) and read by the flat checks from the checkout of commit
+``be27c18`` (``make check-timing check-clock-tree TOP_STAGE=6_eco1``)::
+
+   setup WNS at slow                                  0.07 ps  at least 0  ok
+   hold WNS at slow                                 -19.32 ps  at least 0  FAIL
+   setup WNS at fast                                239.96 ps  at least 0  ok
+   hold WNS at fast                                  -0.08 ps  at least 0  FAIL
+   hold WNS at typical                               -3.87 ps  at least 0  FAIL
+   clk_link  57670 sinks (32 SRAM), earliest  442.4 ps at u_band/u_bank1/u_ram/u_macro/clk
+                   latest  628.2 ps at u_band/u_copy5/read_pending$_SDFF_PN0_/CLK
+   clk_link skew at slow                            185.75 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 628.19 ps  at most 600  FAIL
+   least SRAM clock offset at slow                   22.87 ps  at least 50  FAIL
+   greatest SRAM clock offset at slow                89.74 ps  at most 58  FAIL
+   clk_link skew at fast                            142.06 ps  at most 100  FAIL
+   least SRAM clock offset at fast                  -11.09 ps  at least 27  FAIL
+
+The SS hold miss is on two of the top's own endpoints, which the second
+pass repairs, and the FF miss is across the edge
+(``u_apb/reg_write[4]`` into ``u_port4/u_regs/request_write``). The flat
+skew is 17 ps better than the release's 215.5 ps, but the insertion delay
+is 15.7 ps worse than its 612.5 ps, and one register sets it.
+``u_band/u_copy5/read_pending`` hangs on a repair buffer (``wire20013``)
+31 ps down a long wire from its leaf ``clkbuf_leaf_18_clk_link_regs``, so
+it stands 14 ps after the next top sinks (``u_band/u_bank3``'s gated buffer
+registers at 614.0 ps). Twenty of the top's 4,218 sinks stand above
+612.5 ps. The top's flow re-taps a register clock pin only when its slew
+breaks the limit (``flow/scripts/clock_sink_slew.tcl``), and this pin's slew
+is 12 ps, so no step of the present flow moves it.
+
+Flat timing on the final top
+----------------------------
+
+The second pass ended at 19:09 with 0 violations after its full reroute.
+Its database was copied as written (``6_eco2.odb``), and ``make
+eco3-lnk_top``, whose ``ECO_VT_SWAP`` names no cell, then wrote it again
+unchanged as the final top (``Vt swap: ECO_VT_SWAP names no cell, so the
+database is written unchanged``). The flat checks read the copy from the
+checkout of commit ``be27c18``, each corner in a session of its own
+(``scripts/checks/timing.tcl``, ``clock_tree.tcl``, ``hold_cells.tcl``,
+``slvt_share.tcl`` and ``channels.tcl`` with ``TOP_STAGE=6_eco2``)::
+
+   setup WNS at slow                                  0.54 ps  at least 0  ok
+   hold WNS at slow                                 -14.09 ps  at least 0  FAIL
+   setup WNS at fast                                240.52 ps  at least 0  ok
+   hold WNS at fast                                  -3.75 ps  at least 0  FAIL
+   hold WNS at typical                               -8.95 ps  at least 0  FAIL
+   clk_link  57670 sinks (32 SRAM), earliest  450.1 ps at u_port7/u_tx/u_replay/u_ram_odd/u_macro/clk
+                   latest  628.0 ps at u_band/u_copy5/read_pending$_SDFF_PN0_/CLK
+   clk_link skew at slow                            177.90 ps  at most 100  FAIL
+   clk_link insertion delay at slow                 627.96 ps  at most 600  FAIL
+   least SRAM clock offset at slow                   25.93 ps  at least 50  FAIL
+   greatest SRAM clock offset at slow                59.41 ps  at most 58  FAIL
+   clk_link skew at fast                            139.84 ps  at most 100  FAIL
+   clk_link insertion delay at fast                 421.68 ps  at most 600  ok
+   least SRAM clock offset at fast                  -11.37 ps  at least 27  FAIL
+   hold cells, share of standard-cell area            7.94 %   under 10  ok   (lnk_top)
+   SLVT instances, share of standard cells           15.64 %   at most 32  ok   (lnk_top)
+
+Every channel between the partitions and the band is within its 12 um
+limit. The SS hold miss is on two endpoints inside the top, which the
+second pass's own repair counted as met (its last row reads +8.17 ps with
+the margin), and the worst hold path across an edge is +8.6 ps at SS. At FF
+the worst is across the edge, ``u_band/u_copy3/rd_frame[17]`` into
+``u_port3/u_rx/u_decomp/copy_frame[17]``, at -3.7 ps. Why the second pass
+and the flat check part on the two SS endpoints has not been found.
+
+The tap sizing narrowed the SRAM leads at SS from 22.87 to 89.74 ps to
+25.93 to 59.41 ps. ``u_copy1`` (25.9 ps at SS, -11.4 ps at FF) and
+``u_copy2`` (26.6 ps) are the two furthest outside the window, on taps that
+already have the strongest size. Skew at SS is 37.6 ps better than the
+release's 215.5 ps, set by ``read_pending`` above. The insertion delay is
+15.5 ps worse than the release's 612.5 ps, from the same register.
+
+Not run on the final top at the time of this record: the top's ``signoff
+run`` (started at 19:21), the hold reports of ``make hold-reports``, the
+scan shift and four-state reset simulations, and the hand-off and
+read-back. No threshold swap was chosen for ``make eco3-lnk_top``.
+
 Before and after
 ----------------
 
@@ -312,11 +422,23 @@ Before and after
      - not run
      - not run
      - pass, pass, PASS
-   * - flat timing, flat clock tree, top hold cells and SLVT
-     - see above
+   * - flat setup WNS at SS; hold WNS at SS, TT, FF
+     - -3.46 ps; -1.53, +3.99, +1.80 ps
      - not run, no top
+     - +0.54 ps; -14.09, -8.95, -3.75 ps
+   * - flat clk_link skew and insertion delay at SS
+     - 202.66 ps, 623.06 ps
      - not run, no top
+     - 177.90 ps, 627.96 ps
+   * - flat SRAM leads at SS, least lead at FF
+     - 31.59 to 94.77 ps, 2.68 ps
+     - not run, no top
+     - 25.93 to 59.41 ps, -11.37 ps
+   * - lnk_top hold cells, SLVT share
+     - 6.23%, 16.54%
+     - not run, no top
+     - 7.94%, 15.64%
 
 The partition's figures in the last column come from its final database, on
-which ``signoff run`` gave SIGNOFF PASS. Every check of the top remains to be
-run on this flow.
+which ``signoff run`` gave SIGNOFF PASS, and the top's from its second
+routed pass, which the final top repeats unchanged.

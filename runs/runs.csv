@@ -31,3 +31,4 @@ clean-2,lnk_top,6_final routed (before its ECOs; top timing on the partition vie
 clean-2,lnk_top,6_final (second routed ECO pass; SIGNOFF PASS; flat timing: setup -3.46 and hold -1.53 at SS),9.0,0.0,7.3,0,0,5212
 clean-3,lnk_port,6_eco_eco_clock (threshold and clock ECOs; the hold ECO stopped on RSZ-0074),11.8,0.0,1.4,0,0,6298
 clean-3,lnk_port,6_final (threshold, clock and hold ECOs; SIGNOFF PASS),16.0,0.0,6.4,0,0,6318
+clean-3,lnk_top,6_final (second routed ECO pass; flat figures at SS; sign-off not ended),0.5,0.0,-14.1,0,0,-

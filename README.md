@@ -15,15 +15,19 @@ The picture shows the final `lnk_port` of the present flow, after routing
 and its threshold, clock and hold ECOs (clean-3, `runs/clean-3.rst`), drawn by `flow/scripts/layout_image.tcl` as `make image-lnk_port-routed`
 does: transmit cells in green along the northern half, receive cells in
 yellow along the southern half next to the band, the port registers in
-grey, and the two replay SRAMs at the east end. The other pictures in
-`doc/images/` are of earlier layouts, named in their run records.
+grey, and the two replay SRAMs at the east end. `doc/images/lnk_top_routed.png`
+shows clean-3's final top (`make image-lnk_top-routed`), with the band and
+the APB slave coloured and the eight partitions as blocks, and
+`doc/images/lnk_port_placed.png` clean-3's placed partition
+(`make image-lnk_port`).
 
 ## Status
 
 The design is **not signed off**. It is signed off when one `make signoff`
 run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. At this commit only the partition has been built
-to its end with the present flow.
+project's own checks pass. Both levels have been built to their end with
+the flow of this commit's ECO scripts (clean-3, `runs/clean-3.rst`), but only
+the partition has a sign-off run.
 
 - `lnk_port` was built from a clean checkout by `make views-lnk_port`, with
   the flow of commit `e5b5475` (clean-3, `runs/clean-3.rst`), and
@@ -32,21 +36,18 @@ to its end with the present flow.
   utilization: 52.23% against 52% (52.47% on clean-2's final partition and
   52.3% on the release's). Its clk_link skew with the SRAM pins counted is
   96.57 ps at SS (135.49 ps and 133.2 ps before), under the 100 ps limit.
-- `lnk_top` of the present flow was started from these views and had not
-  finished at this commit, so no top database of the present flow is
-  described here. The top's
-  sign-off, flat timing across the hierarchy, the flat clk_link tree,
-  the top's and the flat hold reports, its hold-cell and SLVT shares, its
-  scan shift and four-state reset simulations, and its hand-off and
-  read-back have not been run on a database that this commit builds.
-- The last top, clean-2's (flow of commit `2b01e4e`, `runs/clean-2.rst`),
-  gave SIGNOFF PASS and missed four of the own checks. Flat setup was
-  -3.46 ps and flat hold -1.53 ps at SS, on three paths across a partition's
-  edge. The flat clk_link tree had 202.66 ps of skew and 623.06 ps of
-  insertion delay at SS, with SRAM leads of 31.59 to 94.77 ps at SS and down
-  to 2.68 ps at FF. The partition under it had 135.49 ps of skew and 52.47%
-  utilization (`runs/clean-3.rst`). Its scan and four-state simulations and
-  its hand-off read-back were not run.
+- `lnk_top` was built on those views by `make eco3-lnk_top` in the same
+  clone. Its sign-off run had not ended at this commit. Flat timing across
+  the hierarchy misses hold at every corner: -14.09 ps at SS on two
+  endpoints inside the top, -8.95 ps at TT and -3.75 ps at FF across a
+  partition's edge. Setup is met by 0.54 ps at SS. The flat clk_link tree
+  has 177.90 ps of skew at SS, better than the release's 215.5 ps, but
+  627.96 ps of insertion delay, worse than its 612.5 ps, both set by one
+  register (`u_band/u_copy5/read_pending`) hung on a repair buffer down a
+  long wire from its leaf. The SRAM leads run from 25.93 to 59.41 ps at SS
+  against 50 to 58 ps, and down to -11.37 ps at FF against at least 27 ps.
+  The top's hold reports, its scan shift and four-state reset simulations,
+  and its hand-off and read-back have not been run on it.
 
 The RTL has three repairs since the freeze at commit `2017e87`
 (`runs/rtl-freeze.rst`), all in commit `4a3309d`. The shadow copy's ring
@@ -81,7 +82,11 @@ partition of the present flow, built from a clean checkout.
 | `lnk_port` utilization, SLVT share, hold cells | 52%, at most 32%, under 10% | 52.23% (over), 24.49%, 3.13% | `make check-utilization check-slvt check-hold-cells`, the same database, `28815d7` |
 | `lnk_port` routing | no violation | 0 after routing and after each ECO's full reroute | clean-3, `d7c19e9` to `e5b5475` |
 | `lnk_port` scan flush, four-state reset, hand-off read-back | all pass | 4 of 4 chains, no unknown control output, read-back PASS | `make scan-sim-lnk_port xprop-lnk_port SCAN_STAGE=6_final handoff-check-lnk_port`, the same database, `28815d7` |
-| `lnk_top` (every layout target) | as `doc/plan.rst` gives | not run: the top of the present flow has not been built | none |
+| flat setup and hold WNS | at least 0 | setup +0.54 ps at SS, +240.52 ps at FF; hold -14.09, -8.95 and -3.75 ps at SS, TT and FF (misses) | `scripts/checks/timing.tcl` on clean-3's final top (its second routed pass, which `make eco3-lnk_top` repeats unchanged), `be27c18` |
+| flat clk_link skew and insertion delay at SS | 100 ps, 600 ps | 177.90 ps, 627.96 ps (misses; 215.5 and 612.5 ps on the release); 139.84 and 421.68 ps at FF | `scripts/checks/clock_tree.tcl`, the same database, `be27c18` |
+| flat SRAM leads | 50 to 58 ps at SS, at least 27 ps at FF | 25.93 to 59.41 ps at SS, -11.37 ps at FF (misses) | the same run |
+| `lnk_top` hold cells, SLVT share, channels | under 10%, at most 32%, at most 12 um | 7.94%, 15.64%, 4.32 to 9.72 um | `scripts/checks`, the same database, `be27c18` |
+| `lnk_top` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run to its end at this commit | clean-3 |
 
 What is closed:
 
@@ -103,14 +108,14 @@ What is closed:
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- The top of the present flow: not built, so none of its checks has run
-  (see above). Its flow now sizes the SRAM clock taps on the routed wires
-  (`flow/scripts/sram_tap_size.tcl`) and lets a late clock gate climb its
-  branch (`flow/scripts/clock_gate_balance.tcl`), neither yet run on a top.
-  The flat misses of clean-2's top were on paths across a partition's edge,
-  which the partitions' timing views read a few ps better than flat timing
-  does. Threshold swaps for them go into `ECO_VT_SWAP` (`make eco3-lnk_top`)
-  once flat timing has been read on the new top.
+- The top of clean-3 (see above): its sign-off run, flat hold at SS, TT
+  and FF, the flat clk_link tree's skew, insertion delay and SRAM leads,
+  and the top's hold reports, scan, four-state and hand-off checks. The
+  SRAM tap sizing (`flow/scripts/sram_tap_size.tcl`) tries sizes only, and
+  the taps of `u_bank0` and `u_copy1` to `u_copy3` already have the
+  strongest size. No step of the top's flow re-taps a register that stands
+  far from its leaf while its slew is within the limit. No threshold swap
+  has been chosen for `ECO_VT_SWAP` (`make eco3-lnk_top`).
 - The partition's utilization: 52.23% against 52%, 41.5 um2 of cells
   over. The outline is the largest on the grid under the die limit, scan
   flops are half of the standard-cell area, and the hold ECO's 246 buffers
