@@ -373,8 +373,19 @@ limit. The SS hold miss is on two endpoints inside the top, which the
 second pass's own repair counted as met (its last row reads +8.17 ps with
 the margin), and the worst hold path across an edge is +8.6 ps at SS. At FF
 the worst is across the edge, ``u_band/u_copy3/rd_frame[17]`` into
-``u_port3/u_rx/u_decomp/copy_frame[17]``, at -3.7 ps. Why the second pass
-and the flat check part on the two SS endpoints has not been found.
+``u_port3/u_rx/u_decomp/copy_frame[17]``, at -3.7 ps. Both SS endpoints
+are scan inputs, read from a flat session with ``report_checks -path_delay
+min`` on the same views::
+
+   u_apb/reg_req[2]$_SDFF_PP0_ -> u_band/u_copy1/access_frame[6]$_DFF_P_/SI              -14.1 ps
+     capture clock through u_band/u_copy1/u_access_icg/u_cell/GCLK (ICGx1_ASAP7_75t_R), 211.4 ps of slew on 13.6 fF
+   u_band/u_copy2/access_valid$_SDFF_PN0_ -> u_band/u_xbar/g_port[2].port_row[2]$_DFF_P_/SI  -1.2 ps
+     launch QN at 145.6 ps of slew on 14.4 fF, with no hold buffer
+
+The first path has a hold buffer (``hold26192``), and its capture register
+stands 113 ps after its launch, behind a clock gate that drives its branch
+with a slew far over the clock limit. Why the second pass counted both
+endpoints as met has not been found.
 
 The tap sizing narrowed the SRAM leads at SS from 22.87 to 89.74 ps to
 25.93 to 59.41 ps. ``u_copy1`` (25.9 ps at SS, -11.4 ps at FF) and
