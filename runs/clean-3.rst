@@ -385,7 +385,7 @@ min`` on the same views::
 The first path has a hold buffer (``hold26192``), and its capture register
 stands 113 ps after its launch, behind a clock gate that drives its branch
 with a slew far over the clock limit. Why the second pass counted both
-endpoints as met has not been found.
+endpoints as met is taken up below.
 
 The tap sizing narrowed the SRAM leads at SS from 22.87 to 89.74 ps to
 25.93 to 59.41 ps. ``u_copy1`` (25.9 ps at SS, -11.4 ps at FF) and
@@ -394,10 +394,37 @@ already have the strongest size. Skew at SS is 37.6 ps better than the
 release's 215.5 ps, set by ``read_pending`` above. The insertion delay is
 15.5 ps worse than the release's 612.5 ps, from the same register.
 
-Not run on the final top at the time of this record: the top's ``signoff
-run`` (started at 19:21), the hold reports of ``make hold-reports``, the
-scan shift and four-state reset simulations, and the hand-off and
-read-back. No threshold swap was chosen for ``make eco3-lnk_top``.
+The top's sign-off ran on the final top from the checkout of commit
+``9280290`` (``signoff run signoff/lnk_top.toml -j 12 --record``, 19:21 to
+19:51) and failed only on slack, on the same two scan inputs::
+
+   fail hold/func/SS: -0.014086 ns (at least 0), u_apb/reg_req[2]$_SDFF_PP0_/QN to u_band/u_copy1/access_frame[6]$_DFF_P_/SI; 2 of 14526 endpoints miss, by 0.0153 ns in all
+   fail hold/func/FF: -0.003189 ns (at least 0), u_band/u_copy2/access_valid$_SDFF_PN0_/QN to u_band/u_xbar/g_port[2].port_row[2]$_DFF_P_/SI; 2 of 14526 endpoints miss, by 0.005486 ns in all
+   figures: bench_link_gbps=212.62 bench_lookup_win_pct=80.49 bench_tx_latency_max=13 bench_commit_lookup_max=4 synth_cells=26536 die_area_um2=2.2704e+05 core_area_um2=2.2454e+05 cell_area_um2=5249.9 wire_length_um=8.7903e+05 power_mw=421.3 period_ns=0.903 setup_slack_ns=0.008678 hold_slack_ns=-0.01408
+   SIGNOFF FAIL lnk_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The shift mode fails on the same endpoints, at TT as well (-8.945 ps).
+Its 18 figures replaced the top's rows of ``runs/signoff.csv``.
+
+The top's own checks on the final top, from the same checkout::
+
+   SCAN PASS chain 32: 4116 flops on clk_link
+   SCAN PASS chain 33: 82 flops on pclk
+   XPROP PASS lnk_top: 18 control outputs known in 600 clk_link cycles after reset
+   XPROP PASS lnk_top: 18 control outputs known in 1500 clk_link cycles after reset
+   hold WNS at SS                                   -14.09 ps  at least 0  FAIL   (lnk_top, partition views)
+   hold WNS at TT                                    -8.95 ps  at least 0  FAIL
+   hold WNS at FF                                    -3.19 ps  at least 0  FAIL
+
+The partitions' 32 chains are checked at their own level. The top's hold
+reports with the partition views give the same two endpoints as sign-off, so
+the second pass and the checks part between the repair's estimate of the
+wires and the wires as routed again, not between flat timing and the views. ``make hold-reports`` stops at the top's
+failure, so its flat reports were not written, and the flat hold figures
+above come from ``make check-timing``. No threshold swap was chosen for
+``make eco3-lnk_top``. A delay cell on each of the two inputs, by
+``insert_buffer -load_pins`` in a routed ECO stage, is the next step, and
+that stage has not been written.
 
 Before and after
 ----------------
@@ -449,6 +476,11 @@ Before and after
      - 6.23%, 16.54%
      - not run, no top
      - 7.94%, 15.64%
+
+   * - lnk_top sign-off
+     - SIGNOFF PASS
+     - not run, no top
+     - SIGNOFF FAIL on hold at two scan inputs
 
 The partition's figures in the last column come from its final database, on
 which ``signoff run`` gave SIGNOFF PASS, and the top's from its second

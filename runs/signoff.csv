@@ -20,17 +20,17 @@ lnk_top,bench_commit_lookup_max,4
 lnk_top,bench_link_gbps,212.625
 lnk_top,bench_lookup_win_pct,80.49
 lnk_top,bench_tx_latency_max,13
-lnk_top,cell_area_um2,5212.41
+lnk_top,cell_area_um2,5249.91
 lnk_top,core_area_um2,224544
 lnk_top,die_area_um2,227037
 lnk_top,excepted_endpoints,748
 lnk_top,exceptions,17
-lnk_top,hold_slack_ns,0.007314
+lnk_top,hold_slack_ns,-0.014086
 lnk_top,max_delays_ns,1.353
 lnk_top,multicycles,3
 lnk_top,period_ns,0.903
-lnk_top,power_mw,423.294
-lnk_top,setup_slack_ns,0.009023
+lnk_top,power_mw,421.302
+lnk_top,setup_slack_ns,0.008678
 lnk_top,synth_cells,26536
 lnk_top,timed_endpoints,35375
-lnk_top,wire_length_um,888774
+lnk_top,wire_length_um,879034

@@ -26,8 +26,8 @@ the APB slave coloured and the eight partitions as blocks, and
 The design is **not signed off**. It is signed off when one `make signoff`
 run from a clean checkout gives SIGNOFF PASS at both levels and the
 project's own checks pass. Both levels have been built to their end with
-the flow of this commit's ECO scripts (clean-3, `runs/clean-3.rst`), but only
-the partition has a sign-off run.
+the flow of this commit's ECO scripts (clean-3, `runs/clean-3.rst`). The
+partition gives SIGNOFF PASS and the top SIGNOFF FAIL.
 
 - `lnk_port` was built from a clean checkout by `make views-lnk_port`, with
   the flow of commit `e5b5475` (clean-3, `runs/clean-3.rst`), and
@@ -37,17 +37,21 @@ the partition has a sign-off run.
   52.3% on the release's). Its clk_link skew with the SRAM pins counted is
   96.57 ps at SS (135.49 ps and 133.2 ps before), under the 100 ps limit.
 - `lnk_top` was built on those views by `make eco3-lnk_top` in the same
-  clone. Its sign-off run had not ended at this commit. Flat timing across
-  the hierarchy misses hold at every corner: -14.09 ps at SS on two
-  endpoints inside the top, -8.95 ps at TT and -3.75 ps at FF across a
-  partition's edge. Setup is met by 0.54 ps at SS. The flat clk_link tree
+  clone. `signoff run signoff/lnk_top.toml` gave SIGNOFF FAIL on it at
+  commit `9280290`, on slack alone: hold misses at two scan inputs inside
+  the top (-14.09 ps at SS, -8.95 ps at TT, -3.19 ps at FF), in both modes.
+  The miss stands in `signoff/pending` as `lnk_top:slack`, so a run on the
+  same database now ends SIGNOFF OPEN, which is not a sign-off. Flat timing
+  across the hierarchy gives the same misses at SS and TT, and -3.75 ps at
+  FF across a partition's edge. Setup is met by 0.54 ps at SS. The flat clk_link tree
   has 177.90 ps of skew at SS, better than the release's 215.5 ps, but
   627.96 ps of insertion delay, worse than its 612.5 ps, both set by one
   register (`u_band/u_copy5/read_pending`) hung on a repair buffer down a
   long wire from its leaf. The SRAM leads run from 25.93 to 59.41 ps at SS
   against 50 to 58 ps, and down to -11.37 ps at FF against at least 27 ps.
-  The top's hold reports, its scan shift and four-state reset simulations,
-  and its hand-off and read-back have not been run on it.
+  Its scan shift (2 chains at the top, the partitions' 32 at their own
+  level) and four-state reset simulations pass. Its hand-off and read-back
+  had not ended at this commit.
 
 The RTL has three repairs since the freeze at commit `2017e87`
 (`runs/rtl-freeze.rst`), all in commit `4a3309d`. The shadow copy's ring
@@ -86,7 +90,10 @@ partition of the present flow, built from a clean checkout.
 | flat clk_link skew and insertion delay at SS | 100 ps, 600 ps | 177.90 ps, 627.96 ps (misses; 215.5 and 612.5 ps on the release); 139.84 and 421.68 ps at FF | `scripts/checks/clock_tree.tcl`, the same database, `be27c18` |
 | flat SRAM leads | 50 to 58 ps at SS, at least 27 ps at FF | 25.93 to 59.41 ps at SS, -11.37 ps at FF (misses) | the same run |
 | `lnk_top` hold cells, SLVT share, channels | under 10%, at most 32%, at most 12 um | 7.94%, 15.64%, 4.32 to 9.72 um | `scripts/checks`, the same database, `be27c18` |
-| `lnk_top` sign-off, hold reports, scan and reset simulations, hand-off | SIGNOFF PASS, all pass | not run to its end at this commit | clean-3 |
+| `lnk_top` sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, hold at two scan inputs (-14.09 ps at SS); 28 checks passed | `signoff run signoff/lnk_top.toml -j 12 --record`, clean-3's final top, `9280290` |
+| `lnk_top` hold reports at SS, TT, FF (partition views) | at least 0 | -14.09, -8.95, -3.19 ps | `make hold-reports-lnk_top`, the same database, `130e639` |
+| `lnk_top` scan flush and four-state reset | all pass | 2 of 2 chains; 18 control outputs known after reset, paired run too | `make scan-sim-lnk_top xprop-lnk_top SCAN_STAGE=6_final`, the same database, `130e639` |
+| `lnk_top` hand-off and read-back | PASS | not ended at this commit | none |
 
 What is closed:
 
@@ -108,9 +115,10 @@ What is closed:
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- The top of clean-3 (see above): its sign-off run, flat hold at SS, TT
-  and FF, the flat clk_link tree's skew, insertion delay and SRAM leads,
-  and the top's hold reports, scan, four-state and hand-off checks. The
+- The top of clean-3 (see above): SIGNOFF FAIL on hold at two scan inputs,
+  which need a delay cell each in a routed ECO stage not yet written; flat
+  hold at SS, TT and FF, the flat clk_link tree's skew, insertion delay and SRAM leads,
+  and the top's hand-off and read-back. The
   SRAM tap sizing (`flow/scripts/sram_tap_size.tcl`) tries sizes only, and
   the taps of `u_bank0` and `u_copy1` to `u_copy3` already have the
   strongest size. No step of the top's flow re-taps a register that stands
