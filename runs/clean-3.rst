@@ -416,7 +416,9 @@ The top's own checks on the final top, from the same checkout::
    hold WNS at TT                                    -8.95 ps  at least 0  FAIL
    hold WNS at FF                                    -3.19 ps  at least 0  FAIL
 
-The partitions' 32 chains are checked at their own level. The top's hold
+``make handoff-check-lnk_top`` then ended with ``read-back of lnk_top:
+PASS`` (abstract, timing in both modes and endpoints at SS, TT and FF, and
+the GDS cells). The partitions' 32 chains are checked at their own level. The top's hold
 reports with the partition views give the same two endpoints as sign-off, so
 the second pass and the checks part between the repair's estimate of the
 wires and the wires as routed again, not between flat timing and the views. ``make hold-reports`` stops at the top's

@@ -50,8 +50,8 @@ partition gives SIGNOFF PASS and the top SIGNOFF FAIL.
   long wire from its leaf. The SRAM leads run from 25.93 to 59.41 ps at SS
   against 50 to 58 ps, and down to -11.37 ps at FF against at least 27 ps.
   Its scan shift (2 chains at the top, the partitions' 32 at their own
-  level) and four-state reset simulations pass. Its hand-off and read-back
-  had not ended at this commit.
+  level) and four-state reset simulations pass, and so does its hand-off
+  read-back.
 
 The RTL has three repairs since the freeze at commit `2017e87`
 (`runs/rtl-freeze.rst`), all in commit `4a3309d`. The shadow copy's ring
@@ -93,7 +93,7 @@ partition of the present flow, built from a clean checkout.
 | `lnk_top` sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, hold at two scan inputs (-14.09 ps at SS); 28 checks passed | `signoff run signoff/lnk_top.toml -j 12 --record`, clean-3's final top, `9280290` |
 | `lnk_top` hold reports at SS, TT, FF (partition views) | at least 0 | -14.09, -8.95, -3.19 ps | `make hold-reports-lnk_top`, the same database, `130e639` |
 | `lnk_top` scan flush and four-state reset | all pass | 2 of 2 chains; 18 control outputs known after reset, paired run too | `make scan-sim-lnk_top xprop-lnk_top SCAN_STAGE=6_final`, the same database, `130e639` |
-| `lnk_top` hand-off and read-back | PASS | not ended at this commit | none |
+| `lnk_top` hand-off and read-back | PASS | read-back PASS: abstract, both modes' timing and endpoints at SS, TT and FF, GDS cells | `make handoff-check-lnk_top`, the same database, `06f7694` |
 
 What is closed:
 
@@ -118,7 +118,7 @@ What is open (each miss of the project's own checks stands in
 - The top of clean-3 (see above): SIGNOFF FAIL on hold at two scan inputs,
   which need a delay cell each in a routed ECO stage not yet written; flat
   hold at SS, TT and FF, the flat clk_link tree's skew, insertion delay and SRAM leads,
-  and the top's hand-off and read-back. The
+  The
   SRAM tap sizing (`flow/scripts/sram_tap_size.tcl`) tries sizes only, and
   the taps of `u_bank0` and `u_copy1` to `u_copy3` already have the
   strongest size. No step of the top's flow re-taps a register that stands
