@@ -43,8 +43,8 @@ partition gives SIGNOFF PASS and the top SIGNOFF FAIL.
   The miss stands in `signoff/pending` as `lnk_top:slack`, so a run on the
   same database now ends SIGNOFF OPEN, which is not a sign-off. Flat timing
   across the hierarchy gives the same misses at SS and TT, and -3.75 ps at
-  FF across a partition's edge. Setup is met by 0.54 ps at SS. The flat clk_link tree
-  has 177.90 ps of skew at SS, better than the release's 215.5 ps, but
+  FF across a partition's edge. Setup is met by 0.54 ps at SS. The flat
+  clk_link tree has 177.90 ps of skew at SS, better than the release's 215.5 ps, but
   627.96 ps of insertion delay, worse than its 612.5 ps, both set by one
   register (`u_band/u_copy5/read_pending`) hung on a repair buffer down a
   long wire from its leaf. The SRAM leads run from 25.93 to 59.41 ps at SS
@@ -115,11 +115,10 @@ What is closed:
 What is open (each miss of the project's own checks stands in
 `signoff/pending` under a key without a colon):
 
-- The top of clean-3 (see above): SIGNOFF FAIL on hold at two scan inputs,
-  which need a delay cell each in a routed ECO stage not yet written; flat
-  hold at SS, TT and FF, the flat clk_link tree's skew, insertion delay and SRAM leads,
-  The
-  SRAM tap sizing (`flow/scripts/sram_tap_size.tcl`) tries sizes only, and
+- The top of clean-3 (see above) fails sign-off on hold at two scan
+  inputs, which need a delay cell each in a routed ECO stage not yet
+  written. Flat hold misses at SS, TT and FF, and the flat clk_link tree
+  misses its skew, insertion delay and SRAM leads. The SRAM tap sizing (`flow/scripts/sram_tap_size.tcl`) tries sizes only, and
   the taps of `u_bank0` and `u_copy1` to `u_copy3` already have the
   strongest size. No step of the top's flow re-taps a register that stands
   far from its leaf while its slew is within the limit. No threshold swap
